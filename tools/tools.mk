@@ -1,0 +1,16 @@
+# =============================================================================
+# tools.mk
+# Tool invocations for synthesis and layout
+# =============================================================================
+
+# Layout command; scripts are OpenROAD Tcl. Eight threads a run.
+PNR := laypnr -exit -no_init -threads 8
+
+# Synthesis of one level (eight threads, set in the script):
+# $(call synthesize,TOP,RTL,SDC,OUT,BLACKBOXES,BOX_LIBS,LOG)
+define synthesize
+	mkdir -p $(4) $(dir $(7))
+	TECH_DIR=$(TECH_DIR) SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+	SYNTH_BLACKBOX="$(5)" SYNTH_BOX_LIBS="$(6)" \
+	gatesyn --run-record $(4)/run.json tools/synth.tcl > $(7) 2>&1
+endef
