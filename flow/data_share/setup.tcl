@@ -1,0 +1,57 @@
+# =============================================================================
+# setup.tcl
+# Top level settings by stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set level(core_margin)   1.08
+set level(macro_halo)    1.5
+set level(group_channel) 10.8
+set level(pin_layers)    {M3 M5}
+set level(side_layers)   {M4 M6}
+set level(signal_layers) M2-M7
+set level(clock_layers)  M4-M7
+
+# Wires that cross the router band (east-west), the corridor (north) and the
+# north band, and the share of their tracks that routing may fill. The
+# floorplan derives the three widths from these counts.
+set level(band_wires)     2300
+set level(corridor_wires) 2100
+set level(north_wires)    1300
+set level(track_use)      0.7
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# Chains 0 to 6 hold the clk flops, chain 7 the rr_clk flops
+set level(chains) 7
+
+proc level_stitch {bands} {
+    set inputs [scan_bus scan_in 8]
+    set outputs [scan_bus scan_out 8]
+    scan_stitch [scan_order [scan_flops_of_clock clk] $bands] [lrange $inputs 0 6] [lrange $outputs 0 6]
+    scan_stitch [scan_order [scan_flops_of_clock rr_clk] 1] [lrange $inputs 7 7] [lrange $outputs 7 7]
+}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set level(density)       0.62
+set level(setup_margin)  10
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set level(hold_margin)   10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set level(layer_adjustment) 0.25

@@ -1,0 +1,41 @@
+# =============================================================================
+# route.tcl
+# Global and detailed routing
+# =============================================================================
+
+source $env(FLOW_DIR)/lib.tcl
+source $flow(dir)/$flow(level)/setup.tcl
+
+flow_open cts {slow fast} 1
+flow_bar_slvt
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal $level(signal_layers) -clock $level(clock_layers)
+set_global_routing_layer_adjustment $level(signal_layers) $level(layer_adjustment)
+global_route -congestion_report_file $flow(reports)/route.congestion.rpt
+estimate_parasitics -global_routing
+flow_report global_route
+
+# Repairs on global routes
+global_route -start_incremental
+source $flow(dir)/$flow(level)/eco.tcl
+global_route -end_incremental -congestion_report_file $flow(reports)/route.eco_congestion.rpt
+estimate_parasitics -global_routing
+flow_check_vt_mix
+flow_report global_route_repaired
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+lassign [split $level(signal_layers) -] bottom top
+detailed_route -output_drc $flow(reports)/route.drc.rpt \
+    -bottom_routing_layer $bottom -top_routing_layer $top
+filler_placement $tech(fill_cells)
+global_connect
+check_placement
+
+flow_save route
