@@ -242,7 +242,13 @@ otherwise                              stored in the pending store, arrival
 ====================================== =====================================
 
 An append that arrives before its wave's dispatch record is accepted when
-it passes these checks, and waits for the record.
+it passes these checks, and waits for the record. The checks see the state
+as it was before the cycle in which they are made, so an append checked in
+the same cycle as the first record after reset gets NO_HEAD.
+
+An error at once claims an ordered-response entry of its port (section
+5.4). While it waits for one, further appends of that port are not
+checked, and a release for that port waits behind it.
 
 5.3 Release
 -----------
@@ -327,8 +333,13 @@ Bit  Name      Meaning
 7:4  --        zero
 ==== ========= ==============================================================
 
-A refused access is not performed. A LATE write may still take effect.
-A LATE read forwards bytes 6 to 9 unchanged.
+A refused access is not performed. RESET takes priority over BUSY. The
+status of a read is decided when byte 6 passes and repeated in byte 10, so
+a read that has not finished by byte 6 is LATE. The status of a write is
+decided at byte 10. A LATE write may still take effect. A refused or LATE
+read forwards bytes 6 to 9 unchanged. Bytes after byte 10 of a packet for
+this node are forwarded unchanged, and ``rr_out_data`` is zero whenever
+``rr_out_valid`` is 0.
 
 6.3 Registers
 -------------
@@ -412,8 +423,9 @@ side returns to idle. The byte received at the first rising edge of
 ``rr_clk`` with ``rr_rst_n`` at 1 is byte 0 of a packet, and it is
 forwarded and decoded. The core domain is not affected.
 
-An access that was launched before the ring reset may still be performed
-in the core domain, and its reply is lost. The node starts no new access
+A ring reset does not reset the crossing. An access that was launched
+before the ring reset is completed and performed in the core domain, and
+only its reply is lost. The node starts no new access
 until the core side of the handshake has returned to idle, and a packet
 for this node before then gets status BUSY.
 
@@ -424,7 +436,9 @@ The core reset state is synchronized into ``rr_clk``. An access that is
 crossing when the core enters reset is ended with status RESET. After
 reset, the core side takes no request that was raised before it, and
 waits until the ring side's request is seen low. An access is therefore
-never performed twice.
+never performed twice. The ring side's crossing state is set by the core
+reset, so ``rr_clk`` must run for at least three cycles while the core is
+in reset after power-up.
 
 9. Scan
 =======
