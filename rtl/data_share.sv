@@ -51,12 +51,24 @@ module data_share
   // ---------------------------------------------------------------------------
 
   logic core_rst_n;
+  logic port_rst_n;
 
   reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .rst_n_out  (core_rst_n),
+    .port_rst_n (port_rst_n)
   );
+
+  // Handshake outputs fall as soon as rst_n is asserted, so that no port
+  // takes a transfer while the logic behind it is in reset.
+  logic [PORTS-1:0] stage_ready;
+  logic [PORTS-1:0] merge_valid;
+  logic             order_disp_ready;
+
+  assign req_ready = stage_ready & {PORTS{port_rst_n}};
+  assign rsp_valid = merge_valid & {PORTS{port_rst_n}};
+  assign disp_ready = order_disp_ready & port_rst_n;
 
   // ---------------------------------------------------------------------------
   // Scan
@@ -117,7 +129,7 @@ module data_share
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
       .req_valid      (req_valid[p]),
-      .req_ready      (req_ready[p]),
+      .req_ready      (stage_ready[p]),
       .req_data       (req_data[REQ_WIDTH*p +: REQ_WIDTH]),
       .launch         (launch[p]),
       .group_request  (group_request[p]),
@@ -159,7 +171,7 @@ module data_share
       .scan_en       (scan_en),
       .arrival_valid (arrival_valid),
       .arrival_data  (arrival_data),
-      .rsp_valid     (rsp_valid[p]),
+      .rsp_valid     (merge_valid[p]),
       .rsp_ready     (rsp_ready[p]),
       .rsp_data      (rsp_data[RSP_WIDTH*p +: RSP_WIDTH]),
       .response_free (response_free[p]),
@@ -371,7 +383,7 @@ module data_share
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .disp_valid      (disp_valid),
-    .disp_ready      (disp_ready),
+    .disp_ready      (order_disp_ready),
     .disp_wave_id    (disp_wave_id),
     .append_valid    (append_valid),
     .append_data     (append_data),
