@@ -1,0 +1,73 @@
+# =============================================================================
+# data_share.toml
+# Sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/data_share.limits.toml"
+design  = "designs/data_share.json"
+
+[files]
+synth = "build/data_share/synth/netlist.v"
+def   = "build/data_share/final.def"
+gds   = "build/data_share/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/data_share/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/data_share/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros and the hardened partition
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "bank_group"
+lef  = "build/bank_group/abstract/bank_group.lef"
+gds  = "build/bank_group/final.gds"
+lib  = { slow = "build/bank_group/abstract/bank_group_slow.lib", typical = "build/bank_group/abstract/bank_group_typical.lib", fast = "build/bank_group/abstract/bank_group_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_decoder.request", "u_ring.u_registers.acknowledge", "u_ring.u_registers.core_ready"]
+reason = "four-phase handshake of the register ring node and the core reset state"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring.u_decoder.access_write", "u_ring.u_decoder.access_index", "u_ring.u_decoder.access_data", "u_ring.u_registers.read_data"]
+gated_by = ["u_ring.u_request_sync.second_stage", "u_ring.u_acknowledge_sync.second_stage"]
+reason   = "held stable while the handshake's request is up, and taken only after the synchronized request or acknowledge"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*", "scan_part_in*", "scan_part_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
