@@ -1,0 +1,48 @@
+# =============================================================================
+# Makefile
+# Build, test and sign-off targets of the global data share
+# =============================================================================
+
+SHELL := /bin/bash
+BUILD ?= build
+LEVELS := bank_group data_share
+
+.PHONY: all rtl-lint sim model ci signoff signoff-early views lock clean-level
+
+all: route
+
+include rtl/sources.mk
+include tools/tools.mk
+include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+-include signoff/signoff.mk
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# One line per step, then a count, so that a failure is plain in the log.
+ci:
+	@bash scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# End-of-flow checks
+# -----------------------------------------------------------------------------
+
+# Each routed level is held to: no unconstrained endpoint, no constraint that
+# matches nothing, legal macros, every supply pin connected, every net routed,
+# no router marker, and no negative slack that signoff/pending does not list.
+CHECK_STAGE ?= route
+
+check-route-%: $(BUILD)/%/$(CHECK_STAGE).odb
+	@mkdir -p $(BUILD)/checks
+	@FLOW_LEVEL=$* FLOW_DIR=flow TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(BUILD)/$* FLOW_SDC=$(or $(CHECK_SDC),constraints/$*/func.sdc) \
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR) flow/check_route.tcl > $(BUILD)/checks/$*.route.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(BUILD)/checks/$*.route.log; \
+	unmatched=$$(grep -cE 'STA-[0-9]+.* not found' $(BUILD)/checks/$*.route.log); \
+	if [ "$$unmatched" -gt 0 ]; then echo "FAIL sdc_names             $$unmatched constraint names match nothing"; status=1; \
+	else echo "PASS sdc_names             every constraint name matches"; fi; \
+	exit $$status
+
+check-route: $(addprefix check-route-,$(LEVELS))
