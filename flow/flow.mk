@@ -7,10 +7,10 @@
 
 BUILD    ?= build
 TECH_DIR := $(BUILD)/tech
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= route
 ABSTRACT_CORNERS := slow fast typical
 
-.PHONY: FORCE tech synth floorplan place cts route abstract pictures
+.PHONY: FORCE tech synth floorplan place cts route abstract pictures gds check-floorplan
 FORCE:
 
 # -----------------------------------------------------------------------------
@@ -103,7 +103,7 @@ $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb
 	LEVEL_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/$$*.def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1
 
-pictures: $(BUILD)/$(1)/place.png
+pictures: $(BUILD)/$(1)/place.png $(BUILD)/$(1)/route.png
 endef
 
 $(eval $(call level_rules,bank_group))
@@ -128,3 +128,51 @@ $(BLOCK_VIEWS)/bank_group.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BLOCK_VIEWS
 	$(PNR) flow/stages/abstract.tcl > $(BUILD)/bank_group/logs/abstract_$(corner).log 2>&1 &&) true
 
 abstract: $(BLOCK_VIEWS)/bank_group.lef
+
+# -----------------------------------------------------------------------------
+# Bank group stream
+# -----------------------------------------------------------------------------
+
+# KLayout merges the routed DEF with the cells' layouts. The kit's technology
+# file names its LEF relative to the DEF's folder, so a copy with full paths is
+# written beside the stream. The SRAM has no layout and stays an empty cell.
+KIT          := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS     := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef
+KIT_CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/bank_group/bank_group.gds: $(BUILD)/bank_group/route.odb
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(KIT)/KLayout/asap7.lyt > $(BUILD)/bank_group/stream.lyt
+	GDS_ALLOW_EMPTY='fakeram_.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	    -rd design_name=bank_group -rd in_def=$(BUILD)/bank_group/route.def \
+	    -rd in_files="$(KIT_CELL_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(BUILD)/bank_group/stream.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/bank_group/logs/stream.log 2>&1
+
+gds: $(BUILD)/bank_group/bank_group.gds
+
+# -----------------------------------------------------------------------------
+# Floorplan check
+# -----------------------------------------------------------------------------
+
+# Each level's placed DEF must pass, and each faulty copy of the group's must
+# fail.
+FLOORPLAN_FAULTS := rotated_macro north_pin
+CHECK_FLOORPLAN   = TECH_DIR=$(TECH_DIR) FLOW_DIR=flow openroad -no_init -exit flow/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/bank_group/place.odb $(BUILD)/data_share/place.odb
+	CHECK_LEVEL=bank_group CHECK_DEF=$(BUILD)/bank_group/place.def $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/bank_group/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/bank_group/logs/check_floorplan.log; exit $$status
+	CHECK_LEVEL=data_share CHECK_DEF=$(BUILD)/data_share/place.def FLOW_BLOCKS=bank_group \
+	    BLOCK_DIR_bank_group=$(BLOCK_VIEWS) $(CHECK_FLOORPLAN) > $(BUILD)/data_share/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/data_share/logs/check_floorplan.log; exit $$status
+	python3 tests/cases/floorplan_faults.py $(BUILD)/bank_group/place.def $(BUILD)/bank_group/faults
+	for fault in $(FLOORPLAN_FAULTS); do \
+	    if CHECK_LEVEL=bank_group CHECK_DEF=$(BUILD)/bank_group/faults/$$fault.def $(CHECK_FLOORPLAN) \
+	        > $(BUILD)/bank_group/logs/check_$$fault.log 2>&1; then \
+	        echo "the check passed the faulty $$fault.def"; exit 1; \
+	    fi; \
+	    echo "faulty $$fault.def fails as it must"; \
+	done

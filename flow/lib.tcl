@@ -67,11 +67,9 @@ proc flow_open {stage corners {tree 0}} {
     flow_read_lefs
     flow_read_libs $corners
     read_db $flow(out)/$stage.odb
-    if {$tree} {
-        set ::clock_tree_built 1
-        set_propagated_clock [all_clocks]
-    }
+    if {$tree} { set ::clock_tree_built 1 }
     flow_constraints
+    if {$tree} { set_propagated_clock [all_clocks] }
 }
 
 # -----------------------------------------------------------------------------
@@ -186,13 +184,31 @@ proc flow_check_vt_mix {} {
 # Reports and saving
 # -----------------------------------------------------------------------------
 
+# Core area in um2. The core lies a fixed margin inside the die, which may be
+# an L, so it is found from the die's corners: an orthogonal outline inset by
+# m loses m times its perimeter and gains 4 m2.
+proc flow_core_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set points [[$block getDieAreaPolygon] getPoints]
+    set margin [expr {double([[$block getCoreArea] xMin] - [[$block getDieArea] xMin]) / $dbu}]
+    set area 0.0
+    set perimeter 0.0
+    foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
+        lassign $point x0 y0
+        lassign $next x1 y1
+        set area [expr {$area + ($x0 * $y1 - $x1 * $y0) / 2.0 / $dbu / $dbu}]
+        set perimeter [expr {$perimeter + (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    }
+    return [expr {abs($area) - $margin * $perimeter + 4 * $margin * $margin}]
+}
+
 proc flow_report {stage} {
     global flow
     set file $flow(reports)/$stage.rpt
     lassign [flow_vt_mix] total slvt share
     set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+    set core_area [flow_core_area]
     set macro_area 0.0
     set cell_area 0.0
     foreach inst [$block getInsts] {
@@ -200,7 +216,7 @@ proc flow_report {stage} {
         set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } else {
+        } elseif {[$master getType] ne "CORE_SPACER"} {
             set cell_area [expr {$cell_area + $area}]
         }
     }
@@ -208,18 +224,61 @@ proc flow_report {stage} {
     puts $channel "stage          $stage"
     puts $channel [format "instances      %d (standard cells, taps and fill aside)" $total]
     puts $channel [format "slvt           %d (%.1f%%)" $slvt $share]
-    puts $channel [format "cell area      %.1f um2" $cell_area]
+    puts $channel [format "cell area      %.1f um2 (fill aside)" $cell_area]
     puts $channel [format "macro area     %.1f um2" $macro_area]
     puts $channel [format "core area      %.1f um2" $core_area]
     puts $channel [format "utilization    %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
     puts $channel [format "setup wns      %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $channel [format "setup tns      %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $channel [format "hold wns       %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     close $channel
     puts [read [set channel [open $file]]]
     close $channel
     report_checks -path_delay max -group_path_count 20 -format end > $flow(reports)/$stage.ends.rpt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $flow(reports)/$stage.paths.rpt
     report_failing_paths -format tsv -max_count 200 -file $flow(reports)/$stage.failing.tsv
+}
+
+# A DRC-form congestion report summed over tiles of the die and written as a
+# character map, north up: a dot where nothing is crowded, else a digit from
+# 1 to 9 in proportion to the worst tile. Each place counts by its overflow
+# in tracks (global route) or by its trial violations (routability).
+proc flow_congestion_map {report map_file {columns 80}} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width  [expr {double([$die dx]) / $dbu}]
+    set height [expr {double([$die dy]) / $dbu}]
+    set tile [expr {$width / $columns}]
+    set rows [expr {int(ceil($height / $tile))}]
+    set grid [dict create]
+    set total 0
+    set places 0
+    set value 0
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {congestion:(\d+)} $line -> value]} continue
+        if {[regexp {comment: (\d+) violations} $line -> value]} continue
+        if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            set key [expr {int(($x0 + $x1) / 2 / $tile)}],[expr {int(($y0 + $y1) / 2 / $tile)}]
+            dict incr grid $key $value
+            incr total $value
+            incr places
+        }
+    }
+    close $channel
+    set worst [tcl::mathfunc::max 1 {*}[dict values $grid]]
+    set channel [open $map_file w]
+    puts $channel [format "%d at %d places, worst tile %d, tile %.1f um" $total $places $worst $tile]
+    for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
+        set line ""
+        for {set column 0} {$column < $columns} {incr column} {
+            set value [expr {[dict exists $grid $column,$row] ? [dict get $grid $column,$row] : 0}]
+            append line [expr {$value == 0 ? "." : int(ceil(9.0 * $value / $worst))}]
+        }
+        puts $channel $line
+    }
+    close $channel
+    puts [format "congestion: %d at %d places, worst tile %d" $total $places $worst]
 }
 
 proc flow_save {stage} {

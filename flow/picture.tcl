@@ -13,5 +13,9 @@ if {[info exists env(FLOW_BLOCKS)]} {
 }
 read_def $env(PICTURE_DEF)
 
-# Supply straps would hide the cells
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(PICTURE_PNG)
+# Cells under about a fifth of a pixel are not drawn, so the width grows
+# with the die. Supply straps would hide the cells.
+set block [ord::get_db_block]
+set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+set width [expr {max(1200, int(5 * $die_width))}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(PICTURE_PNG)

@@ -101,6 +101,28 @@ proc scan_order {flops bands} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Behind the tree, flops are ordered by their leaf buffer, leaves in serpentine
+# order of their places and flops in serpentine order within a leaf. A link
+# between two flops of one leaf sees almost no skew, so that it needs no hold
+# buffer. Ordered by place alone, neighbours often hung on different leaves.
+proc scan_order_by_leaf {flops bands} {
+    set leaves [dict create]
+    foreach flop $flops {
+        set leaf ""
+        foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+        }
+        dict lappend leaves $leaf $flop
+    }
+    set drivers [lmap leaf [dict keys $leaves] { expr {$leaf eq "" ? [continue] : $leaf} }]
+    set ordered {}
+    foreach leaf [scan_order $drivers $bands] {
+        lappend ordered {*}[scan_order [dict get $leaves $leaf] 2]
+    }
+    if {[dict exists $leaves ""]} { lappend ordered {*}[dict get $leaves ""] }
+    return $ordered
+}
+
 # Cuts the ordered flops into chains of nearly equal length and wires
 # scan_in -> SI ... QN -> SI ... QN -> scan_out.
 proc scan_stitch {flops inputs outputs} {

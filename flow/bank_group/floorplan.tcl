@@ -10,7 +10,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core size
 # -----------------------------------------------------------------------------
 
-# The core is square and holds cells and macros at the starting utilization.
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
@@ -25,17 +24,29 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $macros] != 8} { error "expected 8 bank macros, found [llength $macros]" }
+set macro_width  [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}]
+set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
 
+# The width holds six macros side by side and four pin channels. The height
+# follows from the starting utilization, and what is left under the two-macro
+# columns is the south strip of the port queues.
 set row_height 0.270
 set site_width 0.054
-set side [expr {sqrt(($cell_area + $macro_area) / $level(utilization))}]
-set rows [expr {int(ceil($side / $row_height))}]
-set sites [expr {int(ceil($rows * $row_height / $site_width))}]
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 set margin $level(core_margin)
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-      $cell_area $macro_area $core_width $core_height]
+set sites [expr {int(ceil((6 * $macro_width + 4 * $level(pin_channel)) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set channel [expr {($core_width - 6 * $macro_width) / 4}]
+
+# The row count is rounded up to 4 modulo 8, which puts the core's north edge
+# on the M4 track grid: macros flush with it then have their pins on tracks.
+set rows [expr {int(ceil(($cell_area + $macro_area) / $level(utilization) / $core_width / $row_height))}]
+while {$rows % 8 != 4} { incr rows }
+set core_height [expr {$rows * $row_height}]
+set strip [expr {$core_height - 2 * $macro_height - $level(stack_gap)}]
+if {$strip < $level(min_strip)} { error [format "south strip %.1f um is under %.1f um" $strip $level(min_strip)] }
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, channel %.2f um, strip %.1f um, utilization %.1f%%" \
+      $cell_area $macro_area $core_width $core_height $channel $strip \
+      [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site $tech(site) \
     -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -46,41 +57,46 @@ source $tech(tracks)
 # Macros
 # -----------------------------------------------------------------------------
 
-# The eight banks form a U that opens to the south, where the port queues sit.
-# Each column holds three macros with their pins towards the middle: the west
-# column mirrored (MY), the east column as drawn (R0). The two inner macros of
-# the north row face the corner ones across a channel for their ALUs.
-set macro_width  [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}]
-set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
+# The eight banks form a U that opens to the south. The west column holds two
+# macros mirrored (MY, pins east), the east column two as drawn (R0, pins
+# west), both stacked from the north edge down. Between the columns the four
+# north macros stand as two pairs, MY then R0, whose pins face each other
+# across a channel. The pairs stand back to back.
+#
+# Stacked macros keep a gap of 2.16 um (8 rows, 45 M4 tracks). Abutted, the
+# lowest pin of the upper macro lay 48 nm from the M4 blockage of the lower
+# one, and the router left a spacing marker at every joint.
 set west  $margin
-set east  [expr {$margin + $core_width - $macro_width}]
 set top   [expr {$margin + $core_height - $macro_height}]
-set gap   [expr {($core_width - 4 * $macro_width) / 3}]
-
-set lower [expr {$top - 2 * $macro_height}]
-set upper [expr {$top - $macro_height}]
+set lower [expr {$top - $macro_height - $level(stack_gap)}]
+set pitch [expr {$macro_width + $channel}]
 set bank_sites [list \
-    [list $west                                  $lower MY] \
-    [list $west                                  $upper MY] \
-    [list $west                                  $top   MY] \
-    [list [expr {$west + $macro_width + $gap}]   $top   R0] \
-    [list [expr {$east - $macro_width - $gap}]   $top   MY] \
-    [list $east                                  $top   R0] \
-    [list $east                                  $upper R0] \
-    [list $east                                  $lower R0]]
+    [list $west                                          $lower MY] \
+    [list $west                                          $top   MY] \
+    [list [expr {$west + $pitch}]                        $top   MY] \
+    [list [expr {$west + 2 * $pitch}]                    $top   R0] \
+    [list [expr {$west + 2 * $pitch + $macro_width}]     $top   MY] \
+    [list [expr {$west + 3 * $pitch + $macro_width}]     $top   R0] \
+    [list [expr {$west + 4 * $pitch + $macro_width}]     $top   R0] \
+    [list [expr {$west + 4 * $pitch + $macro_width}]     $lower R0]]
 
 set banks [lsort -dictionary [lmap inst $macros { $inst getName }]]
 foreach name $banks site $bank_sites {
     lassign $site x y orientation
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    lassign [[$block findInst $name] getLocation] placed_x placed_y
+    puts [format "floorplan: %s at %.3f %.3f %s" $name [expr {double($placed_x) / $dbu}] \
+          [expr {double($placed_y) / $dbu}] $orientation]
 }
 
 # -----------------------------------------------------------------------------
 # Rows and taps
 # -----------------------------------------------------------------------------
 
+# Row pieces under 14 um beside a macro would get no tap, so they are dropped:
+# the channels between facing macros carry wires only.
 tapcell -distance 25 -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
-    -halo_width_x $level(macro_halo) -halo_width_y $level(macro_halo)
+    -halo_width_x $level(macro_halo) -halo_width_y $level(macro_halo) -row_min_width 14
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -121,8 +121,10 @@ foreach name $files {
 # Rows and taps
 # -----------------------------------------------------------------------------
 
+# Row pieces under 14 um would get no tap, so they are dropped. The channel
+# between u_group1 and u_group2 is one of them and stays plain.
 tapcell -distance 25 -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
-    -halo_width_x $level(macro_halo) -halo_width_y $level(macro_halo)
+    -halo_width_x $level(macro_halo) -halo_width_y $level(macro_halo) -row_min_width 14
 
 # -----------------------------------------------------------------------------
 # Pins

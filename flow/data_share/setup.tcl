@@ -30,18 +30,22 @@ set level(track_use)      0.7
 # Chains 0 to 6 hold the clk flops, chain 7 the rr_clk flops
 set level(chains) 7
 
-proc level_stitch {bands} {
+proc level_stitch {bands {order scan_order}} {
     set inputs [scan_bus scan_in 8]
     set outputs [scan_bus scan_out 8]
-    scan_stitch [scan_order [scan_flops_of_clock clk] $bands] [lrange $inputs 0 6] [lrange $outputs 0 6]
-    scan_stitch [scan_order [scan_flops_of_clock rr_clk] 1] [lrange $inputs 7 7] [lrange $outputs 7 7]
+    scan_stitch [$order [scan_flops_of_clock clk] $bands] [lrange $inputs 0 6] [lrange $outputs 0 6]
+    scan_stitch [$order [scan_flops_of_clock rr_clk] 1] [lrange $inputs 7 7] [lrange $outputs 7 7]
 }
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
-set level(density)       0.62
+# Placed at 0.62, the top's cells packed under the groups' pin edges and in
+# the corridor, where only M2 to M6 run east-west, and a trial route left
+# 340,000 violations there. The top has room to spread them.
+set level(density)       0.40
+set level(place_options) -routability_driven
 set level(setup_margin)  10
 
 # -----------------------------------------------------------------------------
@@ -54,4 +58,5 @@ set level(hold_margin)   10
 # Routing
 # -----------------------------------------------------------------------------
 
-set level(layer_adjustment) 0.25
+set level(layer_adjustment)  0.25
+set level(route_slack_floor) -10

@@ -14,7 +14,11 @@ file mkdir $views
 
 flow_open $stage $corner
 if {$stage ne "floorplan" && $stage ne "place"} { set_propagated_clock [all_clocks] }
-estimate_parasitics -placement
+if {$stage eq "route"} {
+    extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name $flow(level)_$corner -cell_name $flow(level) $views/$flow(level)_$corner.lib
 if {$corner eq "slow"} {

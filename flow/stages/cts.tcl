@@ -4,6 +4,7 @@
 # =============================================================================
 
 source $env(FLOW_DIR)/lib.tcl
+source $flow(dir)/scan.tcl
 source $flow(dir)/$flow(level)/setup.tcl
 
 flow_open place {slow fast}
@@ -15,6 +16,9 @@ flow_bar_slvt
 
 source $flow(dir)/$flow(level)/clock.tcl
 detailed_placement
+
+# Chains follow the leaves of the tree
+level_stitch $level(chains) scan_order_by_leaf
 
 # The SDC is read again behind the tree, so that port delays count from the
 # mean clock arrival at the registers.

@@ -14,7 +14,7 @@ flow_bar_slvt
 # Global placement
 # -----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $level(density)
+global_placement -timing_driven {*}$level(place_options) -density $level(density)
 
 # Chains follow the placement, one band of the core each, and the placer then
 # pulls their flops together.
@@ -40,3 +40,13 @@ flow_check_vt_mix
 estimate_parasitics -placement
 flow_report place
 flow_save place
+
+# -----------------------------------------------------------------------------
+# Congestion
+# -----------------------------------------------------------------------------
+
+# A trial route of a copy, which leaves the design as it is
+set_routing_layers -signal $level(signal_layers) -clock $level(clock_layers)
+set_global_routing_layer_adjustment $level(signal_layers) $level(layer_adjustment)
+check_routability -allow_congestion -report_file $flow(reports)/place.congestion.rpt
+flow_congestion_map $flow(reports)/place.congestion.rpt $flow(reports)/place.congestion.map

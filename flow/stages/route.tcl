@@ -16,6 +16,7 @@ flow_bar_slvt
 set_routing_layers -signal $level(signal_layers) -clock $level(clock_layers)
 set_global_routing_layer_adjustment $level(signal_layers) $level(layer_adjustment)
 global_route -congestion_report_file $flow(reports)/route.congestion.rpt
+flow_congestion_map $flow(reports)/route.congestion.rpt $flow(reports)/route.congestion.map
 estimate_parasitics -global_routing
 flow_report global_route
 
@@ -26,6 +27,14 @@ global_route -end_incremental -congestion_report_file $flow(reports)/route.eco_c
 estimate_parasitics -global_routing
 flow_check_vt_mix
 flow_report global_route_repaired
+flow_save global_route
+
+# Global routing stops at any overflow. Detailed routing also waits for timing
+# that is nearly met.
+set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$slack < $level(route_slack_floor)} {
+    error [format "setup slack %.1f ps at global route is under %.1f ps" $slack $level(route_slack_floor)]
+}
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -37,5 +46,9 @@ detailed_route -output_drc $flow(reports)/route.drc.rpt \
 filler_placement $tech(fill_cells)
 global_connect
 check_placement
-
 flow_save route
+
+# Extraction drops the router's patches, so it comes after the save
+extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
+flow_report route
+report_checks -path_delay min -group_path_count 5 > $flow(reports)/route.hold.rpt
