@@ -63,8 +63,8 @@ S2   After a core reset alone the head is     medium   The head is not valid unt
                                                        before it get NO_HEAD.
 S3   An error response cannot be told from a  medium   Data bit 63 of an ordered-append bench ``ordered``
      counter value of zero.                            response is the error bit.
-S4   A ring read has no slot for its reply,   medium   An 11-byte packet with the read  bench ``ring`` (BUSY for a
-     and a second packet can arrive while a            data five cycles after the read  second packet)
+S4   A ring read has no slot for its reply,   medium   An 11-byte packet with the read  bench ``register_ring`` (BUSY
+     and a second packet can arrive while a            data five cycles after the read  for a second packet)
      crossing is open.                                 launch, and a BUSY status.
 S5   A core reset during a ring access        medium   Core reset state synchronized    bench ``core_reset`` (ring
      repeats the access or hangs the node.             into ``rr_clk``; the access ends access during core reset)

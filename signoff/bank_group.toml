@@ -8,8 +8,8 @@ design  = "designs/bank_group.json"
 
 [files]
 synth = "build/bank_group/synth/netlist.v"
-def   = "build/bank_group/final.def"
-gds   = "build/bank_group/final.gds"
+def   = "build/bank_group/route.def"
+gds   = "build/bank_group/bank_group.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -8,8 +8,8 @@ design  = "designs/data_share.json"
 
 [files]
 synth = "build/data_share/synth/netlist.v"
-def   = "build/data_share/final.def"
-gds   = "build/data_share/final.gds"
+def   = "build/data_share/route.def"
+gds   = "build/data_share/data_share.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -38,7 +38,7 @@ model = ["model/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "bank_group"
 lef  = "build/bank_group/abstract/bank_group.lef"
-gds  = "build/bank_group/final.gds"
+gds  = "build/bank_group/bank_group.gds"
 lib  = { slow = "build/bank_group/abstract/bank_group_slow.lib", typical = "build/bank_group/abstract/bank_group_typical.lib", fast = "build/bank_group/abstract/bank_group_fast.lib" }
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,88 @@
+.. ===========================================================================
+.. integration.rst
+.. What chip integration needs from the block
+.. ===========================================================================
+
+====================================
+Global Data Share: Integration Notes
+====================================
+
+1. Block
+========
+
+``data_share`` is delivered as one hard macro with the four bank groups
+inside it. Its ports and their behaviour are given in the interface
+reference, and its floorplan and budgets in the block plan. This note
+lists what the chip must provide around it and what it gets from the
+block's build.
+
+2. Clocks and Resets
+====================
+
+The rules that the chip must keep are given in the following table.
+
+======================= =====================================================
+Item                    Rule
+======================= =====================================================
+``clk``                 900 ps at SS; the clock root is at the south end of
+                        the corridor, near the ``clk`` pin
+``rr_clk``              4 ns, asynchronous to ``clk``; ``clk`` must run at
+                        least twice as fast as ``rr_clk`` for ring replies
+                        to arrive in their slots
+``rst_n``               may be asserted at any time; released synchronously
+                        inside; ``rr_clk`` must run for at least three cycles
+                        while the core is in reset after power-up
+``rr_rst_n``            synchronous to ``rr_clk`` from the ring master, and
+                        timed like the other ring inputs (2.0 ns)
+scan                    both clocks at 10 ns with ``scan_en`` at 1
+======================= =====================================================
+
+3. Dispatcher and Requesters
+============================
+
+The dispatcher must number waves consecutively modulo 2^16, send exactly
+one record for each wave, and, after a core reset, send no record of a
+new wave until every wave recorded before the reset has ended. Every
+recorded wave must send exactly one ordered append. A requester matches
+responses by tag, and may hold ``rsp_ready`` low for as long as it
+needs, since ordered appends do not reserve response entries at issue.
+
+4. Register Ring
+================
+
+The node's address is the top-level parameter ``NODE_ADDRESS`` (default
+``8'h40``). The ring master sends 11-byte packets to the node and leaves
+at least one idle cycle between packets, as the interface reference
+gives. The node adds one ``rr_clk`` cycle of latency to every byte that
+passes it.
+
+5. Physical
+===========
+
+The physical facts that integration needs are given in the following
+table.
+
+======================= =====================================================
+Item                    Value
+======================= =====================================================
+outline                 L-shaped, the northeast quarter removed for the wave
+                        dispatcher
+pins                    requester ports on the south edge, port 0 at the
+                        west; dispatcher on the two notch edges near the
+                        inner corner; ring and scan on the west edge
+routing                 signals on M1 to M7; M8 and M9 carry power only
+supplies                ``VDD`` and ``VSS`` on M9 straps, fed from 16 um bump
+                        pads on a 50 um pitch for each rail
+static drop             2.2% of the supply inside the top and 0.8% inside a
+                        bank group, so 3% in all
+======================= =====================================================
+
+6. Views
+========
+
+``make views`` builds the hand-off views of each level into
+``build/handoff/``: the GDS, the LEF abstract, a Liberty file for each
+corner (slow, typical, fast, each written in a session of its own from
+constraints without a driving cell), the routed netlist, the extracted
+SPEF and the constraints of each mode. Figures that rest on the SRAM
+views are estimates, because those views are typical only.

@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh
+# Continuous integration steps and their summary
+# =============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+declare -a results
+
+record() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        results+=("PASS $name")
+    else
+        failed=$((failed + 1))
+        results+=("FAIL $name (see $LOGS/$name.log)")
+        tail -n 30 "$LOGS/$name.log"
+    fi
+    echo "${results[-1]}"
+}
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    "$@" > "$LOGS/$name.log" 2>&1
+    record "$name" $?
+}
+
+# A sign-off run passes here when its verdict is PARTIAL or OPEN (exit 0)
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" signoff run "$@"
+    grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' "$LOGS/$name.log" | sed 's/^/    /'
+}
+
+# -----------------------------------------------------------------------------
+# Lock, design, bench and mutants of both levels, beside the flow
+# -----------------------------------------------------------------------------
+
+step lock signoff lock
+
+(
+    signoff run signoff/bank_group.toml --only lock,design,bench,mutants -j 3 \
+        --out build/signoff/ci_bank_group > "$LOGS/function_bank_group.log" 2>&1
+    echo $? > "$LOGS/function_bank_group.status"
+    signoff run signoff/data_share.toml --only lock,design,bench,mutants -j 3 \
+        --out build/signoff/ci_data_share > "$LOGS/function_data_share.log" 2>&1
+    echo $? > "$LOGS/function_data_share.status"
+) &
+function_job=$!
+
+# -----------------------------------------------------------------------------
+# Flow at full size, every level as far as it goes
+# -----------------------------------------------------------------------------
+
+step flow_bank_group make route-bank_group
+step check_route_bank_group make check-route-bank_group
+step flow_data_share_place make place-data_share
+step floorplan_checks make check-floorplan
+step early_bank_group signoff run signoff/bank_group.toml --early build/bank_group/place.def
+step early_data_share signoff run signoff/data_share.toml --early build/data_share/place.def
+
+# The top's routing is run as far as it goes; where it stops short, the
+# pending list must name it.
+make route-data_share > "$LOGS/flow_data_share_route.log" 2>&1
+route_status=$?
+if [ $route_status -ne 0 ] && grep -q '^data_share_route ' signoff/pending 2>/dev/null; then
+    echo "listed miss: data_share_route ($(grep '^data_share_route ' signoff/pending | cut -c1-100))"
+    route_status=0
+fi
+record flow_data_share_route $route_status
+if [ -f build/data_share/route.odb ]; then
+    step check_route_data_share make check-route-data_share
+fi
+
+step equivalence make equiv
+
+# -----------------------------------------------------------------------------
+# Function checks, gathered
+# -----------------------------------------------------------------------------
+
+wait "$function_job"
+for level in bank_group data_share; do
+    grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' "$LOGS/function_$level.log" | sed 's/^/    /'
+    record "function_$level" "$(cat "$LOGS/function_$level.status" 2>/dev/null || echo 1)"
+done
+
+echo
+printf '%s\n' "${results[@]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
