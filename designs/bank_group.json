@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/bank_group/func.sdc",
-      "constraints/bank_group/shift.sdc"
+      "constraints/bank_group/func.sdc"
     ]
   },
   "goal": {

@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/data_share/func.sdc",
-      "constraints/data_share/shift.sdc"
+      "constraints/data_share/func.sdc"
     ]
   },
   "goal": {

@@ -43,7 +43,10 @@ scan                    both clocks at 10 ns with ``scan_en`` at 1
 The dispatcher must number waves consecutively modulo 2^16, send exactly
 one record for each wave, and, after a core reset, send no record of a
 new wave until every wave recorded before the reset has ended. Every
-recorded wave must send exactly one ordered append. A requester matches
+recorded wave must send exactly one ordered append, and it may send it
+before its record is accepted only when the first record after the last
+core reset has been accepted and its ID is less than 128 ahead of the
+head. Launching each wave only after its record is accepted meets this. A requester matches
 responses by tag, and may hold ``rsp_ready`` low for as long as it
 needs, since ordered appends do not reserve response entries at issue.
 

@@ -215,6 +215,13 @@ by one. Every later record is written into the slot of the tail, and the
 tail advances by one. The dispatcher must not send records of new waves
 after a core reset until every wave recorded before it has ended.
 
+A wave may send its ordered append before its record has been accepted
+only when the first record after the last core reset has been accepted
+and the wave's ID is less than 128 ahead of the head. Otherwise the
+append is refused (NO_HEAD or WINDOW), its slot is never filled, and the
+head stops there. A dispatcher that launches each wave only after its
+record has been accepted meets this rule.
+
 5.2 Ordered append requests
 ---------------------------
 
