@@ -14,3 +14,6 @@ define synthesize
 	SYNTH_BLACKBOX="$(5)" SYNTH_BOX_LIBS="$(6)" \
 	gatesyn --run-record $(4)/run.json tools/synth.tcl > $(7) 2>&1
 endef
+
+# Proofs and gate-level simulation
+include tools/equiv.mk tools/gatesim.mk

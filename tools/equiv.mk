@@ -1,0 +1,14 @@
+# =============================================================================
+# equiv.mk
+# Equivalence proof with eqcheck
+# =============================================================================
+
+# Wall budget of one proof in seconds; a run that ends without an answer fails
+EQUIV_WALL_S ?= 1200
+
+# One shell command:
+# $(call prove,TOP,NETLIST,WORK_DIR,RTL,BLACKBOXES,CLOCKS,SCAN_OUTPUTS)
+define prove
+TECH_DIR=$(TECH_DIR) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+tools/equiv.sh $(1) "$(2)" $(3) "$(4)" "$(5)" "$(6)" "$(7)"
+endef
