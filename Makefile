@@ -17,6 +17,7 @@ include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
 -include signoff/signoff.mk
+include verif/verif.mk
 
 # -----------------------------------------------------------------------------
 # One stage of one level

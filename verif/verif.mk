@@ -1,0 +1,139 @@
+# =============================================================================
+# verif.mk
+# Equivalence, scan shift and reset checks of the netlists
+# =============================================================================
+
+ifndef DATA_SHARE_RTL
+include rtl/sources.mk
+endif
+
+BUILD       ?= build
+TECH_DIR    ?= $(BUILD)/tech
+VERIF_BUILD := $(BUILD)/verif
+VERIF_KIT   ?= $(FLOW_HOME)/platforms/asap7
+
+# The per-level targets are pattern rules, which make skips for phony names
+.PHONY: verif equiv scan-sim reset-sim verif-faults
+
+verif: equiv scan-sim reset-sim verif-faults
+
+# The last netlist of the flow at a level: the routed one, else the latest
+# stage's. A later stage's file that is older than an earlier one's is left
+# from a previous run and is passed over. Every stage from placement on holds
+# the stitched chains.
+last_netlist = $(shell last=; for stage in place cts route; do netlist=$(BUILD)/$(1)/$$stage.v; \
+    if [ -f $$netlist ] && { [ -z "$$last" ] || ! [ $$netlist -ot $$last ]; }; then last=$$netlist; fi; done; echo $$last)
+
+# A check without its netlist fails
+need_netlist = @$(if $(2),true,echo "FAIL $(1): no netlist of the flow found in $(BUILD)"; exit 1)
+
+# -----------------------------------------------------------------------------
+# Equivalence with the RTL
+# -----------------------------------------------------------------------------
+
+# Scan ports are compared in functional mode, with scan_en held at 0. The
+# stitched scan_out is taken off both designs; scan_part_out passes the groups'
+# chains through and stays compared. The top proves the group as a box.
+EQUIV_RTL_bank_group    := $(BANK_GROUP_RTL)
+EQUIV_RTL_data_share    := $(DATA_SHARE_RTL)
+EQUIV_BOXES_data_share  := bank_group
+EQUIV_CLOCKS_bank_group := clk
+EQUIV_CLOCKS_data_share := clk rr_clk
+
+equiv: equiv-bank_group equiv-data_share
+
+equiv-%:
+	$(call need_netlist,equiv $*,$(call last_netlist,$*))
+	@$(call prove,$*,$(call last_netlist,$*),$(VERIF_BUILD)/equiv/$*,$(EQUIV_RTL_$*),$(EQUIV_BOXES_$*),$(EQUIV_CLOCKS_$*),scan_out)
+
+# -----------------------------------------------------------------------------
+# Cell models
+# -----------------------------------------------------------------------------
+
+# The kit's RVT models with LVT and SLVT names, written at run time. dff.v of
+# the kit is a two-state stand-in and is left out.
+VERIF_KIT_MODELS := $(wildcard $(VERIF_KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(VERIF_KIT)/verilog/stdcell/empty.v
+VERIF_SHIM       := $(VERIF_BUILD)/cells/shim.v
+VERIF_CELLS       = $(VERIF_KIT_MODELS) $(VERIF_SHIM) $(MACRO_MODELS)
+
+$(VERIF_SHIM): verif/cell_shim.py
+	@mkdir -p $(@D)
+	@python3 verif/cell_shim.py $@ $(VERIF_KIT_MODELS) > $(@D)/shim.log
+
+# Netlists that a level's simulation reads: the top takes the groups' too
+SIM_NETLISTS_bank_group  = $(call last_netlist,bank_group)
+SIM_NETLISTS_data_share  = $(call last_netlist,bank_group) $(call last_netlist,data_share)
+SIM_DEFINES_data_share  := DATA_SHARE
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+# Chains per clock, as the layout stitches them. The top adds four copies of
+# the group's 16 chains through scan_part_in and scan_part_out.
+SCAN_CHAINS_bank_group := clk=16
+SCAN_CHAINS_data_share := clk=7,rr_clk=1
+SCAN_BLOCK_bank_group  :=
+SCAN_BLOCK_data_share   = --block $(call last_netlist,bank_group) --block-chains $(SCAN_CHAINS_bank_group) --copies 4
+
+# One shell command: $(call scan_shift,LEVEL,NETLISTS,LEVEL_NETLIST,BLOCK_ARGS,DIR)
+define scan_shift
+mkdir -p $(5); \
+python3 verif/scan_plan.py -o $(5)/plan.hex --netlist $(3) --chains $(SCAN_CHAINS_$(1)) $(4) > $(5)/plan.log 2>&1 \
+    || { cat $(5)/plan.log; echo "FAIL scan_sim $(1): no chain plan"; exit 1; }; \
+$(call gate_sim,scan_sim $(1),scan_shift_tb,$(SIM_DEFINES_$(1)),$(VERIF_CELLS) verif/scan_shift_tb.sv $(2),+plan=$(5)/plan.hex,$(5)/sim.log)
+endef
+
+scan-sim: scan-sim-bank_group scan-sim-data_share
+
+scan-sim-%: $(VERIF_SHIM)
+	$(call need_netlist,scan_sim $*,$(call last_netlist,$*))
+	$(call need_netlist,scan_sim $*,$(call last_netlist,bank_group))
+	@echo "scan_sim $*: $(SIM_NETLISTS_$*)"
+	@$(call scan_shift,$*,$(SIM_NETLISTS_$*),$(call last_netlist,$*),$(SCAN_BLOCK_$*),$(VERIF_BUILD)/scan/$*)
+
+# -----------------------------------------------------------------------------
+# Reset from X
+# -----------------------------------------------------------------------------
+
+reset-sim: reset-sim-bank_group reset-sim-data_share
+
+reset-sim-%: $(VERIF_SHIM)
+	$(call need_netlist,reset_sim $*,$(call last_netlist,$*))
+	$(call need_netlist,reset_sim $*,$(call last_netlist,bank_group))
+	@echo "reset_sim $*: $(SIM_NETLISTS_$*)"
+	@$(call gate_sim,reset_sim $*,reset_tb,$(SIM_DEFINES_$*),$(VERIF_CELLS) verif/reset_tb.sv $(SIM_NETLISTS_$*),,$(VERIF_BUILD)/reset/$*/sim.log)
+
+# -----------------------------------------------------------------------------
+# Faulty netlists
+# -----------------------------------------------------------------------------
+
+# Each check must fail on a faulty copy of the group's netlist: a gate of
+# another function, two chain links swapped, a scan input tied, and a control
+# flop that loses its reset.
+FAULT_DIR := $(VERIF_BUILD)/faults
+
+# The faulty run must fail with a line that matches PATTERN.
+# $(call expect_failure,FAULT,CHECK,PATTERN,COMMAND)
+define expect_failure
+@( $(4) ) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+if [ $$status -eq 0 ]; then echo "FAIL fault $(1): the $(2) check passed the faulty netlist"; exit 1; fi; \
+if ! grep -qE '$(3)' $(FAULT_DIR)/$(1).log; then \
+    echo "FAIL fault $(1): the $(2) check stopped for another reason (see $(FAULT_DIR)/$(1).log)"; exit 1; fi; \
+echo "PASS fault $(1): the $(2) check fails as it must"; \
+grep -m 2 '^FAIL' $(FAULT_DIR)/$(1).log | sed 's/^/    /'
+endef
+
+verif-faults: $(VERIF_SHIM)
+	$(call need_netlist,verif_faults,$(call last_netlist,bank_group))
+	@mkdir -p $(FAULT_DIR)
+	@python3 tests/cases/netlist_faults.py $(call last_netlist,bank_group) $(FAULT_DIR) --control 'req_credit[0]' \
+	    > $(FAULT_DIR)/faults.log
+	$(call expect_failure,gate_function,equivalence,not equivalent,\
+	    $(call prove,bank_group,$(FAULT_DIR)/gate_function.v,$(VERIF_BUILD)/equiv/fault,$(EQUIV_RTL_bank_group),,clk,scan_out))
+	$(call expect_failure,chain_swap,scan shift,^FAIL scan_chain,\
+	    $(call scan_shift,bank_group,$(FAULT_DIR)/chain_swap.v,$(FAULT_DIR)/chain_swap.v,,$(VERIF_BUILD)/scan/fault_chain_swap))
+	$(call expect_failure,scan_in_tied,scan shift,^FAIL scan_chain,\
+	    $(call scan_shift,bank_group,$(FAULT_DIR)/scan_in_tied.v,$(FAULT_DIR)/scan_in_tied.v,,$(VERIF_BUILD)/scan/fault_scan_in_tied))
+	$(call expect_failure,lost_reset,reset,^FAIL reset,\
+	    $(call gate_sim,reset_sim fault,reset_tb,,$(VERIF_CELLS) verif/reset_tb.sv $(FAULT_DIR)/lost_reset.v,,$(VERIF_BUILD)/reset/fault_lost_reset/sim.log))
