@@ -81,7 +81,7 @@ if [ -f build/data_share/route.odb ]; then
     step check_route_data_share make check-route-data_share
 fi
 
-step equivalence make equiv
+step verification make verif
 
 # -----------------------------------------------------------------------------
 # Function checks, gathered
