@@ -10,7 +10,7 @@ TECH_DIR := $(BUILD)/tech
 ABSTRACT_STAGE ?= route
 ABSTRACT_CORNERS := slow fast typical
 
-.PHONY: FORCE tech synth floorplan place cts route abstract pictures gds check-floorplan
+.PHONY: FORCE tech synth floorplan place cts route abstract pictures gds bumps check-floorplan
 FORCE:
 
 # -----------------------------------------------------------------------------
@@ -103,6 +103,10 @@ $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb
 	LEVEL_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/$$*.def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1
 
+$(BUILD)/$(1)/%_clock.png: $(BUILD)/$(1)/%.odb
+	LEVEL_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/$$*.def PICTURE_PNG=$$@ PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture_$$*_clock.log 2>&1
+
 pictures: $(BUILD)/$(1)/place.png $(BUILD)/$(1)/route.png
 endef
 
@@ -153,6 +157,88 @@ $(BUILD)/bank_group/bank_group.gds: $(BUILD)/bank_group/route.odb
 gds: $(BUILD)/bank_group/bank_group.gds
 
 # -----------------------------------------------------------------------------
+# Top stream
+# -----------------------------------------------------------------------------
+
+# The top is streamed with the group's cell left empty, and the group's own
+# stream then fills that cell, so that the four groups stand as instances of
+# one cell. The register file has no layout and stays an empty cell.
+TOP_LEFS := $(KIT_LEFS) $(KIT)/lef/fakeregfile_128x64.lef $(BLOCK_VIEWS)/bank_group.lef
+
+$(BUILD)/data_share/data_share.gds: $(BUILD)/data_share/route.odb $(BUILD)/bank_group/bank_group.gds flow/merge_gds.py
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	    $(KIT)/KLayout/asap7.lyt > $(BUILD)/data_share/stream.lyt
+	GDS_ALLOW_EMPTY='fake.*|bank_group' QT_QPA_PLATFORM=offscreen klayout -zz \
+	    -rd design_name=data_share -rd in_def=$(BUILD)/data_share/route.def \
+	    -rd in_files="$(KIT_CELL_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(BUILD)/data_share/stream.lyt -rd out_file=$(BUILD)/data_share/top_only.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/data_share/logs/stream.log 2>&1
+	python3 flow/merge_gds.py $(BUILD)/data_share/top_only.gds $@ $(BUILD)/bank_group/bank_group.gds \
+	    >> $(BUILD)/data_share/logs/stream.log 2>&1
+
+gds: $(BUILD)/data_share/data_share.gds
+
+# -----------------------------------------------------------------------------
+# Top supply bumps
+# -----------------------------------------------------------------------------
+
+# Feed points of the static drop, on the M9 straps that the floorplan lays
+$(BUILD)/data_share/bumps.toml: $(BUILD)/data_share/floorplan.odb flow/data_share/bumps.py
+	python3 flow/data_share/bumps.py $(BUILD)/data_share/floorplan.def $@
+
+bumps: $(BUILD)/data_share/bumps.toml
+
+# -----------------------------------------------------------------------------
+# Top views
+# -----------------------------------------------------------------------------
+
+TOP_VIEWS := $(BUILD)/data_share/abstract
+
+$(BUILD)/data_share/abstract.sdc: constraints/data_share/func.sdc
+	sed '/set_driving_cell/d' $< > $@
+
+$(TOP_VIEWS)/data_share.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_VIEWS)/data_share_$(corner).lib) &: \
+        $(BUILD)/data_share/route.odb $(BUILD)/data_share/abstract.sdc flow/stages/abstract.tcl
+	$(foreach corner,$(ABSTRACT_CORNERS),\
+	LEVEL_DIR=$(BUILD)/data_share FLOW_SDC=$(BUILD)/data_share/abstract.sdc FLOW_STAGE=route FLOW_CORNER=$(corner) \
+	$(PNR) flow/stages/abstract.tcl > $(BUILD)/data_share/logs/abstract_$(corner).log 2>&1 &&) true
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# Each level hands off its stream, abstract, timing view at each corner,
+# routed netlist, parasitics extracted at each corner and the SDC of each mode.
+HANDOFF := $(BUILD)/handoff
+VIEWS_bank_group := $(BLOCK_VIEWS)
+VIEWS_data_share := $(TOP_VIEWS)
+FLOW_BLOCKS_bank_group :=
+FLOW_BLOCKS_data_share := bank_group
+
+# $(call handoff_rules,LEVEL)
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).v $(foreach corner,$(ABSTRACT_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
+        $(BUILD)/$(1)/route.odb flow/stages/views.tcl
+	@mkdir -p $(HANDOFF)/$(1)
+	$(foreach corner,$(ABSTRACT_CORNERS),\
+	FLOW_LEVEL=$(1) FLOW_BLOCKS=$(FLOW_BLOCKS_$(1)) BLOCK_DIR_bank_group=$(BLOCK_VIEWS) \
+	LEVEL_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)/func.sdc FLOW_CORNER=$(corner) VIEW_DIR=$(HANDOFF)/$(1) \
+	$(PNR) flow/stages/views.tcl > $(BUILD)/$(1)/logs/views_$(corner).log 2>&1 &&) true
+
+views-$(1): $(HANDOFF)/$(1)/$(1).v $(BUILD)/$(1)/$(1).gds \
+        $(VIEWS_$(1))/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(VIEWS_$(1))/$(1)_$(corner).lib)
+	cp $(BUILD)/$(1)/$(1).gds $(VIEWS_$(1))/$(1).lef $(HANDOFF)/$(1)/
+	cp $(foreach corner,$(ABSTRACT_CORNERS),$(VIEWS_$(1))/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	for mode in func shift; do cp constraints/$(1)/$$$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$$$mode.sdc; done
+	@ls $(HANDOFF)/$(1)
+endef
+
+$(foreach level,bank_group data_share,$(eval $(call handoff_rules,$(level))))
+
+.PHONY: views $(addprefix views-,bank_group data_share)
+views: views-bank_group views-data_share
+
+# -----------------------------------------------------------------------------
 # Floorplan check
 # -----------------------------------------------------------------------------
 
@@ -176,3 +262,39 @@ check-floorplan: $(BUILD)/bank_group/place.odb $(BUILD)/data_share/place.odb
 	    fi; \
 	    echo "faulty $$fault.def fails as it must"; \
 	done
+
+# -----------------------------------------------------------------------------
+# Wire correlation
+# -----------------------------------------------------------------------------
+
+# Each routed level is timed with the estimates of the stages before routing
+# and with extraction. The fit reads the routed bank group and rewrites the
+# table that the technology set-up copies into rc.tcl. Neither rebuilds a
+# stage: both read the routed database that is there.
+CORRELATION       ?= $(BUILD)/correlation
+CORRELATE_RC      ?= $(TECH_DIR)/rc.tcl
+CORRELATE_THREADS ?= 4
+CORRELATE_BLOCKS_bank_group :=
+CORRELATE_BLOCKS_data_share := bank_group
+
+# $(call correlate_rules,LEVEL)
+define correlate_rules
+correlate-$(1): $(TECH_DIR)/tech.tcl
+	@mkdir -p $(CORRELATION)/$(1)
+	@FLOW_LEVEL=$(1) FLOW_BLOCKS=$(CORRELATE_BLOCKS_$(1)) BLOCK_DIR_bank_group=$(BLOCK_VIEWS) \
+	TECH_DIR=$(TECH_DIR) FLOW_DIR=flow LEVEL_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)/func.sdc \
+	CORRELATE_DIR=$(CORRELATION)/$(1) CORRELATE_RC=$(CORRELATE_RC) CORRELATE_THREADS=$(CORRELATE_THREADS) \
+	$(PNR) flow/tech/correlate.tcl > $(CORRELATION)/$(1)/correlate.log 2>&1; status=$$$$?; \
+	grep -E '^(PASS|FAIL|Error)' $(CORRELATION)/$(1)/correlate.log; exit $$$$status
+endef
+
+$(foreach level,bank_group data_share,$(eval $(call correlate_rules,$(level))))
+
+fit-rc: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(CORRELATION)/fit
+	FLOW_LEVEL=bank_group FLOW_BLOCKS= TECH_DIR=$(TECH_DIR) FLOW_DIR=flow LEVEL_DIR=$(BUILD)/bank_group \
+	FLOW_SDC=constraints/bank_group/func.sdc FIT_BASE=$(KIT)/setRC.tcl FIT_TABLE=$(CORRELATION)/fit/rc_fitted.tcl \
+	CORRELATE_THREADS=$(CORRELATE_THREADS) $(PNR) flow/tech/fit_rc.tcl > $(CORRELATION)/fit/fit.log 2>&1
+	cp $(CORRELATION)/fit/rc_fitted.tcl flow/tech/rc_fitted.tcl
+
+.PHONY: fit-rc correlate-bank_group correlate-data_share

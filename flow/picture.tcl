@@ -18,4 +18,10 @@ read_def $env(PICTURE_DEF)
 set block [ord::get_db_block]
 set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
 set width [expr {max(1200, int(5 * $die_width))}]
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(PICTURE_PNG)
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+
+# A picture of the clock nets shows them alone over the cells
+if {[info exists env(PICTURE_CLOCK)]} {
+    foreach kind {Signal Reset Scan Analog} { lappend options -display_option [list Nets/$kind false] }
+}
+save_image -width $width {*}$options $env(PICTURE_PNG)

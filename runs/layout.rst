@@ -228,20 +228,157 @@ did not lower the skew below 171 ps, and a tree without the non-default
 rule on its trunks still reached 591 ps. Detailed routing of the top is
 therefore held back.
 
+3.4 Clock trunk
+---------------
+
+The clock nets of run F were compared between the placement estimate and
+global routing. Most leaf nets came out 1.4 to 1.5 times their estimated
+capacitance, and upper nets of the tree up to 3.7 times. The worst,
+``clknet_2_0_0_clk``, joins a buffer in the corridor at (135.2, 143.5) um
+to one just below the pin edge of ``u_group0`` at (118.4, 77.4) um. Its
+global route runs east to x = 176 um, down the corridor to y = 11 um, west
+under the group and back up, around the crowded strip below the group's
+pins. The tree builder had made a tree of twelve levels whose upper nets
+climb the corridor and come back down, so that many of them cross that
+strip. The capacitance of the worst nets is given below (fF, estimate then
+global route).
+
+::
+
+    clknet_2_0_0_clk          14.1   51.6
+    clknet_2_1_0_clk          13.9   42.8
+    clknet_2_0_0__022555_     22.1   55.9
+
+The top therefore builds its own trunk (``flow/data_share/clock.tcl``). A
+BUFx24 root stands at the clock pin, and spine buffers stand in the middle
+of the band west and east of the corridor, in the middle of the corridor
+and in the north band. Ten taps are fed from the spine, five along the
+band, two in the corridor and three in the north band, and each sink of
+the clock pin moves to its nearest tap. The trunk nets keep to M6 and M7
+with double spacing. The tree builder then works below the taps
+(``-clk_nets``), first on the nets behind the 185 clock gates and then on
+the taps, so that the trees below the taps count the time behind each
+gate. Each tap's tree is balanced on its own, so the early taps then get
+BUFx4 delay buffers, about 26 ps each, up to the latest mean arrival at a
+tap's registers.
+
+The trunk holds its timing through global routing. In run H the arrival at
+every tap moved by at most 5 ps between the placement estimate and global
+routing, and the mean arrival at each tap's registers by 10 to 30 ps,
+where run F's registers moved by up to 200 ps. The taps' means were 379 to
+520 ps as built, and 524 to 536 ps once evened out.
+
+The figures at the slow corner are given in the following table. Run G is
+run F with the tree's upper nets held to M6 and M7. Run H has the own
+trunk with its taps as built, and run I the taps evened out and area at a
+higher price in the repair on global routes (``-area_per_period 10``).
+Run J is run I with leaves of 40 sinks and a slew aim of 50 ps behind the
+clock gates and the register files' read clocks one level further up. Run
+K adds a second repair pass to run J, and run L repairs in two rounds with
+an incremental route between them. Run M is run I with the repairs of
+run L. Runs G and H were run by the stage scripts in a scratch folder,
+the others by ``make build/data_share/route.odb``.
+
+=================== ===== ======= ======= ======= ======= ======= ======= ======= =======
+Stage, figure       Unit  Run F   Run G   Run H   Run I   Run J   Run K   Run L   Run M
+=================== ===== ======= ======= ======= ======= ======= ======= ======= =======
+tree, setup WNS     ps    -57.7   -56.0   -61.7   -46.1   -39.0   -39.0   -39.0   -46.1
+tree, setup TNS     ps    -20,538 -17,528 -7,921  -13,561 -8,849  -8,849  -8,849  -13,561
+tree, hold WNS      ps    +10.0   +9.0    +10.0   +4.3    +10.0   +10.0   +10.0   +4.3
+tree, instances           82,373  82,787  87,633  86,862  87,423  87,423  87,423  86,862
+global route, WNS   ps    -300.3  -410.7  -372.2  -378.6  -428.7  -428.7  -428.7  -378.6
+repaired, WNS       ps    -128.4  -195.1  -143.8  -81.8   -209.3  -210.0  -144.6  -155.5
+repaired, TNS       ps    -28,213 -5,764  -6,811  -1,057  -5,898  -5,607  -8,297  -1,359
+repaired, hold WNS  ps    -8.7    +10.0   +4.4    +10.0   -0.4    +2.7    +7.9    +2.8
+repaired, instances       98,422  97,628  102,811 94,788  101,560 102,546 102,952 95,547
+repaired, SLVT      %     23.0    23.4    21.6    16.8    20.6    20.4    21.6    20.2
+repaired, util.     %     59.5    59.5    59.9    59.6            60.0    60.1    59.8
+=================== ===== ======= ======= ======= ======= ======= ======= ======= =======
+
+The trunk cut the spread of clock arrivals that routing adds, but the top
+still stops at the gate. Two causes remain. First, the clock gates on the
+failing paths are reached 160 to 260 ps before the mean arrival at the
+registers, and the enables of the gates in the port stages (``req_valid``
+to ``u_port_stage.u_clock_gate``) and in the staging registers keep
+missing. The wider leaves of run J did not move this (232 ps against
+239 ps). Second, the repairs on global routes are undone by the incremental route
+that follows them. In run K the repair ended at -44.8 ps by its own
+timing, and the incremental route of its new wires behind the corridor's
+foot left -210.0 ps. The worst ends then change from run to run: in run J
+an input path to the stage of port 2, whose register stands 230 um from
+its pin, and in run I the response bit 6 of ``u_group2``. Global routing
+also left one to three gcell edges with more wires than free tracks in
+every run with the own trunk, all at the foot of the corridor, where up
+to 137% of the tracks are asked for near (202.9, 76.4) um.
+
+The flow holds run I's settings. Made again last, they gave run I's
+figures to the tenth of a picosecond, so the differences between the
+runs come from their settings. The end-of-flow check, run on the global route, lists 664
+unconstrained endpoints. Of these, 576 are the data inputs of
+``u_corridor.ports[*].group_data``, which take ``u_group3``'s responses,
+and they are unconstrained at placement as well.
+
+Two trials were stopped at the tree. The builder run once on the taps and
+the gated nets together left the registers 439 ps apart (WNS -105.7 ps),
+since the taps' trees then did not see the time behind the gates. The
+stock tree with leaves of 40 sinks and a slew aim of 50 ps grew to 14
+levels, with latencies of 218 to 420 ps (WNS -69.9 ps).
+
+3.5 Supply bumps
+----------------
+
+The top's grid carries M5 and M6 straps over its own rows, M7 straps that
+drop onto the groups' M6 supply pins, and M8 and M9 straps of 1.6 um on a
+21.6 um pitch. ``flow/data_share/bumps.py`` writes the feed points of the
+static drop from the M9 straps of the top's DEF (``make bumps``, written
+to ``build/data_share/bumps.toml`` as ``sources.VDD`` and ``sources.VSS``
+of the [power] table). Each rail has a 16 um pad every 50 um, the VSS pads
+half a pitch off the VDD pads in both directions. A pad stands on the
+strap of its rail nearest its grid point, at most 10.8 um away, and is fed
+at three points on that strap, 5.4 um apart. Pads that do not lie wholly
+inside the L-shaped die are left out, which leaves 63 pads a rail. The
+script stops on a DEF without M9 straps, as on the group's.
+
+3.6 Stream and hand-off views
+-----------------------------
+
+The top's stream is made in two steps (``make gds``). The routed DEF is
+streamed with the group's cell left empty, and ``flow/merge_gds.py`` then
+fills that cell from the group's own stream, so that the four groups stand
+as instances of one cell. Tried on the top's floorplan, the merge filled
+the group's cell under its four instances and doubled no shape of the
+standard cells. ``make views`` copies each level's stream,
+abstract, timing view at each corner, routed netlist, parasitics extracted
+at each corner and the SDC of each mode into ``build/handoff/LEVEL/``. The
+group's set was made from its routed layout. The top's set, its stream and
+its pictures wait for its detailed route, which the gate held back in
+every run above.
+
 4. Open Items
 =============
 
 The following items are open.
 
-* The top's clock tree: the trunk delays at global route are far above
-  the placement estimate that the tree was built on, and the top misses
-  by 128 ps after repair. A trunk of its own along the band and the
-  corridor, with the tree built below its taps, is the next step.
+* The top misses the route gate. With its own clock trunk the best run
+  ended at -81.8 ps after the repair on global routes (run I), and runs
+  of the same kind ended between -144.6 and -210.0 ps. The clock gates
+  on the failing paths lead their registers by 160 to 260 ps, and the
+  incremental route behind each repair slows the repaired paths at the
+  corridor's foot by up to 165 ps. The foot asks for up to 137% of its
+  tracks, and one or two gcell edges there keep more wires than free
+  tracks. A wider foot, the port stages held near their pins, and
+  shallower trees behind the port stages' clock gates are the next
+  steps.
+* The top's detailed route, stream, views and pictures of the routed top
+  have not been made.
+* The flow leaves 576 registers of ``u_corridor.ports[*].group_data``
+  unconstrained, whose data come from ``u_group3``. Their paths are
+  neither timed nor repaired in layout, and the cause is not yet known.
 * Hold buffers in the group (4,330 when routed) sit mostly behind the
   request inputs, whose minimum input delay is 0 against the mean clock
   arrival.
 * The group's clock nets are routed on M4 to M6, while the estimate
   before routing takes M5 values.
-* Not run: the early sign-off, static drop, a fit of the wire values to
-  extraction, and the rule that no chain ends on a synchronizer's first
-  stage.
+* Not run: the early sign-off, static drop, and the rule that no chain
+  ends on a synchronizer's first stage. The wire values are fitted to
+  extraction in the correlation record, but no run has used them yet.

@@ -1,20 +1,232 @@
 # =============================================================================
 # clock.tcl
-# Top level clock trees
+# Top level clock trunk and trees
 # =============================================================================
 
-# The register files hang on the register tree, not on a macro tree. The
-# groups keep their clock pins on the tree, which balances them by the
-# insertion delay that their timing views give.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The register files hang on the register tree, not on a macro tree
 set file_clocks [concat \
     [flow_detach_macro_clocks fakeregfile_128x64 wclk] \
     [flow_detach_macro_clocks fakeregfile_128x64 rclk]]
 
-clock_tree_synthesis \
+# -----------------------------------------------------------------------------
+# Trunk points
+# -----------------------------------------------------------------------------
+
+# The tree builder alone made a 12-level tree whose upper nets ran on M4 and
+# M5 through the crowded foot of the corridor, and they came out of global
+# routing with two to four times their estimated wire. The trunk is therefore
+# built here: a root at the clock pin, spine buffers along the band and up the
+# corridor, and taps that the tree builder works below. Its nets keep to M6
+# and M7 with double spacing, a setting that the database keeps for routing.
+proc um {value} { expr {double($value) / $::dbu} }
+
+set core   [$block getCoreArea]
+set group0 [[$block findInst u_group0] getBBox]
+set group1 [[$block findInst u_group1] getBBox]
+set group3 [[$block findInst u_group3] getBBox]
+set file_x [um [[[$block findInst u_order.u_pending_ram.u_macro] getBBox] xMin]]
+
+set x_min      [um [$core xMin]]
+set x_max      [um [$core xMax]]
+set band_y     [um [expr {([$core yMin] + [$group0 yMin]) / 2}]]
+set corridor_x [um [expr {([$group0 xMax] + [$group1 xMin]) / 2}]]
+set row_y0     [um [$group0 yMin]]
+set row_y1     [um [$group0 yMax]]
+set north_y    [um [expr {([$group0 yMax] + [$group3 yMin]) / 2}]]
+set top_y      [um [$group3 yMax]]
+set west_x     [expr {($x_min + $corridor_x) / 2}]
+set east_x     [expr {($corridor_x + $x_max) / 2}]
+set inner_x    [expr {($corridor_x + $file_x) / 2}]
+
+# name, parent, x, y
+set spine [list \
+    [list root      {}    $corridor_x [expr {[um [$core yMin]] + 3}]] \
+    [list west      root  $west_x     $band_y] \
+    [list east      root  $east_x     $band_y] \
+    [list corridor  root  $corridor_x [expr {($row_y0 + $row_y1) / 2}]] \
+    [list north     corridor $corridor_x $north_y]]
+
+set taps {}
+set band_pitch [expr {($x_max - $x_min) / 5}]
+for {set index 0} {$index < 5} {incr index} {
+    set x [expr {$x_min + ($index + 0.5) * $band_pitch}]
+    lappend taps [list band_$index [expr {$x < $corridor_x ? "west" : "east"}] $x $band_y]
+}
+lappend taps \
+    [list corridor_0 corridor $corridor_x [expr {$row_y0 + 0.25 * ($row_y1 - $row_y0)}]] \
+    [list corridor_1 corridor $corridor_x [expr {$row_y0 + 0.75 * ($row_y1 - $row_y0)}]] \
+    [list north_0    north    $west_x     $north_y] \
+    [list north_1    north    $inner_x    $north_y] \
+    [list north_2    north    $inner_x    [expr {($north_y + $top_y) / 2}]]
+
+# -----------------------------------------------------------------------------
+# Trunk cells and nets
+# -----------------------------------------------------------------------------
+
+set trunk_cell [[ord::get_db] findMaster $level(trunk_buffer)]
+set clock_net  [$block findNet clk]
+set sinks [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+
+proc trunk_cell {name parent_net x y} {
+    global block dbu trunk_cell
+    set inst [odb::dbInst_create $block $trunk_cell clock_trunk_$name]
+    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $parent_net
+    set net [odb::dbNet_create $block clock_trunk_${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return [list $inst $net]
+}
+
+set trunk_nets {}
+set trunk_cells {}
+set net_of [dict create {} $clock_net]
+foreach point $spine {
+    lassign $point name parent x y
+    lassign [trunk_cell $name [dict get $net_of $parent] $x $y] inst net
+    dict set net_of $name $net
+    lappend trunk_nets $net
+    lappend trunk_cells $inst
+}
+
+set tap_nets {}
+set tap_cell [dict create]
+foreach point $taps {
+    lassign $point name parent x y
+    lassign [trunk_cell $name [dict get $net_of $parent] $x $y] inst net
+    lappend tap_nets [list $net [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]]
+    dict set tap_cell $net $inst
+    lappend trunk_cells $inst
+}
+
+# Each sink of the clock pin moves to its nearest tap
+foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach tap $tap_nets {
+        lassign $tap net tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm disconnect
+    $iterm connect $best
+}
+foreach tap $tap_nets {
+    set net [lindex $tap 0]
+    puts [format "clock: %s drives %d sinks" [$net getName] [expr {[llength [$net getITerms]] - 1}]]
+}
+
+create_ndr -name clock_trunk -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers $level(trunk_layers) [get_nets [lmap net $trunk_nets { $net getName }]]
+set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+
+# -----------------------------------------------------------------------------
+# Trees below the taps
+# -----------------------------------------------------------------------------
+
+# The gated nets get their trees first, so that the trees below the taps
+# count the time behind each clock gate when they balance.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
+}
+set tree_options [list \
     -buf_list [concat $tech(clock_buffers) $tech(clock_inverters)] \
     -root_buf $tech(clock_root_buffer) \
     -sink_clustering_buffer BUFx4_ASAP7_75t_L \
     -sink_clustering_size 24 \
-    -max_skew 30
+    -max_skew 30]
+clock_tree_synthesis -clk_nets [concat $gated_nets rr_clk] {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap tap $tap_nets { [lindex $tap 0] getName }] {*}$tree_options
+
+# -----------------------------------------------------------------------------
+# Balance between taps
+# -----------------------------------------------------------------------------
+
+# Each tap's tree is balanced on its own, and the trunk reaches the taps at
+# different times, so the taps are evened out here: the latest mean arrival
+# at a tap's registers is the aim, and each early tap gets delay buffers in
+# front of it, in a few rounds. A buffer adds about the step.
+proc tap_registers {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+                lappend pins [$inst getName]/CLK
+            }
+        }
+    }
+    return $pins
+}
+
+proc tap_arrival {net} {
+    set total 0.0
+    set pins [tap_registers $net]
+    foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
+    return [expr {[llength $pins] ? $total / [llength $pins] : 0.0}]
+}
+
+set_propagated_clock [all_clocks]
+set delay_cell [[ord::get_db] findMaster $level(tap_delay_buffer)]
+set delays 0
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach tap $tap_nets {
+        set net [lindex $tap 0]
+        if {[llength [tap_registers $net]]} { dict set arrivals $net [tap_arrival $net] }
+    }
+    if {$round == 0} { set aim [tcl::mathfunc::max {*}[dict values $arrivals]] }
+    puts [format "clock: round %d, tap arrivals %s ps" $round \
+        [join [lmap {net arrival} $arrivals { format %.0f $arrival }] " "]]
+    set added 0
+    dict for {net arrival} $arrivals {
+        set steps [expr {int(round(($aim - $arrival) / $level(tap_delay_step)))}]
+        if {$steps < 1} continue
+        set tap [dict get $tap_cell $net]
+        $tap setDoNotTouch 0
+        set input [$tap findITerm A]
+        lassign [$tap getLocation] x y
+        for {set step 0} {$step < $steps} {incr step} {
+            set name clock_trunk_delay_[incr delays]
+            set inst [odb::dbInst_create $block $delay_cell $name]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set parent [$input getNet]
+            set middle [odb::dbNet_create $block ${name}_net]
+            $middle setSigType CLOCK
+            [$inst findITerm A] connect $parent
+            [$inst findITerm Y] connect $middle
+            $input disconnect
+            $input connect $middle
+            set input [$inst findITerm A]
+            lappend trunk_cells $inst
+            incr added
+        }
+    }
+    if {!$added} break
+}
+set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 
 flow_attach_macro_clocks $file_clocks BUFx12f_ASAP7_75t_L
