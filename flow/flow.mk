@@ -29,8 +29,8 @@ endef
 # Technology set-up
 # -----------------------------------------------------------------------------
 
-$(TECH_DIR)/tech.hash: flow/tech/build.tcl FORCE
-	$(call stamp,flow/tech/build.tcl,$(FLOW_HOME))
+$(TECH_DIR)/tech.hash: flow/tech/build.tcl flow/tech/rc_fitted.tcl FORCE
+	$(call stamp,flow/tech/build.tcl flow/tech/rc_fitted.tcl,$(FLOW_HOME))
 
 $(TECH_DIR)/tech.tcl: $(TECH_DIR)/tech.hash
 	tclsh flow/tech/build.tcl $(TECH_DIR)

@@ -75,14 +75,29 @@ proc scan_remove_dead {net} {
     odb::dbNet_destroy $net
 }
 
+# Each chain output leaves through a buffer of its own, as every output does.
+# The buffer is made at the first stitching and kept when the chain is
+# stitched again.
 proc scan_attach_output {port net} {
-    set bterm [[ord::get_db_block] findBTerm $port]
-    set old [$bterm getNet]
-    if {$old ne "NULL"} {
-        $bterm disconnect
-        scan_remove_dead $old
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set name [regsub -all {[][]} $port _]port_buffer
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+        set old [$bterm getNet]
+        if {$old ne "NULL"} {
+            $bterm disconnect
+            scan_remove_dead $old
+        }
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        set buffer [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm Y] connect $out
+        $bterm connect $out
     }
-    $bterm connect $net
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
 }
 
 # Flops in serpentine order over bands of the core: west to east in one band,

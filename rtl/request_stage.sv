@@ -83,8 +83,18 @@ module request_stage
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // The checks start once a reset has been seen, since the state is
+  // arbitrary before it
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       for (int p = 0; p < PORTS; p++) begin
         assert (!(load[p] && held[p] && !forward[p]))
           else $error("request_stage: port %0d loaded over a held request", p);

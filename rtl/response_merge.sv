@@ -255,8 +255,18 @@ module response_merge
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // The checks start once a reset has been seen, since the state is
+  // arbitrary before it
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (32'(count) + 32'(arrivals) <= DEPTH)
         else $error("response_merge: buffer overflow");
     end

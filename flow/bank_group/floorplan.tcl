@@ -173,3 +173,11 @@ pdngen
 # -----------------------------------------------------------------------------
 
 set_routing_layers -signal $level(signal_layers) -clock $level(clock_layers)
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Each request input and each output gets a buffer of its own, so that no
+# port meets logic directly. scan_en, held by case analysis, is skipped.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L

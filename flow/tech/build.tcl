@@ -13,7 +13,7 @@ file mkdir $out_dir
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set lef_dir  $platform/lef
-foreach path [list $platform $lib_dir $lef_dir $platform/setRC.tcl $platform/rcx_patterns.rules] {
+foreach path [list $platform $lib_dir $lef_dir $platform/rcx_patterns.rules] {
     if {![file exists $path]} { error "kit file missing: $path" }
 }
 
@@ -150,14 +150,22 @@ close $file
 # rc.tcl, per-layer values before extraction
 # -----------------------------------------------------------------------------
 
-# The platform's correlation is the starting point. It is replaced by values
-# fitted to extraction on this block once a routed layout exists.
+# The values fitted to extraction on the routed bank group replace the
+# platform's. The table's commands are copied in, so that a new fit changes
+# rc.tcl and with it the stages' stamps.
+set fitted [file join [file dirname [file normalize [info script]]] rc_fitted.tcl]
+if {![file exists $fitted]} { error "fitted wire table missing: $fitted" }
+set channel [open $fitted]
+set table [split [string trim [read $channel]] \n]
+close $channel
+set rules [lsearch -all -glob $table {# ====*}]
+if {[llength $rules] < 2} { error "$fitted has no banner" }
+set table [lrange $table [expr {[lindex $rules 1] + 1}] end]
+
 set file [open $out_dir/rc.tcl w]
-puts $file "# rc.tcl, written by flow/tech/build.tcl"
-puts $file [list source $platform/setRC.tcl]
+puts $file "# rc.tcl, written by flow/tech/build.tcl from $fitted"
 puts $file ""
-puts $file "# Clock nets are routed on M5 and above, not at the platform's 51 ohm/um"
-puts $file "set_wire_rc -clock -layer M5"
+puts $file [string trim [join $table \n]]
 puts $file ""
 puts $file "# M8 and M9 carry power only; the platform leaves them without resistance"
 puts $file "set_layer_rc -layer M8 -resistance 8.4e-3"
