@@ -53,3 +53,16 @@ check-route-%: $(BUILD)/%/$(CHECK_STAGE).odb
 	exit $$status
 
 check-route: $(addprefix check-route-,$(LEVELS))
+
+# -----------------------------------------------------------------------------
+# Pictures for the records
+# -----------------------------------------------------------------------------
+
+# Small pictures of each level's latest layout, committed under runs/pictures
+runs/pictures/%.png: FORCE
+	@mkdir -p runs/pictures
+	level=$$(echo $* | sed 's/_[a-z]*$$//'); stage=$$(echo $* | sed 's/.*_//'); \
+	LEVEL_DIR=$(BUILD)/$$level PICTURE_DEF=$(BUILD)/$$level/$$stage.def PICTURE_PNG=$(BUILD)/picture_$*.png \
+	FLOW_DIR=flow TECH_DIR=$(TECH_DIR) $(if $(findstring data_share,$*),FLOW_BLOCKS=bank_group BLOCK_DIR_bank_group=$(BLOCK_VIEWS)) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture_$*.log 2>&1
+	/usr/bin/magick $(BUILD)/picture_$*.png -resize 900x -colors 64 $@
