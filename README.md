@@ -1,0 +1,74 @@
+# Global data share
+
+The ordered-count global data share of a GPU compute front end: a 64 KB
+word-interleaved memory with 32- and 64-bit integer atomics, served to the
+96 compute units through eight valid/ready requester ports, with an
+ordered-append unit that releases stream-compaction offsets in wave
+dispatch order. It is built on ASAP7 for 1.11 GHz (900 ps) at the SS
+corner, as two levels: the top `data_share` (router, response merge,
+ordering unit, register ring node) and the partition `bank_group`
+(eight banks of 256x64 SRAM with read-modify-write ALUs), hardened once
+and placed four times. It is the first block of the front end on this
+flow, and its flow and technology set-up are handed on to the blocks
+that follow.
+
+![Top level, placed](runs/pictures/data_share_place.png)
+
+**Status: not signed off.** No whole `signoff run` has been made yet.
+Open items stand in `signoff/pending`.
+
+## Targets and measured results
+
+The figures below name the run that gave them; runs are listed in
+[runs/runs.rst](runs/runs.rst) with their commits. Figures that rest on the
+SRAM views are estimates, because those views are typical only.
+
+| Target | Required | Bank group | Top (`data_share`) |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.8 ps (S4, on run C) | -81.8 ps after global-route repair (run I); not routed |
+| Hold at SS and FF | slack >= 0 | +24.8 ps SS, +8.1 ps FF (S4) | not routed |
+| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S4) | in the constraints |
+| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` passes (S4) | `sdc` failed early on scan ports (S6), since given a budget |
+| Unloaded latency | <= 12 cycles | 8 cycles (S1) | 8 cycles (S1) |
+| Sustained atomics | >= 6 per cycle | 6.38 (S1) | 6.38 (S1) |
+| SLVT share | <= 35% of instances | 12.0% (run C) | 16.8% (run I) |
+| Starting utilization | 62% (partition) | 61.6% at floorplan, 65.6% routed (run C) | 58.1% placed (run I) |
+| Channel between groups | plain, <= 12 um | | 10.8 um (run I) |
+| Static IR drop | 0.8% group, 2.2% top | 0.27% (S4) | not run |
+| Cells, estimate | ~68,000 a group, ~35,000 top | 33,623 synthesized, 41,430 placed (run C); half the estimate with `BANKS` = 8, the most allowed | 56,423 synthesized, 94,788 placed (run I) |
+| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains and 1 `rr_clk` chain, shifted (`make verif`, on the tree netlist) |
+| Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.42%, global route +2.15% before the fit (runs/correlation.rst) | not routed |
+| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S4) | not routed |
+| Sign-off | SIGNOFF PASS | FAIL: `electrical` (port buffers), `gatesim` (S4); both fixed since, rerun pending | not run whole |
+
+## Layout
+
+| Path | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/sources.mk` lists them |
+| `tb/`, `model/` | self-checking testbench, reference model, macro models, Murphi models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | the flow library: technology set-up, stage scripts, per-block set-up, floorplan, clock and ECO files |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `designs/` | design descriptions for sign-off |
+| `doc/` | plan, interface reference, review table, integration notes |
+| `runs/` | table of runs, run records and layout pictures |
+| `tests/cases/` | unit tests and inputs that the project's own checks are seen to fail on |
+
+## Use
+
+The project needs the installed OpenROAD flow scripts' ASAP7 platform
+(`$FLOW_HOME`), the tools named in [tools/README.rst](tools/README.rst),
+Verilator, Rumur for `make model`, and the sign-off command `signoff`,
+which is the project's sign-off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock, design, bench and mutants of both levels, the flow at full size, the end-of-flow and floorplan checks, early sign-off and equivalence |
+| `make route` | synthesis to detailed routing of both levels |
+| `make model` | the Murphi models (outside CI) |
+| `make sim` | every bench run in the simulator |
+| `make signoff` | the whole sign-off of both levels (outside CI) |
+
+`build/` is a link to a folder under `/var/cache`, made by hand.
