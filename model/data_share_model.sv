@@ -37,7 +37,7 @@ package data_share_model;
     static int     unchecked = 0;
     static longint cycle = 0;
 
-    // The run stops once the failures say enough
+    // Stops the run after many failures
     static function void fail(string text);
       failures++;
       $display("BENCH FAIL cycle %0d: %s", cycle, text);
@@ -200,7 +200,7 @@ package data_share_model;
     word_state words[int];
     int        checked = 0;
 
-    // Applies one request to one candidate word; returns 0 when its response cannot come from it
+    // Applies one request to one candidate word, or returns 0 when its response cannot come from it
     static function bit step(request r, ref logic [63:0] value, ref logic [63:0] known);
       logic [63:0] mask;
       logic [63:0] old;
@@ -260,7 +260,7 @@ package data_share_model;
         settle(r.word(), state);
     endfunction
 
-    // Marks a word written by the bench's own knowledge, as after a reset drops its requests
+    // Forgets a word's value, as when a reset drops requests to it
     function void forget(int index);
       word_state state;
       state = find(index);
@@ -392,7 +392,7 @@ package data_share_model;
         return;
       end
 
-      // Keep the distinct final candidates; many are merged into their common known bits
+      // Distinct final candidates, merged into their common known bits when there are many
       foreach (frontier[f]) begin
         bit found;
         found = 0;
@@ -467,7 +467,7 @@ package data_share_model;
     logic [31:0] write_value[COUNTERS];
     int          write_limit[COUNTERS];
 
-    // Error flags: 0, 1 or unknown; set events are kept with their time bounds
+    // Error flags are 0, 1 or unknown, with the time bounds of their last events
     logic [ERR_FLAGS-1:0] flags;
     longint      flag_clear_reply[ERR_FLAGS];
     longint      flag_event_latest[ERR_FLAGS];
@@ -595,7 +595,7 @@ package data_share_model;
       release_ready();
     endfunction
 
-    // Releases the head while it can; the values are checked later, in this order
+    // Releases the head while it can, and the values are checked later in this order
     function void release_ready();
       while (head_valid && release_enable && outstanding() > 0 && arrived[head[6:0]]) begin
         append_entry entry;
@@ -688,7 +688,7 @@ package data_share_model;
       write_limit[c] = 32'h7fff_ffff;
     endfunction
 
-    // Its reply came back; releases not yet checked may still have come before it
+    // The write's reply came back, and releases not yet checked may have come before it
     function void end_write(int c, bit performed);
       int limit;
       if (!performed) begin
@@ -847,7 +847,7 @@ package data_share_model;
     // Register accesses
     // -------------------------------------------------------------------------
 
-    // Expected read: value and the bits that are known; returns 0 when it cannot be judged
+    // Expected read value and its known bits, or 0 when the read cannot be judged
     function bit read_expect(logic [6:0] index, longint launch, ref logic [31:0] value, ref logic [31:0] mask,
                              ref logic [31:0] low, ref logic [31:0] high);
       value = '0;
@@ -939,7 +939,7 @@ package data_share_model;
         ordering.begin_write(int'(index - REG_COUNTER), data);
     endfunction
 
-    // The write's reply came back; performed says whether it took effect
+    // The write's reply came back, and performed says whether it took effect
     function void write_reply(logic [6:0] index, logic [31:0] data, bit performed, longint launch);
       if (index == REG_CONTROL) begin
         control_open = 0;

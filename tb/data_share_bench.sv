@@ -48,7 +48,7 @@ package data_share_bench;
     logic [6:0]  index = '0;
     logic [31:0] write_data = '0;
 
-    // Status codes that the reply may carry; zero lets the bench derive them
+    // Status codes that the reply may carry, or zero to derive them
     logic [7:0]  allowed = '0;
     bit          judge = 0;
 

@@ -78,6 +78,7 @@ module data_share_tb;
 
   block_model     model;
   random_source   random;
+  random_source   ring_random;
   string          test_name;
   realtime        core_period = 0.9;
   bit             core_hold = 0;
@@ -211,7 +212,7 @@ module data_share_tb;
     // Requests before responses, so that a request and a response at one edge are left unordered
     for (int p = 0; p < PORTS; p++) begin
       if (edge_valid[p] && seen_ready[p] === 1'b1) begin
-        if (!core_running() && !(rst_n && resets_seen > 0))
+        if (!rst_n || resets_seen == 0)
           log::fail($sformatf("port %0d accepted a request during core reset", p));
         current[p].accept_cycle = cycle;
         model.accept(current[p]);
@@ -527,8 +528,8 @@ module data_share_tb;
     if (ring_reset_cycles > 0) begin
       ring_reset_cycles--;
       rr_rst_n = 1'b0;
-      rr_in_valid = random.chance(50);
-      rr_in_data = 8'(random.next());
+      rr_in_valid = ring_random.chance(50);
+      rr_in_data = 8'(ring_random.next());
       if (ring_current != null) begin
         if (ring_current.launched && ring_current.write && !ring_current.finished)
           model.write_maybe(ring_current.index, ring_current.write_data);
@@ -569,7 +570,7 @@ module data_share_tb;
       end
     end else begin
       rr_in_valid = 1'b0;
-      rr_in_data = 8'(random.next());
+      rr_in_data = 8'(ring_random.next());
       if (ring_gap > 0)
         ring_gap--;
     end
@@ -847,86 +848,145 @@ module data_share_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_opcodes();
-    int slot;
-    slot = 0;
-    for (int opcode = 0; opcode < 16; opcode++) begin
-      if (opcode == OP_APPEND)
-        continue;
-      // Size modes: 64-bit, 32-bit low half, 32-bit high half
-      for (int mode = 0; mode < 3; mode++) begin
-        for (int variant = 0; variant < 6; variant++) begin
-          int          port;
-          int          word;
-          logic [63:0] old;
-          logic [63:0] operand;
-          logic [63:0] compare;
-          logic [63:0] half;
+    // Every bank sees every opcode in every size mode (64-bit, low half, high half),
+    // and every variant of the opcodes that compare
+    for (int bank = 0; bank < 32; bank++) begin
+      for (int opcode = 0; opcode < 16; opcode++) begin
+        if (opcode == OP_APPEND)
+          continue;
+        for (int mode = 0; mode < 3; mode++) begin
+          for (int pass = 0; pass < 6; pass++) begin
+            int          variant;
+            int          port;
+            int          word;
+            logic [63:0] old;
+            logic [63:0] operand;
+            logic [63:0] compare;
+            logic [63:0] half;
 
-          port = slot % PORTS;
-          word = (slot * 97 + 13) % 8192;
-          old = pick_value(mode);
-          operand = pick_value(mode);
-          half = mode == 2 ? old >> 32 : (mode == 1 ? old & 64'hffff_ffff : old);
+            if (!(opcode inside {OP_SMIN, OP_UMIN, OP_SMAX, OP_UMAX, OP_INC, OP_CAS}) && pass >= 2)
+              break;
+            variant = (bank + opcode + mode + 3 * pass) % 6;
+            if (opcode inside {OP_SMIN, OP_UMIN, OP_SMAX, OP_UMAX, OP_INC, OP_CAS})
+              variant = pass;
+            port = (bank + opcode + pass) % PORTS;
+            word = ((opcode * 3 + mode + 1) << 5) | bank;
+            old = pick_value(mode);
+            operand = pick_value(mode);
+            half = mode == 2 ? old >> 32 : (mode == 1 ? old & 64'hffff_ffff : old);
 
-          case (opcode)
-            OP_SMIN, OP_SMAX: begin
-              // Negative against positive, both ways, and two negatives
-              if (variant < 3) begin
-                logic [63:0] negative;
-                logic [63:0] positive;
-                negative = mode == 0 ? (random.next() | 64'h8000_0000_0000_0000) : (random.next() | 64'h8000_0000);
-                positive = mode == 0 ? (random.next() & 64'h7fff_ffff_ffff_ffff) : (random.next() & 64'h7fff_ffff);
-                half = variant == 1 ? positive : negative;
-                operand = variant == 0 ? positive : negative;
+            case (opcode)
+              OP_SMIN, OP_SMAX, OP_UMIN, OP_UMAX: begin
+                // Negative against positive, both ways, two negatives, and equal upper halves
+                if (variant < 3) begin
+                  logic [63:0] negative;
+                  logic [63:0] positive;
+                  negative = mode == 0 ? (random.next() | 64'h8000_0000_0000_0000) : (random.next() | 64'h8000_0000);
+                  positive = mode == 0 ? (random.next() & 64'h7fff_ffff_ffff_ffff) : (random.next() & 64'h7fff_ffff);
+                  half = variant == 1 ? positive : negative;
+                  operand = variant == 0 ? positive : negative;
+                end else if (variant < 5) begin
+                  logic [63:0] upper;
+                  upper = random.next();
+                  half = random.next();
+                  operand = random.next();
+                  if (mode == 0) begin
+                    half[63:32] = upper[63:32];
+                    operand[63:32] = upper[63:32];
+                  end else begin
+                    half[31:16] = upper[31:16];
+                    operand[31:16] = upper[31:16];
+                  end
+                  if ((variant == 3) == (half[31:0] > operand[31:0])) begin
+                    logic [63:0] swap;
+                    swap = half;
+                    half = operand;
+                    operand = swap;
+                  end
+                end
               end
-            end
-            OP_INC: begin
-              // At the limit, past it, just below it, and at the top of the range
-              case (variant)
-                0: operand = half;
-                1: operand = half == 0 ? 64'b0 : half - 1;
-                2: operand = half + 1;
-                3: begin
+              OP_INC: begin
+                // At the limit, past it, just below it, and at the top of the range
+                case (variant)
+                  0: operand = half;
+                  1: operand = half == 0 ? 64'b0 : half - 1;
+                  2: operand = half + 1;
+                  3: begin
+                    half = mode == 0 ? '1 : 64'hffff_ffff;
+                    operand = half;
+                  end
+                  4: begin
+                    half = 0;
+                    operand = 0;
+                  end
+                  default: ;
+                endcase
+              end
+              OP_ADD: begin
+                if (variant == 0) begin
                   half = mode == 0 ? '1 : 64'hffff_ffff;
-                  operand = half;
+                  operand = 1;
                 end
-                4: begin
-                  half = 0;
-                  operand = 0;
-                end
-                default: ;
-              endcase
-            end
-            OP_ADD: begin
-              if (variant == 0) begin
-                half = mode == 0 ? '1 : 64'hffff_ffff;
-                operand = 1;
               end
+              default: ;
+            endcase
+
+            // The old value goes back into its half
+            if (mode == 0)
+              old = half;
+            else if (mode == 1)
+              old[31:0] = half[31:0];
+            else
+              old[63:32] = half[31:0];
+
+            // A compare-swap that hits writes a value unlike the old one
+            compare = random.next();
+            if (opcode == OP_CAS) begin
+              compare = variant % 2 == 0 ? half : half ^ (64'd1 << random.below(mode == 0 ? 64 : 32));
+              if (operand[31:0] == half[31:0])
+                operand = ~operand;
             end
-            default: ;
-          endcase
 
-          // The old value goes back into its half
-          if (mode == 0)
-            old = half;
-          else if (mode == 1)
-            old[31:0] = half[31:0];
-          else
-            old[63:32] = half[31:0];
-
-          compare = random.next();
-          if (opcode == OP_CAS)
-            compare = variant % 2 == 0 ? half : half ^ (64'd1 << random.below(mode == 0 ? 64 : 32));
-
-          void'(send(port, OP_STORE, 1, word_address(word), old));
-          void'(send(port, 4'(opcode), mode == 0, word_address(word, mode == 2), operand, compare));
-          if (variant >= 4)
-            void'(send(port, random_atomic(), mode == 0, word_address(word, mode == 2), pick_value(mode),
-                       random.chance(50) ? half : random.next()));
-          void'(send(port, OP_LOAD, 1, word_address(word)));
-          slot++;
+            void'(send(port, OP_STORE, 1, word_address(word), old));
+            void'(send(port, 4'(opcode), mode == 0, word_address(word, mode == 2), operand, compare));
+            if (variant >= 4)
+              void'(send(port, random_atomic(), mode == 0, word_address(word, mode == 2), pick_value(mode),
+                         random.chance(50) ? half : random.next()));
+            void'(send(port, OP_LOAD, 1, word_address(word)));
+          end
         end
       end
+    end
+    wait_drain();
+
+    // Compare-swaps that hit on all-zero and all-one values, from every port into every bank
+    for (int bank = 0; bank < 32; bank++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int mode = 0; mode < 6; mode++) begin
+          logic [63:0] value;
+          int          word;
+          word = ((110 + 6 * p + mode) << 5) | bank;
+          value = mode % 2 ? '1 : '0;
+          void'(send(p, OP_STORE, 1, word_address(word), value));
+          void'(send(p, OP_CAS, mode < 2, word_address(word, mode >= 4), ~value, value));
+          void'(send(p, OP_LOAD, 1, word_address(word)));
+        end
+      end
+    end
+    wait_drain();
+
+    // Back-to-back atomics of mixed sizes on one word from two ports, in every bank
+    for (int bank = 0; bank < 32; bank++) begin
+      int words[$];
+      words = {(100 << 5) | bank};
+      init_words(words);
+      for (int i = 0; i < 6; i++) begin
+        void'(send(bank % PORTS, random_atomic(), i % 3 == 0, word_address(words[0], i % 2),
+                   (random.next() << 8) | 64'(2 * i + 1), random.chance(50) ? 64'b0 : random.next()));
+        void'(send((bank + 3) % PORTS, random_atomic(), i % 3 == 1, word_address(words[0], (i + 1) % 2),
+                   (random.next() << 8) | 64'(2 * i + 2), random.chance(50) ? 64'b0 : random.next()));
+      end
+      void'(send((bank + 5) % PORTS, OP_LOAD, 1, word_address(words[0])));
     end
     wait_drain();
 
@@ -955,9 +1015,10 @@ module data_share_tb;
     int          neighbour;
     longint      first_response;
     longint      last_response;
-    int          answered_before;
-    request      stream[$];
     real         rate;
+    real         lowest_rate;
+
+    lowest_rate = 8.0;
 
     // Bank conflicts: every port on its own row of one bank
     for (int round = 0; round < 4; round++) begin
@@ -1007,27 +1068,33 @@ module data_share_tb;
       wait_drain();
     end
 
-    // Two ports hot on one word; a load of it and a neighbour in its bank must still be served
-    hot = word_of(0, 0, 0);
-    neighbour = word_of(0, 0, 1);
-    words = {hot, neighbour};
-    init_words(words);
-    for (int i = 0; i < 240; i++) begin
-      void'(send(1, OP_ADD, 1, word_address(hot), 64'(2 * i + 1)));
-      void'(send(2, OP_ADD, 1, word_address(hot), 64'(i + 1) << 20));
-    end
+    // Two ports hot on one word, with a load of it and of a neighbour in its bank
     hot_wait_worst = 0;
-    hot_wait_ports[0] = 1;
-    hot_wait_ports[3] = 1;
-    wait_cycles(40);
-    for (int i = 0; i < 12; i++) begin
-      void'(send(3, OP_LOAD, random.chance(50), word_address(hot, random.below(2))));
-      void'(send(0, i % 2 ? OP_LOAD : OP_ADD, 1, word_address(neighbour), 64'(i + 1)));
-      wait_cycles(12);
+    for (int group = 0; group < GROUPS; group++) begin
+      int hot_ports[2];
+      int probe_ports[2];
+      hot = word_of(group, 2 * group + 1, 0);
+      neighbour = word_of(group, 2 * group + 1, 1);
+      hot_ports = '{(group + 1) % PORTS, (group + 2) % PORTS};
+      probe_ports = '{(group + 4) % PORTS, (group + 6) % PORTS};
+      words = {hot, neighbour};
+      init_words(words);
+      for (int i = 0; i < 120; i++) begin
+        void'(send(hot_ports[0], OP_ADD, 1, word_address(hot), 64'(2 * i + 1)));
+        void'(send(hot_ports[1], OP_ADD, 1, word_address(hot), 64'(i + 1) << 20));
+      end
+      hot_wait_ports[probe_ports[0]] = 1;
+      hot_wait_ports[probe_ports[1]] = 1;
+      wait_cycles(30);
+      for (int i = 0; i < 8; i++) begin
+        void'(send(probe_ports[0], OP_LOAD, random.chance(50), word_address(hot, random.below(2))));
+        void'(send(probe_ports[1], i % 2 ? OP_LOAD : OP_ADD, 1, word_address(neighbour), 64'(i + 1)));
+        wait_cycles(10);
+      end
+      wait_drain();
+      hot_wait_ports[probe_ports[0]] = 0;
+      hot_wait_ports[probe_ports[1]] = 0;
     end
-    wait_drain();
-    hot_wait_ports[0] = 0;
-    hot_wait_ports[3] = 0;
     log::note($sformatf("longest wait behind the hot word %0d cycles, bound %0d", hot_wait_worst, HOT_WAIT_LIMIT));
     assert (hot_wait_worst <= HOT_WAIT_LIMIT)
     else log::fail($sformatf("a request waited %0d cycles behind a hot word, bound %0d", hot_wait_worst,
@@ -1047,31 +1114,39 @@ module data_share_tb;
       end
     end
 
-    // Several ports running atomics on one word
-    for (int feeders = 4; feeders <= 8; feeders += 4) begin
-      int word;
-      word = word_of(feeders == 4 ? 2 : 3, 5, 77);
-      words = {word};
-      init_words(words);
-      stream = {};
-      for (int i = 0; i < 24; i++)
-        for (int p = 0; p < feeders; p++)
-          stream.push_back(send(p, OP_ADD, 1, word_address(word), 64'(p + 1) << (6 * i % 58)));
-      wait_drain();
-      first_response = stream[0].valid_cycle;
-      last_response = stream[0].valid_cycle;
-      foreach (stream[i]) begin
-        if (stream[i].valid_cycle < first_response)
-          first_response = stream[i].valid_cycle;
-        if (stream[i].valid_cycle > last_response)
-          last_response = stream[i].valid_cycle;
+    // Four ports running atomics on one word, in every bank
+    for (int round = 0; round < 16; round++) begin
+      int     hot_words[2];
+      request stream[2][$];
+      for (int k = 0; k < 2; k++) begin
+        int bank;
+        bank = 2 * round + k;
+        hot_words[k] = word_of(bank % GROUPS, bank / GROUPS, 77);
       end
-      rate = real'(stream.size() - 1) / real'(last_response - first_response);
-      log::note($sformatf("%0d ports on one word: %0.2f atomics per cycle", feeders, rate));
-      if (rate < 0.75)
-        log::fail($sformatf("%0d ports on one word completed %0.2f atomics per cycle, expected about one",
-                            feeders, rate));
+      words = {hot_words[0], hot_words[1]};
+      init_words(words);
+      for (int i = 0; i < 16; i++)
+        for (int p = 0; p < PORTS; p++)
+          stream[p / 4].push_back(send(p, OP_ADD, 1, word_address(hot_words[p / 4]), 64'(p + 1) << (6 * i % 58)));
+      wait_drain();
+      for (int k = 0; k < 2; k++) begin
+        first_response = stream[k][0].valid_cycle;
+        last_response = stream[k][0].valid_cycle;
+        foreach (stream[k][i]) begin
+          if (stream[k][i].valid_cycle < first_response)
+            first_response = stream[k][i].valid_cycle;
+          if (stream[k][i].valid_cycle > last_response)
+            last_response = stream[k][i].valid_cycle;
+        end
+        rate = real'(stream[k].size() - 1) / real'(last_response - first_response);
+        if (rate < lowest_rate)
+          lowest_rate = rate;
+        if (rate < 0.75)
+          log::fail($sformatf("four ports on word 0x%04h completed %0.2f atomics per cycle, expected about one",
+                              hot_words[k], rate));
+      end
     end
+    log::note($sformatf("four ports on one word: at least %0.2f atomics per cycle in every bank", lowest_rate));
   endtask
   // ---------------------------------------------------------------------------
   // Ordered appends
@@ -1089,7 +1164,6 @@ module data_share_tb;
 
   task automatic test_ordered();
     logic [15:0] first_wave;
-    logic [15:0] wave;
     logic [31:0] data;
 
     // Appends before the first record
@@ -1413,8 +1487,8 @@ module data_share_tb;
     @(negedge clk);
     core_hold = 1;
     packet = ring_post(0, REG_CONTROL, 32'b0, STATUS_LATE);
-    second = ring_post(1, REG_COUNTER + 7'd30, 32'h5555_5555, STATUS_BUSY);
-    third = ring_post(0, REG_COUNTER + 7'd30, 32'b0, STATUS_BUSY);
+    second = ring_post(0, REG_COUNTER + 7'd29, 32'b0, STATUS_BUSY);
+    third = ring_post(1, REG_COUNTER + 7'd30, 32'h5555_5555, STATUS_BUSY);
     ring_wait(third);
     core_hold = 0;
     repeat (8) @(posedge rr_clk);
@@ -1500,9 +1574,41 @@ module data_share_tb;
       idle_percent[p] = 0;
     end
 
-    // Port 0 holds its ordered responses: its two entries fill and later waves wait
+    // Every port holds a full response buffer, memory and ordered entries alike
     wave = 16'(random.next());
-    dispatch_ahead(wave, 12);
+    dispatch_ahead(wave, 2 * 2 * PORTS + 12);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        ready_low[p] = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 9 + round; i++)
+          void'(send(p, random.chance(30) ? OP_LOAD : random_atomic(), random.chance(50),
+                     word_address(words[random.below(64)], random.below(2)), pick_value(0), random.next()));
+        void'(append(p, 2, wave + 16'(p), 32'(p + 1)));
+        void'(append(p, 2, wave + 16'(p + PORTS), 32'(p + 1) << 8));
+      end
+      wait_cycles(100);
+      for (int p = 0; p < PORTS; p++)
+        ready_low[p] = 0;
+      wait_drain();
+      wave = wave + 16'(2 * PORTS);
+    end
+
+    // Buffers held at every fill level, so that their pointers wrap at every offset
+    for (int round = 0; round < 10; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        ready_low[p] = 1;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i <= (3 * round + p) % 10; i++)
+          void'(send(p, random.chance(30) ? OP_LOAD : random_atomic(), random.chance(50),
+                     word_address(words[random.below(64)], random.below(2)), pick_value(0), random.next()));
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++)
+        ready_low[p] = 0;
+      wait_drain();
+    end
+
+    // Port 0 holds its ordered responses: its two entries fill and later waves wait
     ready_low[0] = 1;
     for (int i = 0; i < 4; i++)
       void'(append(0, 1, wave + 16'(i), 32'(i + 1) << 8));
@@ -1532,78 +1638,130 @@ module data_share_tb;
     ring_packet  write_packet;
     request      first;
 
-    for (int i = 0; i < 32; i++) begin
-      kept.push_back(word_of(i % GROUPS, i % 8, 10 + i));
-      busy.push_back(word_of(i % GROUPS, (i + 3) % 8, 60 + i));
+    // Kept words see no traffic, and busy words cover every bank
+    for (int bank = 0; bank < 32; bank++) begin
+      kept.push_back(word_of(bank % GROUPS, bank / GROUPS, 10));
+      for (int row = 0; row < 3; row++)
+        busy.push_back(word_of(bank % GROUPS, bank / GROUPS, 60 + row));
     end
     init_words(kept);
     init_words(busy);
-    ring_write(REG_COUNTER + 7'd2, 32'h2222_0000);
-    ring_write(REG_REQUESTS + 7'd1, 32'h1111_0000);
-    ring_write(REG_CONTROL, 32'h1);
-
-    // Traffic of every kind, then the reset lands in the middle of it
     wave = 16'(random.next());
-    dispatch_ahead(wave, 40);
-    for (int i = 0; i < 40; i++)
-      void'(append(i % PORTS, i % 4, wave + 16'(i ^ 1), 32'(i)));
-    for (int i = 0; i < 60; i++)
-      for (int p = 0; p < PORTS; p++)
-        void'(send(p, i % 4 == 0 ? OP_LOAD : random_atomic(), random.chance(50),
-                   word_address(busy[random.below(busy.size())], random.below(2)), pick_value(0), random.next()));
-    for (int i = 0; i < 3; i++)
-      foreign_packet(5 + i);
-    for (int p = 0; p < PORTS; p++)
-      ready_percent[p] = 70;
-    wait_cycles(45);
 
-    want_rst_n = 0;
-    repeat (3) @(posedge rr_clk);
-    packet = ring_post(0, REG_CONTROL);
-    write_packet = ring_post(1, REG_COUNTER + 7'd2, 32'h5a5a_5a5a);
-    foreign_packet(9);
-    ring_wait(write_packet);
-    repeat (3) @(posedge rr_clk);
-    if (packet.status !== STATUS_RESET || write_packet.status !== STATUS_RESET)
-      log::fail($sformatf("ring accesses during core reset gave status 0x%02h and 0x%02h, expected RESET",
-                          packet.status, write_packet.status));
+    // The second reset lands while every response buffer is full
+    for (int round = 0; round < 2; round++) begin
+      ring_write(REG_COUNTER + 7'd2, 32'h2222_0000);
+      ring_write(REG_REQUESTS + 7'd1, 32'h1111_0000);
+      ring_write(REG_CONTROL, 32'h1);
 
-    // A request and a record wait at the ports for the first ready cycle
-    for (int p = 0; p < PORTS; p++)
-      ready_percent[p] = 100;
-    first = send(3, OP_LOAD, 1, word_address(kept[0]));
-    void'(send(5, OP_ADD, 1, word_address(kept[1]), 64'h55));
-    wave = 16'(random.next());
-    dispatch(wave);
-    @(sampled);
-    want_rst_n = 1;
-    wait_running();
-    wait_drain();
-    if (first.accept_cycle < 0)
-      log::fail("the request held through the reset was not accepted");
-    else if (first.accept_cycle - (cycle - high_edges) > 4)
-      log::fail($sformatf("the request held through the reset was accepted %0d cycles after rst_n rose",
-                          first.accept_cycle - (cycle - high_edges)));
+      // Traffic of every kind, then the reset lands in the middle of it
+      dispatch_ahead(wave, 40);
+      for (int i = 0; i < 40; i++)
+        void'(append(i % PORTS, i % 4, wave + 16'(i ^ 1), 32'(i)));
+      wave = wave + 16'd40;
+      for (int i = 0; i < 40; i++)
+        for (int p = 0; p < PORTS; p++)
+          void'(send(p, i % 4 == 0 ? OP_LOAD : random_atomic(), random.chance(50),
+                     word_address(busy[random.below(busy.size())], random.below(2)), pick_value(0), random.next()));
+      for (int i = 0; i < 3; i++)
+        foreign_packet(5 + i);
+      for (int p = 0; p < PORTS; p++) begin
+        ready_percent[p] = 70;
+        ready_low[p] = round == 1;
+      end
+      wait_cycles(round == 0 ? 45 : 80);
 
-    // Registers are back at their reset values, memory kept its contents
-    ring_expect(REG_CONTROL, 32'h3, "CONTROL after core reset");
-    ring_expect(REG_COUNTER + 7'd2, 32'h0, "COUNTER2 after core reset");
-    ring_expect(REG_REQUESTS + 7'd1, 32'h0, "REQUESTS1 after core reset");
-    ring_read(REG_HEAD, data);
-    foreach (kept[i])
-      void'(send(i % PORTS, OP_LOAD, 1, word_address(kept[i])));
+      want_rst_n = 0;
+      repeat (3) @(posedge rr_clk);
+      packet = ring_post(0, REG_CONTROL);
+      write_packet = ring_post(1, REG_COUNTER + 7'd2, 32'h5a5a_5a5a);
+      foreign_packet(9);
+      ring_wait(write_packet);
+      repeat (3) @(posedge rr_clk);
+      if (packet.status !== STATUS_RESET || write_packet.status !== STATUS_RESET)
+        log::fail($sformatf("ring accesses during core reset gave status 0x%02h and 0x%02h, expected RESET",
+                            packet.status, write_packet.status));
+
+      // A request and a record wait at the ports for the first ready cycle
+      for (int p = 0; p < PORTS; p++) begin
+        ready_percent[p] = 100;
+        ready_low[p] = 0;
+      end
+      first = send(3 + round, OP_LOAD, 1, word_address(kept[round]));
+      void'(send(5 - round, OP_ADD, 1, word_address(kept[2 + round]), 64'h55));
+      dispatch(wave);
+      @(sampled);
+      want_rst_n = 1;
+      wait_running();
+      wait_drain();
+      if (first.accept_cycle < 0)
+        log::fail("the request held through the reset was not accepted");
+      else if (first.accept_cycle - (cycle - high_edges) > 4)
+        log::fail($sformatf("the request held through the reset was accepted %0d cycles after rst_n rose",
+                            first.accept_cycle - (cycle - high_edges)));
+
+      // Registers are back at their reset values, memory kept its contents
+      ring_expect(REG_CONTROL, 32'h3, "CONTROL after core reset");
+      ring_expect(REG_COUNTER + 7'd2, 32'h0, "COUNTER2 after core reset");
+      ring_expect(REG_REQUESTS + 7'd1, 32'h0, "REQUESTS1 after core reset");
+      ring_read(REG_HEAD, data);
+      foreach (kept[i])
+        void'(send(i % PORTS, OP_LOAD, 1, word_address(kept[i])));
+      foreach (busy[i])
+        void'(send((i + 1) % PORTS, OP_LOAD, 1, word_address(busy[i])));
+      wait_drain();
+
+      // Ordered appends start again from the new head
+      for (int i = 1; i < 8; i++)
+        dispatch(wave + 16'(i));
+      for (int i = 0; i < 8; i++)
+        void'(append(7 - i, 0, wave + 16'(7 - i), 32'(i + 1)));
+      wait_drain();
+      ring_read(REG_COUNTER + 7'd0, data);
+      ring_read(REG_TAIL, data);
+      wave = wave + 16'd8;
+    end
+
+    // Short resets at random moments of heavy traffic over every bank
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 30; i++)
+        for (int p = 0; p < PORTS; p++)
+          void'(send(p, i % 5 == 0 ? OP_LOAD : random_atomic(), random.chance(50),
+                     word_address(busy[random.below(busy.size())], random.below(2)), pick_value(0), random.next()));
+      wait_cycles(12 + random.below(20));
+      core_reset(4);
+      wait_running();
+      for (int i = 0; i < 4; i++)
+        void'(send(random.below(PORTS), OP_LOAD, 1, word_address(kept[random.below(kept.size())])));
+      wait_drain();
+    end
     foreach (busy[i])
-      void'(send((i + 1) % PORTS, OP_LOAD, 1, word_address(busy[i])));
+      void'(send(i % PORTS, OP_LOAD, 1, word_address(busy[i])));
     wait_drain();
 
-    // Ordered appends first_wave again from the new head
-    for (int i = 1; i < 8; i++)
-      dispatch(wave + 16'(i));
-    for (int i = 0; i < 8; i++)
-      void'(append(7 - i, 0, wave + 16'(7 - i), 32'(i + 1)));
-    wait_drain();
-    ring_read(REG_COUNTER + 7'd0, data);
-    ring_read(REG_TAIL, data);
+    // A core reset while an access is crossing ends it with RESET, and the
+    // core side does not take it up after the reset. The core clock stops
+    // before the launch and starts again with the reset, to hold the access
+    // open until then.
+    for (int write = 0; write < 2; write++) begin
+      ring_idle();
+      @(negedge clk);
+      core_hold = 1;
+      packet = ring_post(1'(write), REG_COUNTER + 7'd3, 32'h3333_3333, STATUS_RESET);
+      while (!packet.launched)
+        @(posedge rr_clk);
+      want_rst_n = 0;
+      rst_n = 1'b0;
+      drop_traffic();
+      reset_fall.push_back($realtime);
+      core_hold = 0;
+      ring_wait(packet);
+      wait_cycles(6);
+      want_rst_n = 1;
+      wait_running();
+      repeat (8) @(posedge rr_clk);
+      ring_expect(REG_COUNTER + 7'd3, 32'h0, "COUNTER3 after an access ended by core reset");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1626,7 +1784,6 @@ module data_share_tb;
 
   task automatic test_ring_reset();
     int          words[$];
-    logic [31:0] data;
     ring_packet  packet;
     ring_packet  launched;
     int          answered_before;
@@ -1854,6 +2011,7 @@ module data_share_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random = new(64'(seed));
+    ring_random = new(~64'(seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "opcodes";
     for (int p = 0; p < PORTS; p++) begin
@@ -1862,7 +2020,7 @@ module data_share_tb;
         free_tags[p].push_back(8'(t));
     end
 
-    // Both resets from time 0; the ring reset ends on its own clock
+    // Both resets from time 0, the ring reset ending on its own clock
     want_rst_n = 0;
     reset_fall.push_back(0.0);
     ring_reset_cycles = 4;
