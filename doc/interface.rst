@@ -443,9 +443,12 @@ The core reset state is synchronized into ``rr_clk``. An access that is
 crossing when the core enters reset is ended with status RESET. After
 reset, the core side takes no request that was raised before it, and
 waits until the ring side's request is seen low. An access is therefore
-never performed twice. The ring side's crossing state is set by the core
-reset, so ``rr_clk`` must run for at least three cycles while the core is
-in reset after power-up.
+never performed twice. The ring side's crossing state is not reset by
+``rr_rst_n`` and is set by the core reset, so ``rr_clk`` must run for at
+least three cycles while the core is in reset after power-up. A request
+left over from power-up is then ended, and the handshake returns to idle
+at most eight ``rr_clk`` cycles after both resets have ended. A packet for
+this node before then gets status BUSY.
 
 9. Scan
 =======
