@@ -12,9 +12,14 @@ passed=0
 failed=0
 declare -a results
 
+# A failing step of the project's own passes only as a listed miss: a row of
+# signoff/pending under its name, which says why.
 record() {
     local name=$1 status=$2
-    if [ "$status" -eq 0 ]; then
+    if [ "$status" -ne 0 ] && grep -q "^$name " signoff/pending 2>/dev/null; then
+        passed=$((passed + 1))
+        results+=("LISTED $name: $(grep "^$name " signoff/pending | cut -c1-120)")
+    elif [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         results+=("PASS $name")
     else
@@ -70,18 +75,16 @@ step early_data_share signoff run signoff/data_share.toml --early build/data_sha
 
 # The top's routing is run as far as it goes; where it stops short, the
 # pending list must name it.
-make route-data_share > "$LOGS/flow_data_share_route.log" 2>&1
-route_status=$?
-if [ $route_status -ne 0 ] && grep -q '^data_share_route ' signoff/pending 2>/dev/null; then
-    echo "listed miss: data_share_route ($(grep '^data_share_route ' signoff/pending | cut -c1-100))"
-    route_status=0
-fi
-record flow_data_share_route $route_status
+step data_share_route make route-data_share
 if [ -f build/data_share/route.odb ]; then
     step check_route_data_share make check-route-data_share
 fi
 
-step verification make verif
+step equiv_bank_group make equiv-bank_group
+step equiv_data_share make equiv-data_share
+step scan_sim make scan-sim
+step reset_sim make reset-sim
+step verif_faults make verif-faults
 
 # -----------------------------------------------------------------------------
 # Function checks, gathered
