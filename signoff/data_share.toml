@@ -27,12 +27,13 @@ sdc  = ["constraints/data_share/shift.sdc"]
 # Scan ports in the functional mode
 # -----------------------------------------------------------------------------
 
-# They carry no data with scan_en at 0, so they are held to the period alone
+# They carry no data with scan_en at 0, so they take the requester ports'
+# input budget and a short output budget
 [[timing.port]]
 name      = ["scan_in*", "scan_out*", "scan_part_in*", "scan_part_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.2]
 
 # -----------------------------------------------------------------------------
 # Macros and the hardened partition

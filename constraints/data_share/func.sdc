@@ -70,14 +70,15 @@ set_output_delay {*}$core -min 0 [get_ports disp_ready]
 # Scan ports (clk)
 # -----------------------------------------------------------------------------
 
-# Scan ports carry data in shift only, so here they are held to the period
-# alone. The chain inputs are cut by scan_en.
+# Scan ports carry data in shift only. The chain inputs are cut by scan_en,
+# and each chain output leaves through its own buffer, so they take the
+# requester ports' input budget and a short output budget.
 set scan_inputs [get_ports {scan_in[*] scan_part_in[*]}]
-set_input_delay {*}$core -max 0 $scan_inputs
+set_input_delay {*}$core -max 450 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 
 set scan_outputs [get_ports {scan_out[*] scan_part_out[*]}]
-set_output_delay {*}$core -max 0 $scan_outputs
+set_output_delay {*}$core -max 200 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
 # -----------------------------------------------------------------------------
