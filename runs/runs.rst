@@ -34,12 +34,14 @@ K   data_share   766f21e  global route -210.0  -5,607     n/a    1 to 3    n/a  
 L   data_share   766f21e  global route -144.6  -8,297     +7.9   1 to 3    n/a   n/a
 M   data_share   766f21e  global route -155.5  -1,359     n/a    1 to 3    n/a   n/a
 N   bank_group   e0fcd85  route        +21.3   0          +9.4   0         0     65.7%
+O   bank_group   e0fcd85  route        +14.1   0          +9.4   0         0     65.4%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 Runs F to M stopped at the flow's gate before detailed routing, as their
 setup slack after global-route repair was under -10 ps. Run I's settings
 are the flow's. Run N is the group with its ports buffered and the fitted
-wire table, made before the scan outputs were buffered too.
+wire table, made before the scan outputs were buffered too, and run O the
+group with both.
 
 2. Sign-off Runs
 ================
@@ -58,5 +60,9 @@ S6  data_share   374e90c  early, on run F placed         FAIL: sdc (scan ports h
                                                          ``func``)
 S7  bank_group   e0fcd85  whole run on run N             FAIL: electrical (12 scan outputs
                                                          unbuffered), gatesim (one run from all
-                                                         ones)
+                                                         ones), mutants (80%)
+S8  bank_group   e0fcd85  whole run on run O, recorded   FAIL: gatesim (one run from all ones),
+                                                         mutants (80%); both listed as open
+S9  data_share   e0fcd85  early, on run O's top placed   FAIL: sdc (a budget of zero on the scan
+                                                         ports, since given a real one)
 === ============ ======== ============================== ========================================

@@ -67,3 +67,48 @@ Place                       Mutant
 ``port_queue.sv:37``        the queue's reset stuck at 1 for its head valid
 ``bank.sv:135``             the reset stuck at 0 in the clock gate enable
 =========================== ==================================================
+
+2. Runs S7 and S8, after the port buffers
+=========================================
+
+Run S7 was made on run N, whose ports were buffered at the floorplan and
+whose wires were estimated with the fitted table. Only the 12 scan chain
+outputs, which stitching joins after the ports are buffered, still met
+logic directly. Each chain output now leaves through a buffer of its own
+that later stitching keeps, and run S8 was made on the group rebuilt so
+(run O, commit e0fcd85, 41,419 placed cells, +14.1 ps setup at the flow's
+extraction). Its figures were recorded in the run figures file. They are
+given in the following table.
+
+======================================= ========== ==========
+Figure                                  Run S4     Run S8
+======================================= ========== ==========
+setup slack, ``func``, SS               +18.8 ps   +19.3 ps
+hold slack, ``func``, FF                +8.1 ps    +8.2 ps
+clock latency and skew, SS              181, 15.5  187, 26.5 ps
+placed cells                            41,430     41,419
+port buffers missing                    302        0
+power on the workload                   35.0 mW    34.9 mW
+static drop                             0.27%      0.31%
+mutants caught (all, control)           90%, 75%   80%, 75%
+======================================= ========== ==========
+
+Run S8 passed 25 checks and failed two, both now in the pending list:
+
+::
+
+    FAIL  gatesim      22 of 24 items passed
+        fail synth/test=register_ring,seed=6: fails from ones: BENCH FAIL
+        cycle 71: ring read of register 0x00 launched at core cycle 28:
+        status 0x04, expected one of mask 0x03
+    FAIL  mutants      1 of 2 items passed
+        fail all: 80 % (at least 85), 24 of 30 caught
+
+From all ones the ring side of the crossing holds a request left over from
+power-up, since a ring reset must not reset the crossing. It is ended once
+the core reset is seen, and the first packet after the resets meets a busy
+handshake. The specification now allows BUSY for eight ``rr_clk`` cycles
+after both resets, and the bench is to follow it. The mutant draw moved
+with the edits to the top's assertions, and three survivors of the new
+draw sit in the compare-swap and exchange halves of the ALU, where the
+bench's operands are too regular.
