@@ -20,6 +20,10 @@ module data_share_tb;
   // two-cycle grants of the bank and two more for its own queue
   localparam int         HOT_WAIT_LIMIT = LATENCY_LIMIT + 2 * 8 * 2 + 2 * 2;
 
+  // Longest gap between two responses of one port while all eight ports
+  // keep one bank busy: eight two-cycle grants and a little skew between ports
+  localparam int         SERVICE_GAP_LIMIT = 8 * 2 + 4;
+
   // ===========================================================================
   // Design ports
   // ===========================================================================
@@ -144,6 +148,8 @@ module data_share_tb;
   ring_packet     ring_tracked;
   int             foreign_packets = 0;
   int             node_packets = 0;
+  realtime        settle_end = -1.0;
+  ring_packet     powerup_packet;
 
   // Handles are tested for null through these functions: a null comparison
   // inside a longer condition is folded wrongly by one simulator's optimizer
@@ -434,6 +440,11 @@ module data_share_tb;
         allowed = STATUS_DONE | STATUS_RESET;
     end
 
+    // A request left over from power-up may hold the handshake for eight
+    // rr_clk cycles after both resets have ended
+    if (settle_end < 0.0 || packet.launch_time <= settle_end)
+      allowed |= STATUS_BUSY;
+
     if (!(packet.status inside {STATUS_DONE, STATUS_RESET, STATUS_BUSY, STATUS_LATE}) ||
         (packet.status & allowed) == 8'b0)
       log::fail($sformatf("%s launched at core cycle %0d: status 0x%02h, expected one of mask 0x%02h",
@@ -470,6 +481,8 @@ module data_share_tb;
       ring_tracked = null;
       return;
     end
+    if (settle_end < 0.0 && ring_low_edges > 0 && rst_n && resets_seen > 0)
+      settle_end = $realtime + 8 * RING_PERIOD;
 
     if (!edge_ring_valid) begin
       ring_position = -1;
@@ -589,7 +602,7 @@ module data_share_tb;
   end
 
   // ===========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ===========================================================================
 
   function automatic logic [15:0] byte_address(int group, int bank, int row, int half = 0);
@@ -713,7 +726,7 @@ module data_share_tb;
   endtask
 
   // ===========================================================================
-  // Ring helpers
+  // Ring tasks
   // ===========================================================================
 
   task automatic ring_wait(ring_packet packet);
@@ -781,6 +794,11 @@ module data_share_tb;
       packet.bytes[3] = NODE;
     ring_queue.push_back(packet);
   endfunction
+
+  task automatic wait_settled();
+    while (settle_end < 0.0 || $realtime <= settle_end)
+      @(posedge rr_clk);
+  endtask
 
   task automatic ring_idle();
     while (ring_queue.size() > 0 || have_packet(ring_current))
@@ -1003,6 +1021,74 @@ module data_share_tb;
       void'(send(4, OP_LOAD, 1, word_address(word)));
     end
     wait_drain();
+
+    // 64-bit compare-swaps that miss by one bit of either half
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      int          port;
+      int          word;
+      logic [63:0] old;
+      port = bit_index % PORTS;
+      word = 6000 + bit_index;
+      old = random.next();
+      void'(send(port, OP_STORE, 1, word_address(word), old));
+      void'(send(port, OP_CAS, 1, word_address(word), ~old, old ^ (64'd1 << bit_index)));
+      void'(send(port, OP_LOAD, 1, word_address(word)));
+      void'(send(port, OP_CAS, 1, word_address(word), {~old[31:0], old[63:32]}, old));
+      void'(send(port, OP_LOAD, 1, word_address(word)));
+    end
+    wait_drain();
+
+    // Swaps of one half beside a distinct other half
+    for (int round = 0; round < 16; round++) begin
+      for (int half = 0; half < 2; half++) begin
+        int          port;
+        int          word;
+        logic [63:0] old;
+        logic [31:0] value;
+        port = (round + half) % PORTS;
+        word = 6100 + 2 * round + half;
+        old = random.next();
+        if (old[63:32] == old[31:0])
+          old[63] = !old[63];
+        value = half ? old[63:32] : old[31:0];
+        void'(send(port, OP_STORE, 1, word_address(word), old));
+        void'(send(port, OP_CAS, 0, word_address(word, half), {32'(random.next()), ~value},
+                   round % 2 ? {value, value} : {32'(random.next()), value}));
+        void'(send(port, OP_LOAD, 1, word_address(word)));
+        void'(send(port, OP_CAS, 0, word_address(word, half), 64'(random.next()),
+                   {value, value ^ (32'd1 << round)}));
+        void'(send(port, OP_XCHG, 0, word_address(word, half), {32'(random.next()), value ^ 32'h5a5a_a5a5}));
+        void'(send(port, OP_LOAD, 1, word_address(word)));
+      end
+    end
+    wait_drain();
+
+    // Compares that ignore the compare field, with the field equal to the
+    // old value, on each half and on the whole word
+    for (int round = 0; round < 20; round++) begin
+      for (int mode = 0; mode < 3; mode++) begin
+        int          port;
+        int          word;
+        logic [3:0]  opcode;
+        logic [63:0] old;
+        logic [63:0] half;
+        logic [63:0] operand;
+        request      r;
+        port = (round + mode) % PORTS;
+        word = 6200 + 3 * round + mode;
+        opcode = round % 5 == 4 ? OP_INC : 4'(OP_SMIN + round % 4);
+        old = random.next();
+        half = mode == 0 ? old : (mode == 1 ? {32'b0, old[31:0]} : {32'b0, old[63:32]});
+        operand = (round / 5) % 2 ? half + 1 : half - 1;
+        if (mode != 0)
+          operand = {32'(random.next()), operand[31:0]};
+        void'(send(port, OP_STORE, 1, word_address(word), old));
+        r = send(port, opcode, mode == 0, word_address(word, mode == 2), operand);
+        r.compare = mode == 0 ? old : {half[31:0], half[31:0]};
+        void'(send(port, OP_LOAD, 1, word_address(word)));
+      end
+    end
+    wait_drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1017,8 +1103,13 @@ module data_share_tb;
     longint      last_response;
     real         rate;
     real         lowest_rate;
+    request      served[PORTS][$];
+    int          worst_gap;
+    int          worst_others;
 
     lowest_rate = 8.0;
+    worst_gap = 0;
+    worst_others = 0;
 
     // Bank conflicts: every port on its own row of one bank
     for (int round = 0; round < 4; round++) begin
@@ -1032,10 +1123,41 @@ module data_share_tb;
       init_words(words);
       for (int i = 0; i < 12; i++)
         for (int p = 0; p < PORTS; p++)
-          void'(send(p, i % 4 == 3 ? OP_LOAD : random_atomic(), random.chance(50),
-                     word_address(words[p], random.below(2)), pick_value(0), random.next()));
+          served[p].push_back(send(p, i % 4 == 3 ? OP_LOAD : random_atomic(), random.chance(50),
+                                   word_address(words[p], random.below(2)), pick_value(0), random.next()));
       wait_drain();
+
+      // Round-robin service: every port is answered within eight grants of
+      // the bank, both at the start and between its own responses
+      first_response = served[0][0].valid_cycle;
+      for (int p = 0; p < PORTS; p++)
+        if (served[p][0].valid_cycle < first_response)
+          first_response = served[p][0].valid_cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        longint previous;
+        previous = first_response - 1;
+        for (int i = 0; i < served[p].size(); i++) begin
+          int others;
+          others = 0;
+          for (int q = 0; q < PORTS; q++)
+            for (int k = 0; k < served[q].size() && q != p; k++)
+              if (served[q][k].valid_cycle > previous && served[q][k].valid_cycle < served[p][i].valid_cycle)
+                others++;
+          if (others > worst_others)
+            worst_others = others;
+          if (served[p][i].valid_cycle - previous > worst_gap)
+            worst_gap = int'(served[p][i].valid_cycle - previous);
+          if (others > PORTS - 1 || served[p][i].valid_cycle - previous > SERVICE_GAP_LIMIT)
+            log::fail($sformatf("port %0d waited %0d cycles and %0d grants to other ports for its bank: %s", p,
+                                served[p][i].valid_cycle - previous, others, served[p][i].describe()));
+          previous = served[p][i].valid_cycle;
+        end
+      end
+      for (int p = 0; p < PORTS; p++)
+        served[p] = {};
     end
+    log::note($sformatf("eight ports on one bank: longest gap between a port's responses %0d cycles and %0d other responses",
+                        worst_gap, worst_others));
 
     // Mixed operations of four ports on one word, with distinct operands
     for (int round = 0; round < 6; round++) begin
@@ -1147,6 +1269,80 @@ module data_share_tb;
       end
     end
     log::note($sformatf("four ports on one word: at least %0.2f atomics per cycle in every bank", lowest_rate));
+
+    // Two words of one bank whose rows differ in one bit: an atomic on one,
+    // and an access to the other that meets its write-back cycle
+    for (int row_bit = 0; row_bit < 8; row_bit++) begin
+      for (int order = 0; order < 2; order++) begin
+        int base_row;
+        int group;
+        int bank;
+        int first_port;
+        int second_port;
+        group = (row_bit + order) % GROUPS;
+        bank = (row_bit + 3 * order) % 8;
+        base_row = random.below(256) & ~(1 << row_bit);
+        words = {word_of(group, bank, base_row), word_of(group, bank, base_row | (1 << row_bit))};
+        first_port = random.below(PORTS);
+        second_port = (first_port + 1 + random.below(PORTS - 1)) % PORTS;
+        init_words(words);
+        for (int i = 0; i < 6; i++) begin
+          logic [3:0] opcode;
+          case (i % 3)
+            0:       opcode = OP_LOAD;
+            1:       opcode = OP_STORE;
+            default: opcode = random_atomic();
+          endcase
+          void'(send(first_port, OP_ADD, 1, word_address(words[order]), random.next()));
+          void'(send(second_port, opcode, 1, word_address(words[1 - order]), random.next(), random.next()));
+        end
+        void'(send(first_port, OP_LOAD, 1, word_address(words[0])));
+        void'(send(second_port, OP_LOAD, 1, word_address(words[1])));
+        wait_drain();
+      end
+    end
+
+    // An add, then a load, an add and a 64-bit store from other ports in
+    // back-to-back write-back cycles, and an add with a store in its
+    // write-back cycle and a load behind them
+    for (int round = 0; round < 8; round++) begin
+      int word;
+      int port;
+      word = word_of(round % GROUPS, round, 150 + round);
+      port = round % PORTS;
+      words = {word};
+      init_words(words);
+      void'(send(port, OP_ADD, 1, word_address(word), random.next()));
+      void'(send((port + 1) % PORTS, OP_LOAD, 1, word_address(word)));
+      void'(send((port + 2) % PORTS, OP_ADD, 1, word_address(word), random.next()));
+      void'(send((port + 3) % PORTS, OP_STORE, 1, word_address(word), random.next()));
+      void'(send((port + 4) % PORTS, OP_LOAD, 1, word_address(word)));
+      wait_drain();
+      void'(send(port, OP_ADD, 1, word_address(word), random.next()));
+      void'(send((port + 5) % PORTS, OP_STORE, 1, word_address(word), random.next()));
+      void'(send((port + 6) % PORTS, OP_LOAD, 1, word_address(word)));
+      wait_drain();
+    end
+
+    // A head held back by a hot word of its bank keeps the port's order
+    for (int round = 0; round < 4; round++) begin
+      int blocked_port;
+      hot = word_of(round, 2 * round, 180);
+      neighbour = word_of(round, 2 * round, 181);
+      blocked_port = (round + 3) % PORTS;
+      words = {hot, neighbour};
+      init_words(words);
+      for (int i = 0; i < 40; i++) begin
+        void'(send((round + 1) % PORTS, OP_ADD, 1, word_address(hot), 64'(i + 1)));
+        void'(send((round + 2) % PORTS, OP_ADD, 1, word_address(hot), 64'(i + 1) << 16));
+      end
+      wait_cycles(10);
+      for (int i = 0; i < 4; i++) begin
+        void'(send(blocked_port, OP_ADD, 1, word_address(neighbour), 64'(i + 1) << 8));
+        void'(send(blocked_port, OP_LOAD, 1, word_address(neighbour)));
+      end
+      wait_drain();
+    end
   endtask
   // ---------------------------------------------------------------------------
   // Ordered appends
@@ -1239,6 +1435,49 @@ module data_share_tb;
     ring_read(REG_ERROR, data);
     ring_read(REG_HEAD, data);
     ring_read(REG_TAIL, data);
+
+    // After a core reset, appends ahead of the first record are refused
+    core_reset(4);
+    wait_running();
+    first_wave = 16'(random.next());
+    void'(append(0, 2, first_wave + 16'd5, 32'h1));
+    void'(append(1, 2, first_wave, 32'h2, 1));
+    wait_drain();
+    ring_read(REG_ERROR, data);
+    ring_read(REG_HEAD, data);
+    dispatch_ahead(first_wave, 8);
+    ring_read(REG_HEAD, data);
+
+    // Appends H+2, H+1 and H on a port that takes no responses
+    ready_low[2] = 1;
+    void'(append(2, 1, first_wave + 16'd2, 32'h12));
+    void'(append(2, 1, first_wave + 16'd1, 32'h11));
+    void'(append(2, 1, first_wave, 32'h10));
+    wait_sent();
+    wait_cycles(60);
+    ready_low[2] = 0;
+    wait_drain();
+
+    // A port holding two ordered responses sends an append out of the
+    // window, then the head wave's own
+    ready_low[3] = 1;
+    void'(append(3, 1, first_wave + 16'd3, 32'h13));
+    void'(append(3, 1, first_wave + 16'd4, 32'h14));
+    wait_sent();
+    wait_cycles(30);
+    void'(append(3, 1, first_wave + 16'd300, 32'h15));
+    void'(append(3, 1, first_wave + 16'd5, 32'h16));
+    wait_sent();
+    wait_cycles(40);
+    ready_low[3] = 0;
+    wait_drain();
+    for (int i = 6; i < 8; i++)
+      void'(append(i % PORTS, 1, first_wave + 16'(i), 32'(i)));
+    wait_drain();
+    ring_read(REG_COUNTER + 7'd1, data);
+    ring_read(REG_COUNTER + 7'd2, data);
+    ring_read(REG_ERROR, data);
+    ring_read(REG_HEAD, data);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1256,6 +1495,12 @@ module data_share_tb;
     wait_cycles(RING_SLOTS + 40);
     if (!disp_current_valid || disp_current != first_wave + 16'(RING_SLOTS))
       log::fail("the record of wave 129 was taken while 128 waves were outstanding");
+
+    // With the ring full, the wave 128 ahead of the head is out of the window
+    void'(append(PORTS - 1, 3, first_wave + 16'(RING_SLOTS), 32'h5));
+    wait_cycles(60);
+    if (model.ordering.immediate.size() > 0)
+      log::fail("no WINDOW response to the append 128 ahead of a full ring");
 
     // Each port's appends in reverse order, so the head wave comes last on its port
     for (int p = 0; p < PORTS; p++)
@@ -1338,6 +1583,11 @@ module data_share_tb;
     ring_packet  second;
     ring_packet  third;
     logic [6:0]  unlisted[6];
+
+    // The packet at the first edge after power-up may find the handshake
+    // still settling, and the one behind it must be served
+    ring_wait(powerup_packet);
+    log::note($sformatf("packet at the first rr_clk edge after power-up: status 0x%02h", powerup_packet.status));
 
     // Reset values, read against the table directly
     ring_expect(REG_CONTROL, 32'h3, "CONTROL after reset");
@@ -1739,6 +1989,29 @@ module data_share_tb;
       void'(send(i % PORTS, OP_LOAD, 1, word_address(busy[i])));
     wait_drain();
 
+    // A ring write of 100 while rst_n pulses, at every offset from its
+    // launch: the counter holds 100 afterwards only if the write was DONE
+    for (int offset = 0; offset < 12; offset++) begin
+      ring_packet  check;
+      ring_idle();
+      packet = ring_post(1, REG_COUNTER + 7'd4, 32'd100, STATUS_DONE | STATUS_RESET);
+      while (!packet.launched)
+        @(posedge rr_clk);
+      wait_cycles(offset);
+      core_reset(2 + offset % 3);
+      ring_wait(packet);
+      wait_running();
+      repeat (8) @(posedge rr_clk);
+      check = ring_post(0, REG_COUNTER + 7'd4);
+      check.judge = 0;
+      ring_wait(check);
+      if (check.status !== STATUS_DONE ||
+          !(check.read_data === 32'd0 || (check.read_data === 32'd100 && packet.status === STATUS_DONE)))
+        log::fail($sformatf("COUNTER4 after a write with status 0x%02h and a core reset %0d cycles after its launch: status 0x%02h value 0x%08h",
+                            packet.status, offset, check.status, check.read_data));
+      ring_write(REG_COUNTER + 7'd4, 32'd0);
+    end
+
     // A core reset while an access is crossing ends it with RESET, and the
     // core side does not take it up after the reset. The core clock stops
     // before the launch and starts again with the reset, to hold the access
@@ -2005,7 +2278,7 @@ module data_share_tb;
   end
 
   initial begin : stimulus
-    longint seed;
+    longint     seed;
 
     model = new();
     seed = 1;
@@ -2020,13 +2293,21 @@ module data_share_tb;
         free_tags[p].push_back(8'(t));
     end
 
-    // Both resets from time 0, the ring reset ending on its own clock
+    // Both resets from time 0, the ring reset ending on its own clock. The
+    // core reset spans four rr_clk edges, because the ring side's crossing
+    // state is set only by the core reset.
     want_rst_n = 0;
     reset_fall.push_back(0.0);
     ring_reset_cycles = 4;
+    if (test_name == "register_ring")
+      powerup_packet = ring_post(0, REG_CONTROL);
     wait_cycles(8);
+    while (ring_cycle < 4)
+      @(sampled);
     want_rst_n = 1;
     wait_running();
+    if (test_name != "register_ring")
+      wait_settled();
 
     case (test_name)
       "opcodes":        test_opcodes();
