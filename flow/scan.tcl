@@ -77,7 +77,9 @@ proc scan_remove_dead {net} {
 
 # Each chain output leaves through a buffer of its own, as every output does.
 # The buffer is made at the first stitching and kept when the chain is
-# stitched again.
+# stitched again. It and its output net are held from repairs, which would
+# otherwise hang functional loads behind it; a later stitching then moved them
+# to another flop's output.
 proc scan_attach_output {port net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -94,10 +96,19 @@ proc scan_attach_output {port net} {
         set out [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm Y] connect $out
         $bterm connect $out
+        $out setDoNotTouch 1
     }
+    set out [[$buffer findITerm Y] getNet]
+    foreach load [$out getITerms] {
+        if {[$load getInst] ne $buffer} {
+            error "scan: $name drives [[$load getInst] getName], not only $port"
+        }
+    }
+    $buffer setDoNotTouch 0
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $net
+    $buffer setDoNotTouch 1
 }
 
 # Flops in serpentine order over bands of the core: west to east in one band,
