@@ -45,6 +45,7 @@ CHECK_STAGE ?= route
 check-route-%: $(BUILD)/%/$(CHECK_STAGE).odb
 	@mkdir -p $(BUILD)/checks
 	@FLOW_LEVEL=$* FLOW_DIR=flow TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(BUILD)/$* FLOW_SDC=$(or $(CHECK_SDC),constraints/$*/func.sdc) \
+	FLOW_BLOCKS="$(FLOW_BLOCKS_$*)" BLOCK_DIR_bank_group=$(BLOCK_VIEWS) \
 	CHECK_STAGE=$(CHECK_STAGE) $(PNR) flow/check_route.tcl > $(BUILD)/checks/$*.route.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(BUILD)/checks/$*.route.log; \
 	unmatched=$$(grep -cE 'STA-[0-9]+.* not found' $(BUILD)/checks/$*.route.log); \

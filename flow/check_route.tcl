@@ -50,12 +50,36 @@ proc listed {key} {
 # Constraints
 # -----------------------------------------------------------------------------
 
+# A hardened block without its timing view leaves every path through it
+# untimed, so that its neighbours' registers show as unconstrained.
+set no_view {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] || $master in $no_view} continue
+    if {![llength [get_lib_cells -quiet */$master]]} { lappend no_view $master }
+}
+result views [expr {[llength $no_view] == 0}] "[llength $no_view] macro masters without a timing view[expr {[llength $no_view] ? " ($no_view)" : ""}]"
+
+# An input port that drives nothing is listed among the endpoints, though no
+# path ends there. It is counted apart and does not fail the check.
 set report $flow(reports)/check.setup.rpt
 check_setup -verbose -unconstrained_endpoints > $report
 set channel [open $report]
-set unconstrained [llength [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]]
+set endpoints {}
+set unused {}
+foreach line [split [read $channel] \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+        && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+        lappend unused $name
+    } else {
+        lappend endpoints $name
+    }
+}
 close $channel
-result unconstrained [expr {$unconstrained == 0}] "$unconstrained lines in [file tail $report]"
+result unconstrained [expr {[llength $endpoints] == 0}] "[llength $endpoints] endpoints in [file tail $report]"
+result unused_inputs 1 "[llength $unused] input bits drive nothing"
 
 # -----------------------------------------------------------------------------
 # Macros

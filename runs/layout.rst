@@ -354,31 +354,193 @@ group's set was made from its routed layout. The top's set, its stream and
 its pictures wait for its detailed route, which the gate held back in
 every run above.
 
+3.7 Unconstrained endpoints
+---------------------------
+
+The end-of-flow check of the top listed 664 unconstrained endpoints: the
+576 data inputs of ``u_corridor.ports[*].group_data``, the 64 outputs
+``scan_part_out`` and 24 inputs ``req_data``. The layout stages time all of
+them. At placement the path from ``u_group3`` to
+``u_corridor.ports[3].group_data[5]`` met setup by 563 ps, the register's
+clock came through its gate, and the gate's enable was timed from
+``rsp_valid[3]`` of the group.
+
+The check itself read the top without the group's views, since its make
+rule named no block and the level's block list is set for the layout
+stages alone. ``u_group3`` then had no timing arcs, so that no path started
+at its ``rsp_data`` or at the groups' ``scan_out``. The rule now passes the
+group's abstract and timing views as the stages do, and the check fails on
+any macro master without a timing view. On run I's global-route database
+without the views it fails as follows.
+
+::
+
+    FAIL views                  1 macro masters without a timing view (bank_group)
+    FAIL unconstrained          640 endpoints in check.setup.rpt
+
+With the views the check lists no unconstrained endpoint. The 24 inputs
+left are bits 157 to 159 of each port's ``req_data``. The request format
+ends with the compare field at bit 156 and ``port_stage`` reads none of the
+three bits, so that these inputs drive nothing and no path ends there. The
+layout tool's timer still lists such an input among the unconstrained
+endpoints, while sign-off's constrained check counted none. The check
+counts them apart as unused inputs and passes them.
+
+The check's supply count also failed on the global-route database, since
+the trunk and macro clock buffers are made after the floorplan joined the
+cells to the supplies. The clock script now joins them at its end.
+
+3.8 Clock gates and port regions
+--------------------------------
+
+The enables that failed in run I were late for three reasons. First, the
+placer had left many clock gates far from their registers. In run I, 39 of
+the 185 gates stood over 60 um from the middle of their registers, and the
+gate of port 2's stage stood in the corridor, 145 um above its registers by
+the pins. In the placement of run P below, the ``ready`` registers of ports
+0 and 2 stood there beside their gates.
+
+::
+
+    ports[2].u_port_stage.u_clock_gate.u_cell     gate (136 202)   registers (143 57)
+    u_order.responses[7].u_gate.u_cell            gate (209 211)   registers (304 28)
+
+Second, the tree behind a gate of 162 registers took three levels and about
+110 ps, so that the gates on failing enables were clocked 155 to 250 ps
+before the registers that launch into them. Third, repair had sized the
+gates on late enables up to ``ICGx8DC``, whose enable setup at the slow
+corner is 75 to 85 ps, against 41 to 47 ps for the gates without DC.
+
+Four runs followed on the group's new views, with the ports buffered and
+the fitted wire table. Each was made by ``make build/data_share/route.odb``
+and stopped at the gate. The changes were these.
+
+* Run P moves every gate, with the cell that drives its enable alone, to
+  the middle of its registers before the tree, and bars the DC gates at the
+  top.
+* Run Q holds each port's stage and the output side of its response merge
+  (``out_word``, ``out_valid``, ``head``, ``count`` and the output gate) in a
+  region 20 um high over the port's pins. In place of the move, each gate of
+  more than 32 registers is copied, and each copy drives a compact share of
+  at most 20 registers from the middle of that share. The repair on global
+  routes gives late long nets spaced tracks. The DC gates stay barred.
+* Run R keeps only the stage and ``count`` in the regions, leaves the
+  ordering unit's response gates uncopied, and puts soft placement
+  blockages, 20 by 12 um, on the two corners where the corridor meets the
+  band.
+* Run S is run Q made again on the scan port budgets of the functional
+  mode that were raised during run R.
+
+The figures at the slow corner are given in the following table, with run
+I for comparison. The trial route counts its violations after placement,
+and the peak is the share of tracks asked for at the tightest place of
+global routing.
+
+===================== ===== ======== ======== ======== ======== ========
+Stage, figure         Unit  Run I    Run P    Run Q    Run R    Run S
+===================== ===== ======== ======== ======== ======== ========
+place, instances                     79,147   80,527   79,563   81,062
+place, setup WNS      ps             +34.2    +30.1    +37.3    +1.4
+place, hold WNS       ps             +4.2     -8.8     -3.7     -9.0
+place, SLVT           %              9.5      12.7     11.3     8.4
+trial route                          24,394   48,416   40,372   44,992
+tree, setup WNS       ps    -46.1    -161.9   -61.3    -345.9   -315.3
+tree, setup TNS       ps    -13,561  -2,047   -529     -2,417   -2,757
+tree, instances             86,862   84,311   84,010   84,002   84,536
+global route, WNS     ps    -378.6   -184.2   -280.3   -307.9   fails
+global route, TNS     ps             -7,004   -37,598  -48,425
+global route, hold    ps             -90.9    -25.6    -120.6
+global route, peak    %     137      136      141      139      146
+repaired, setup WNS   ps    -81.8    -145.5   -147.9   -268.0
+repaired, setup TNS   ps    -1,057   -1,934   -866     -19,357
+repaired, hold WNS    ps    +10.0    +9.9     +3.6     +6.3
+repaired, instances         94,788   93,542   86,138   99,344
+repaired, SLVT        %     16.8     17.8     13.9     22.6
+repaired, util.       %     59.6     59.3     59.1     59.8
+repaired, failing                    49       20       101
+===================== ===== ======== ======== ======== ======== ========
+
+In run P the moved gates left their enable logic behind. The logic of
+``accept || reset`` stayed by the ``ready`` register in the corridor, so
+that ``req_valid[0]`` reached the gate of port 0 through eight buffers, 210
+ps of them, and the enables of the port stages failed by up to 162 ps at
+the tree. Moving the gates also lengthened the enables of the ordering
+unit's response gates, whose read data are decided 200 um to the north.
+
+Run Q cut the failing registers and ports after repair from 49 to 20 and
+the TNS to -866 ps. Its tree had 184 gates copied 776 times, and no enable
+of a port stage failed after repair. The worst ends left were a copy of
+``u_order.responses[7]``'s gate (-147.9 ps, the enable again 200 um from
+the unit), the ``count`` registers of the response merges behind
+``rsp_ready`` (to -62.8 ps, 250 ps of logic) and the ``ready`` and
+``request_fire`` registers of port 4. The regions crowded the band,
+however. The trial route after placement left 48,416 violations, 7.0 a net
+where they lie, and foretold a die that would not route. Its worst tiles
+lay at the corners where the corridor meets the band, with 1,357
+violations among 39 nets at x = 200.6 to 205.2 um, y = 72.9 to 77.5 um,
+and 982 among 13 nets at x = 132.3 to 136.8 um, y = 77.5 to 81.8 um. The
+tightest place asked for 146% of its tracks.
+
+In run R the blockages at the corridor's foot corners brought the trial to
+3.7 violations a net, and the worst tile from 2,349 to 829. Global routing
+still asked for 139% of the tracks at (202.9, 76.4) um, and after repair
+11% of the die asked for more than detailed routing fills, against 6% in
+run Q. Run R is not a clean comparison. The scan ports' budgets in the
+functional mode were raised from 0 to 450 ps at the inputs and to 200 ps at
+the outputs while it ran, so that its tree and routing stages timed paths
+that the earlier runs did not. Its worst ends are such paths:
+
+::
+
+    scan_in[7]         -> u_ring.u_decoder.crossing[1] SI   -268.0 ps  432 um
+    scan_part_in[43]   -> u_group2/scan_in[11]              -124.9 ps  (group clock 248 ps early)
+    u_group2/scan_out  -> scan_part_out[45]                 -100.6 ps
+
+The long requests from the port stages to the corridor and the staging
+registers met at the tree in runs P and Q and failed at global routing by
+up to 184 and 272 ps. In run P the buffer chain of one held request bit
+drove 26 to 60 fF a stage from ``BUFx2`` and ``BUFx3`` cells, with slews of
+150 to 340 ps. Repair on global routes closed them in run Q, and in run R
+left them failing by up to 199 ps.
+
+Run S did not finish global routing. Its placement saw the scan ports'
+new budgets, and routing ended with 18 gcell edges that had more wires than
+free tracks. Most lay on the edge of the corridor, from (132.2, 79.8) to
+(204.6, 175.6) um, which 5,732 nets had to cross on 6,198 tracks.
+
+The flow holds the settings of run R, which finished global routing with
+the new budgets from the tree on. It has not been made again with them
+from placement.
+
 4. Open Items
 =============
 
 The following items are open.
 
-* The top misses the route gate. With its own clock trunk the best run
-  ended at -81.8 ps after the repair on global routes (run I), and runs
-  of the same kind ended between -144.6 and -210.0 ps. The clock gates
-  on the failing paths lead their registers by 160 to 260 ps, and the
-  incremental route behind each repair slows the repaired paths at the
-  corridor's foot by up to 165 ps. The foot asks for up to 137% of its
-  tracks, and one or two gcell edges there keep more wires than free
-  tracks. A wider foot, the port stages held near their pins, and
-  shallower trees behind the port stages' clock gates are the next
-  steps.
+* The top misses the route gate. The best run on the group's new views,
+  run Q, ended at -147.9 ps after the repair on global routes, against
+  -81.8 ps in run I, and run R, whose settings the flow holds, at -268.0
+  ps. With the scan ports' new budgets, run Q's settings did not finish
+  global routing (run S). No run was made with run I's settings on the
+  group's new views, the buffered ports and the fitted wire table, so that
+  the share of these inputs in the change is not known. The long requests
+  from the port stages to the corridor and the staging registers lose
+  about 200 ps between the tree and global routing, and the corridor's
+  foot asks for 136 to 146% of its tracks in every run.
+* The scan ports' budgets in the functional mode (450 ps at the inputs, 200
+  ps at the outputs) fail where the ports on the west edge reach
+  ``u_group2``, ``u_group1`` and the ring's chain, by up to 268 ps in run R.
+* The trial route after placement foretells a die that will not route once
+  the port regions hold the output side of the response merges (run Q).
+  The blockages at the corridor's foot corners of run R halved the trial's
+  violations a net but did not help timing.
 * The top's detailed route, stream, views and pictures of the routed top
   have not been made.
-* The flow leaves 576 registers of ``u_corridor.ports[*].group_data``
-  unconstrained, whose data come from ``u_group3``. Their paths are
-  neither timed nor repaired in layout, and the cause is not yet known.
 * Hold buffers in the group (4,330 when routed) sit mostly behind the
   request inputs, whose minimum input delay is 0 against the mean clock
   arrival.
 * The group's clock nets are routed on M4 to M6, while the estimate
   before routing takes M5 values.
 * Not run: the early sign-off, static drop, and the rule that no chain
-  ends on a synchronizer's first stage. The wire values are fitted to
-  extraction in the correlation record, but no run has used them yet.
+  ends on a synchronizer's first stage. The equivalence of the routed top
+  with its copied clock gates has not been proved.

@@ -35,13 +35,20 @@ L   data_share   766f21e  global route -144.6  -8,297     +7.9   1 to 3    n/a  
 M   data_share   766f21e  global route -155.5  -1,359     n/a    1 to 3    n/a   n/a
 N   bank_group   e0fcd85  route        +21.3   0          +9.4   0         0     65.7%
 O   bank_group   e0fcd85  route        +14.1   0          +9.4   0         0     65.4%
+P   data_share   e0fcd85  global route -145.5  -1,934     +9.9   2         n/a   59.3%
+Q   data_share   e0fcd85  global route -147.9  -866       +3.6   15        n/a   59.1%
+R   data_share   a543a3b  global route -268.0  -19,357    +6.3   2         n/a   59.8%
+S   data_share   a543a3b  global route fails   n/a        n/a    18        n/a   n/a
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
-Runs F to M stopped at the flow's gate before detailed routing, as their
-setup slack after global-route repair was under -10 ps. Run I's settings
-are the flow's. Run N is the group with its ports buffered and the fitted
-wire table, made before the scan outputs were buffered too, and run O the
-group with both.
+Runs F to M and P to R stopped at the flow's gate before detailed routing,
+as their setup slack after global-route repair was under -10 ps, and run S
+stopped in global routing with 18 gcell edges short of free tracks. Run R's
+settings are the flow's. Run N is the group with its ports buffered and the
+fitted wire table, made before the scan outputs were buffered too, and run
+O the group with both. Runs P to S were made on run O's views with the flow
+changes of section 3.8 of the layout record, runs R and S with the scan
+ports' functional budgets of a543a3b.
 
 2. Sign-off Runs
 ================
@@ -63,6 +70,9 @@ S7  bank_group   e0fcd85  whole run on run N             FAIL: electrical (12 sc
                                                          ones), mutants (80%)
 S8  bank_group   e0fcd85  whole run on run O, recorded   FAIL: gatesim (one run from all ones),
                                                          mutants (80%); both listed as open
-S9  data_share   e0fcd85  early, on run O's top placed   FAIL: sdc (a budget of zero on the scan
-                                                         ports, since given a real one)
+S9  data_share   e0fcd85  early, on run P's top placed   FAIL: sdc (a budget of zero on the scan
+                                                         ports, since given a token one)
+S10 bank_group   81005c0  gatesim, mutants, on run O     PASS of both with the sharper bench, which
+                                                         also held the core reset too briefly
+                                                         before
 === ============ ======== ============================== ========================================

@@ -6,6 +6,76 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# -----------------------------------------------------------------------------
+# Clock gate copies
+# -----------------------------------------------------------------------------
+
+# The tree behind a gate of 162 registers took three levels and 110 ps, by
+# which the gate's own clock came early, and the enables of the gates kept
+# missing. A gate of more registers than level(gate_registers) is therefore
+# copied, and each copy drives a compact share of its registers, so that one
+# leaf level serves behind it. The copies share the gate's enable. The
+# response gates of the ordering unit keep their place by the unit, whose
+# read data decide their enables: copies at their registers, 200 um south,
+# missed by up to 148 ps.
+proc gate_shares {iterms size} {
+    if {[llength $iterms] <= $size} { return [list $iterms] }
+    set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed [lmap iterm $iterms { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]
+    set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+    set shares [expr {int(ceil(double([llength $iterms]) / $size))}]
+    set half [expr {int(round(double([llength $iterms]) * ($shares / 2) / $shares))}]
+    return [concat [gate_shares [lrange $sorted 0 $half-1] $size] [gate_shares [lrange $sorted $half end] $size]]
+}
+
+proc place_at_middle {inst iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $inst setPlacementStatus PLACED
+}
+
+set gates 0
+set copies 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $sinks] <= $level(gate_registers)} continue
+    if {[string match $level(gate_kept) [$inst getName]]} continue
+    set shares [gate_shares $sinks $level(gate_share)]
+    place_at_middle $inst [lindex $shares 0]
+    set index 0
+    foreach share [lrange $shares 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block $master [$inst getName]_copy$index]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block [$gated getName]_copy$index]
+        $net setSigType [$gated getSigType]
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $share {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_at_middle $copy $share
+        incr copies
+    }
+    incr gates
+}
+puts "clock: $gates clock gates copied $copies times"
+detailed_placement
+
 # The register files hang on the register tree, not on a macro tree
 set file_clocks [concat \
     [flow_detach_macro_clocks fakeregfile_128x64 wclk] \
@@ -230,3 +300,7 @@ for {set round 0} {$round < 4} {incr round} {
 set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 
 flow_attach_macro_clocks $file_clocks BUFx12f_ASAP7_75t_L
+
+# The trunk and macro clock cells are made here, after the floorplan joined
+# every cell to the supplies
+global_connect

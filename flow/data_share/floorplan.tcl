@@ -170,6 +170,7 @@ set root_x [expr {$x0 + $group_width + $corridor / 2}]
 set slice [expr {($die_x1 - 2 * $end_space - $root_width) / 8}]
 set x $end_space
 for {set port 0} {$port < 8} {incr port} {
+    set port_start($port) $x
     set pins [list "req_valid\[$port\]" "req_ready\[$port\]"]
     for {set bit 0} {$bit < 160} {incr bit} { lappend pins "req_data\[[expr {160 * $port + $bit}]\]" }
     lappend pins "rsp_valid\[$port\]" "rsp_ready\[$port\]"
@@ -186,6 +187,7 @@ for {set port 0} {$port < 8} {incr port} {
         place_stretch $pins south $x $slice $level(pin_layers)
         set x [expr {$x + $slice}]
     }
+    set port_end($port) $x
 }
 
 # Scan on the west edge beside the band, the register ring beside the north
@@ -251,3 +253,42 @@ set_routing_layers -signal $level(signal_layers) -clock $level(clock_layers)
 # Each input and output that switches gets a buffer of its own, so that no
 # port meets logic directly. scan_en, held by case analysis, is skipped.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# -----------------------------------------------------------------------------
+# Port regions
+# -----------------------------------------------------------------------------
+
+# Each port's stage and the count of its response merge are held in a region
+# over the port's own pins, which other cells may share. Unbounded, the placer
+# took the stages' ready registers and clock gates up to 180 um into the
+# corridor, though their inputs arrive 450 ps into the cycle.
+set region_cells {^ports\\\[(\d+)\\\]\.(u_port_stage\.|u_response_merge\.count)}
+for {set port 0} {$port < 8} {incr port} {
+    set region [odb::dbRegion_create $block port_$port]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {int($port_start($port) * $dbu)}] [expr {int($y0 * $dbu)}] \
+        [expr {int($port_end($port) * $dbu)}] [expr {int(($y0 + $level(port_region_depth)) * $dbu)}]
+    set port_group($port) [odb::dbGroup_create $region port_$port]
+}
+foreach inst [$block getInsts] {
+    if {[regexp $region_cells [$inst getName] -> port]} { $port_group($port) addInst $inst }
+}
+for {set port 0} {$port < 8} {incr port} {
+    puts "floorplan: region port_$port holds [llength [$port_group($port) getInsts]] cells"
+}
+
+# -----------------------------------------------------------------------------
+# Corridor foot
+# -----------------------------------------------------------------------------
+
+# The trial route after placement left up to 1,357 violations in a 4.6 um
+# tile at the corners where the corridor meets the band, which asked for up
+# to 146% of their tracks. The placer keeps cells out of them, so that the
+# tracks carry the wires that turn into the corridor. The blockages are soft
+# because the taps and row ends stand there already.
+set half $level(foot_keepout)
+foreach corner [list [[[$block findInst u_group0] getBBox] xMax] [[[$block findInst u_group1] getBBox] xMin]] {
+    set x [expr {double($corner) / $dbu}]
+    create_blockage -soft -region [list [expr {$x - $half}] [expr {$row_y - 0.8 * $half}] \
+        [expr {$x + $half}] [expr {$row_y + 0.4 * $half}]]
+}

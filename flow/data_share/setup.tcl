@@ -15,6 +15,11 @@ set level(side_layers)   {M4 M6}
 set level(signal_layers) M2-M7
 set level(clock_layers)  M4-M7
 
+# Each port's stage stands within this height of its pins, and no cell
+# within this distance of the corridor's two foot corners
+set level(port_region_depth) 20
+set level(foot_keepout)      10
+
 # Wires that cross the router band (east-west), the corridor (north) and the
 # north band, and the share of their tracks that routing may fill. The
 # floorplan derives the three widths from these counts.
@@ -48,11 +53,18 @@ set level(density)       0.40
 set level(place_options) -routability_driven
 set level(setup_margin)  10
 
+# The DC clock gates take 75 to 85 ps of enable setup, the others 41 to 47,
+# and repair sized the gates on late enables up to ICGx8DC
+lappend tech(dont_use) ICGx*DC_ASAP7_75t_*
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
 set level(hold_margin)   10
+set level(gate_registers)    32
+set level(gate_share)        20
+set level(gate_kept)         {u_order.responses*}
 set level(trunk_buffer)      BUFx24_ASAP7_75t_L
 set level(trunk_layers)      M6-M7
 set level(tap_delay_buffer)  BUFx4_ASAP7_75t_L
