@@ -27,13 +27,12 @@ sdc  = ["constraints/data_share/shift.sdc"]
 # Scan ports in the functional mode
 # -----------------------------------------------------------------------------
 
-# They carry no data with scan_en at 0, so they take the requester ports'
-# input budget and a short output budget
+# They carry data in shift only, and the outside takes a token 10 ps here
 [[timing.port]]
 name      = ["scan_in*", "scan_out*", "scan_part_in*", "scan_part_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.2]
+input_ns  = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 
 # -----------------------------------------------------------------------------
 # Macros and the hardened partition

@@ -25,21 +25,21 @@ SRAM views are estimates, because those views are typical only.
 
 | Target | Required | Bank group | Top (`data_share`) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.8 ps (S4, on run C) | -81.8 ps after global-route repair (run I); not routed |
-| Hold at SS and FF | slack >= 0 | +24.8 ps SS, +8.1 ps FF (S4) | not routed |
-| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S4) | in the constraints |
-| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` passes (S4) | `sdc` failed early on scan ports (S6), since given a budget |
+| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +19.3 ps (S8, on run O) | -81.8 ps after global-route repair (run I); not routed |
+| Hold at SS and FF | slack >= 0 | +22.9 ps SS, +8.2 ps FF (S8) | not routed |
+| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S8) | in the constraints |
+| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S8) | early `sdc` failed on the scan ports' zero budget (S9), since given a real one |
 | Unloaded latency | <= 12 cycles | 8 cycles (S1) | 8 cycles (S1) |
 | Sustained atomics | >= 6 per cycle | 6.38 (S1) | 6.38 (S1) |
-| SLVT share | <= 35% of instances | 12.0% (run C) | 16.8% (run I) |
-| Starting utilization | 62% (partition) | 61.6% at floorplan, 65.6% routed (run C) | 58.1% placed (run I) |
+| SLVT share | <= 35% of instances | 16.5% (run O) | 16.8% (run I) |
+| Starting utilization | 62% (partition) | 61.6% at floorplan, 65.4% routed (run O) | 58.1% placed (run I) |
 | Channel between groups | plain, <= 12 um | | 10.8 um (run I) |
-| Static IR drop | 0.8% group, 2.2% top | 0.27% (S4) | not run |
-| Cells, estimate | ~68,000 a group, ~35,000 top | 33,623 synthesized, 41,430 placed (run C); half the estimate with `BANKS` = 8, the most allowed | 56,423 synthesized, 94,788 placed (run I) |
+| Static IR drop | 0.8% group, 2.2% top | 0.31% at 34.9 mW (S8) | not run |
+| Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,419 placed (S8); about 60% of the estimate with `BANKS` = 8, the most allowed | 56,423 synthesized, 94,788 placed (run I) |
 | Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains and 1 `rr_clk` chain, shifted (`make verif`, on the tree netlist) |
 | Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.42%, global route +2.15% before the fit (runs/correlation.rst) | not routed |
-| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S4) | not routed |
-| Sign-off | SIGNOFF PASS | FAIL: `electrical` (port buffers), `gatesim` (S4); both fixed since, rerun pending | not run whole |
+| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S8) | not routed |
+| Sign-off | SIGNOFF PASS | FAIL (S8): 25 checks pass, `gatesim` and `mutants` failed; with the bench fixed since, both pass (S10) | not run whole |
 
 ## Layout
 
