@@ -17,3 +17,6 @@ endef
 
 # Proofs and gate-level simulation
 include tools/equiv.mk tools/gatesim.mk
+
+# Four-state simulation of the bench (make sim-four-state)
+BENCH_FOUR_STATE = poppy sim --top data_share_tb --threads 1 -f
