@@ -67,3 +67,14 @@ runs/pictures/%.png: FORCE
 	FLOW_DIR=flow TECH_DIR=$(TECH_DIR) $(if $(findstring data_share,$*),FLOW_BLOCKS=bank_group BLOCK_DIR_bank_group=$(BLOCK_VIEWS)) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture_$*.log 2>&1
 	/usr/bin/magick $(BUILD)/picture_$*.png -resize 900x -colors 64 $@
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level, outside CI
+# -----------------------------------------------------------------------------
+
+# Rebuilds both levels to GDS, runs the sign-off command on each, then the
+# project's own checks. Its failures are the next work.
+signoff: route gds abstract
+	signoff run signoff/bank_group.toml
+	signoff run signoff/data_share.toml
+	$(MAKE) check-route check-floorplan verif

@@ -14,8 +14,12 @@ that follow.
 
 ![Top level, placed](runs/pictures/data_share_place.png)
 
-**Status: not signed off.** No whole `signoff run` has been made yet.
-Open items stand in `signoff/pending`.
+**Status: not signed off.** The bank group routes cleanly and its last
+whole sign-off run (S8) passed every check but the bench's gate-level runs
+and mutants, which pass with the bench as it now stands (S10). The top is
+placed, but its timing after global routing (-147.9 ps at best, run Q)
+stops it before detailed routing, so it has no GDS or whole sign-off run
+yet. Open items stand in `signoff/pending`. RTL is not frozen.
 
 ## Targets and measured results
 
@@ -60,15 +64,23 @@ SRAM views are estimates, because those views are typical only.
 
 The project needs the installed OpenROAD flow scripts' ASAP7 platform
 (`$FLOW_HOME`), the tools named in [tools/README.rst](tools/README.rst),
-Verilator, Rumur for `make model`, and the sign-off command `signoff`,
-which is the project's sign-off.
+Verilator, KLayout, Rumur for `make model`, ImageMagick for the record
+pictures, and the sign-off command `signoff`, which is the project's
+sign-off. Where the sign-off command does not measure a target, the
+project's own scripts do: the scan-shift and four-state reset
+simulations, the floorplan and end-of-flow checks, the SLVT share in each
+layout stage, and the wire correlation.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench and mutants of both levels, the flow at full size, the end-of-flow and floorplan checks, early sign-off and equivalence |
 | `make route` | synthesis to detailed routing of both levels |
 | `make model` | the Murphi models (outside CI) |
-| `make sim` | every bench run in the simulator |
-| `make signoff` | the whole sign-off of both levels (outside CI) |
+| `make sim`, `make sim-four-state` | every bench run in Verilator, or in the four-state simulator |
+| `make verif` | equivalence proofs, scan-shift and four-state reset simulations of the last netlists |
+| `make check-floorplan`, `make check-route` | the floorplan and scan targets, and the end-of-flow checks |
+| `make correlate-bank_group`, `make fit-rc` | the pre-route wire correlation and its fit |
+| `make views` | the hand-off views of each level in `build/handoff/` |
+| `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks (outside CI) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand.
