@@ -277,3 +277,17 @@ response register.
 
 SLVT is held to 35% of the instances at each level, the xp33 drive of
 every function is not used, and clock buffers and inverters are LVT.
+
+The first syntheses gave the sizes in the following table. ``BANKS`` is
+set to 8, the most that the plan accepts, and the bank group still comes
+to about 60% of its estimate, because its crossbars and ALUs are smaller
+than the estimate allowed. The top comes above its estimate, as the
+review expected, from its staging registers and response buffers. Neither
+is padded or cut.
+
+============== ============ ================== ===================
+Level          Estimate     Synthesized cells  Placed instances
+============== ============ ================== ===================
+``bank_group`` 68,000       33,581             41,419
+``data_share`` 35,000       56,423             about 80,000
+============== ============ ================== ===================
