@@ -39,6 +39,8 @@ P   data_share   e0fcd85  global route -145.5  -1,934     +9.9   2         n/a  
 Q   data_share   e0fcd85  global route -147.9  -866       +3.6   15        n/a   59.1%
 R   data_share   a543a3b  global route -268.0  -19,357    +6.3   2         n/a   59.8%
 S   data_share   a543a3b  global route fails   n/a        n/a    18        n/a   n/a
+T   bank_group   163e0e3  route        +20.2   0          +8.6   0         0     n/a
+U   data_share   163e0e3  clock tree   -86.4   n/a        +10.0  n/a       n/a   n/a
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 Runs F to M and P to R stopped at the flow's gate before detailed routing,
