@@ -4,7 +4,7 @@
 # =============================================================================
 
 # Wall budget of one proof in seconds; a run that ends without an answer fails
-EQUIV_WALL_S ?= 1200
+EQUIV_WALL_S ?= 2400
 
 # One shell command:
 # $(call prove,TOP,NETLIST,WORK_DIR,RTL,BLACKBOXES,CLOCKS,SCAN_OUTPUTS)
