@@ -512,6 +512,30 @@ The flow holds the settings of run R, which finished global routing with
 the new budgets from the tree on. It has not been made again with them
 from placement.
 
+3.9 Scan output buffers and the proof of the top
+------------------------------------------------
+
+The equivalence proof of the top's netlist after the tree (run R) failed
+at an input of ``u_group1``:
+
+::
+
+    Found difference for PO: u_group1.req_data[196] (index 0)
+
+The input was driven through the buffer that carries chain 2 to
+``scan_out[2]``. Repair had hung functional loads of a flop's output
+behind that buffer, as it may behind any buffer, and the stitching after
+the tree then moved the buffer's input to another chain's last flop. The
+netlist after placement was proved equal, and the one after the tree was
+not. The buffer and its output net are now held from repairs, and the
+stitching stops if the buffer drives anything but its port. Both levels
+were then rebuilt from the committed flow (runs T and U). The group
+routed at +20.2 ps setup and +8.6 ps hold with no marker, and its routed
+netlist was proved equal to its RTL. The top placed at +47.3 ps and
+reached -86.4 ps at its tree, and its scan chains and reset simulation
+pass on the tree netlist. Its early sign-off passes with a token
+functional budget of 10 ps on the scan ports.
+
 4. Open Items
 =============
 
@@ -528,8 +552,10 @@ The following items are open.
   about 200 ps between the tree and global routing, and the corridor's
   foot asks for 136 to 146% of its tracks in every run.
 * The scan ports' budgets in the functional mode (450 ps at the inputs, 200
-  ps at the outputs) fail where the ports on the west edge reach
+  ps at the outputs) failed where the ports on the west edge reach
   ``u_group2``, ``u_group1`` and the ring's chain, by up to 268 ps in run R.
+  The outside now takes a token 10 ps there, since these ports carry data
+  only in shift.
 * The trial route after placement foretells a die that will not route once
   the port regions hold the output side of the response merges (run Q).
   The blockages at the corridor's foot corners of run R halved the trial's
@@ -541,6 +567,6 @@ The following items are open.
   arrival.
 * The group's clock nets are routed on M4 to M6, while the estimate
   before routing takes M5 values.
-* Not run: the early sign-off, static drop, and the rule that no chain
-  ends on a synchronizer's first stage. The equivalence of the routed top
+* Not run: the top's static drop, and the rule that no chain ends on a
+  synchronizer's first stage. The equivalence of the routed top
   with its copied clock gates has not been proved.
