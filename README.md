@@ -17,9 +17,11 @@ that follow.
 **Status: not signed off.** The bank group routes cleanly and its last
 whole sign-off run (S8) passed every check but the bench's gate-level runs
 and mutants, which pass with the bench as it now stands (S10). The top is
-placed, but its timing after global routing (-147.9 ps at best, run Q)
-stops it before detailed routing, so it has no GDS or whole sign-off run
-yet. Open items stand in `signoff/pending`. RTL is not frozen.
+placed (+47.3 ps, run U), but its timing after global routing (-147.9 ps
+at best, run Q) stops it before detailed routing, so it has no GDS or
+whole sign-off run yet, and the proof of its netlist after the clock tree
+ends with no answer (the placed netlist is proved equal). Open items
+stand in `signoff/pending`. RTL is not frozen.
 
 ## Targets and measured results
 
@@ -29,18 +31,18 @@ SRAM views are estimates, because those views are typical only.
 
 | Target | Required | Bank group | Top (`data_share`) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +19.3 ps (S8, on run O) | -81.8 ps after global-route repair (run I); not routed |
+| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +19.3 ps (S8, on run O) | +47.3 ps placed, -86.4 ps at the clock tree (run U); -147.9 ps at best after global-route repair (run Q); not routed |
 | Hold at SS and FF | slack >= 0 | +22.9 ps SS, +8.2 ps FF (S8) | not routed |
 | Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S8) | in the constraints |
 | Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S8) | early `sdc` failed on the scan ports' zero budget (S9), since given a real one |
 | Unloaded latency | <= 12 cycles | 8 cycles (S1) | 8 cycles (S1) |
 | Sustained atomics | >= 6 per cycle | 6.38 (S1) | 6.38 (S1) |
-| SLVT share | <= 35% of instances | 16.5% (run O) | 16.8% (run I) |
-| Starting utilization | 62% (partition) | 61.6% at floorplan, 65.4% routed (run O) | 58.1% placed (run I) |
+| SLVT share | <= 35% of instances | 16.5% (run O) | 13.6% placed, 10.3% at the tree (run U) |
+| Starting utilization | 62% (partition) | 61.6% at floorplan, 65.4% routed (run O) | 58.2% placed (run U) |
 | Channel between groups | plain, <= 12 um | | 10.8 um (run I) |
 | Static IR drop | 0.8% group, 2.2% top | 0.31% at 34.9 mW (S8) | not run |
-| Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,419 placed (S8); about 60% of the estimate with `BANKS` = 8, the most allowed | 56,423 synthesized, 94,788 placed (run I) |
-| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains and 1 `rr_clk` chain, shifted (`make verif`, on the tree netlist) |
+| Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,419 placed (S8); about 60% of the estimate with `BANKS` = 8, the most allowed | 56,423 synthesized, 81,408 placed (run U) |
+| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains and 1 `rr_clk` chain, shifted on the tree netlist (run U) |
 | Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.42%, global route +2.15% before the fit (runs/correlation.rst) | not routed |
 | DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S8) | not routed |
 | Sign-off | SIGNOFF PASS | FAIL (S8): 25 checks pass, `gatesim` and `mutants` failed; with the bench fixed since, both pass (S10) | not run whole |
