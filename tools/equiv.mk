@@ -9,6 +9,6 @@ EQUIV_WALL_S ?= 2400
 # One shell command:
 # $(call prove,TOP,NETLIST,WORK_DIR,RTL,BLACKBOXES,CLOCKS,SCAN_OUTPUTS)
 define prove
-TECH_DIR=$(TECH_DIR) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+TECH_DIR=$(TECH_DIR) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_MERGE_COPIES=$(EQUIV_MERGE_COPIES_$(1)) \
 tools/equiv.sh $(1) "$(2)" $(3) "$(4)" "$(5)" "$(6)" "$(7)"
 endef

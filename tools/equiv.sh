@@ -38,14 +38,22 @@ puts [concat \$tech(libs,slow,LVT) \$tech(libs,slow,SLVT) \$tech(macro_libs)]") 
 # Reference and candidate
 # -----------------------------------------------------------------------------
 
+python3 verif/strip_ports.py "$netlist" "$work/in/net.v" $removed || fail "no netlist copy"
+
+# Clock gate copies of the tree stage go back into their gates first, since
+# eqcheck takes none of them for a clone (cloned_gates: allow included).
+if [ "${EQUIV_MERGE_COPIES:-0}" = 1 ]; then
+    python3 verif/merge_gate_copies.py "$work/in/net.v" "$work/in/merged.v" \
+        || fail "clock gate copies not merged"
+    mv "$work/in/merged.v" "$work/in/net.v"
+fi
+
 options=()
 for library in $libraries; do options+=(--lib "$library"); done
 for box in $boxes; do options+=(--blackbox "$box"); done
 for port in $removed; do options+=(--remove-port "$port"); done
 gatesyn ref --threads 4 --top "$top" "${options[@]}" --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1 || fail "no reference written (see $work/ref.log)"
-
-python3 verif/strip_ports.py "$netlist" "$work/in/net.v" $removed || fail "no netlist copy"
 
 # -----------------------------------------------------------------------------
 # Job

@@ -6,6 +6,10 @@
 # Layout command; scripts are OpenROAD Tcl. Eight threads a run.
 PNR := laypnr -exit -no_init -threads 8
 
+# The layout tool's own commands, which the layout scripts reach through
+# the procedures of this file
+export FLOW_HOOKS := tools/hooks.tcl
+
 # Synthesis of one level (eight threads, set in the script):
 # $(call synthesize,TOP,RTL,SDC,OUT,BLACKBOXES,BOX_LIBS,LOG)
 define synthesize
