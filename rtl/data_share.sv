@@ -51,24 +51,44 @@ module data_share
   // ---------------------------------------------------------------------------
 
   logic core_rst_n;
-  logic port_rst_n;
 
   reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n_in   (rst_n),
-    .rst_n_out  (core_rst_n),
-    .port_rst_n (port_rst_n)
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (core_rst_n)
   );
 
-  // Handshake outputs fall as soon as rst_n is asserted, so that no port
-  // takes a transfer while the logic behind it is in reset.
+  // Each region takes the reset from a register copy of its own, one cycle
+  // behind the synchronizer (reset_copy). The handshake outputs fall as soon
+  // as rst_n is asserted, through the synchronizer's output, and rise only
+  // once the copy of the logic behind them has ended its reset, so that no
+  // port takes a transfer while that logic is in reset.
+  logic [PORTS-1:0] port_rst_n;
+  logic             staging_rst_n [GROUPS+1];
+  logic             corridor_rst_n;
+  logic             group_rst_n [GROUPS];
+  logic             order_rst_n;
+  logic             ring_rst_n;
+
+  for (genvar t = 0; t <= GROUPS; t++) begin : staging_resets
+    reset_copy u_reset_copy (.clk (clk), .rst_n_in (core_rst_n), .rst_n_out (staging_rst_n[t]));
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group_resets
+    reset_copy u_reset_copy (.clk (clk), .rst_n_in (core_rst_n), .rst_n_out (group_rst_n[g]));
+  end
+
+  reset_copy u_corridor_reset (.clk (clk), .rst_n_in (core_rst_n), .rst_n_out (corridor_rst_n));
+  reset_copy u_order_reset    (.clk (clk), .rst_n_in (core_rst_n), .rst_n_out (order_rst_n));
+  reset_copy u_ring_reset     (.clk (clk), .rst_n_in (core_rst_n), .rst_n_out (ring_rst_n));
+
   logic [PORTS-1:0] stage_ready;
   logic [PORTS-1:0] merge_valid;
   logic             order_disp_ready;
 
-  assign req_ready = stage_ready & {PORTS{port_rst_n}};
-  assign rsp_valid = merge_valid & {PORTS{port_rst_n}};
-  assign disp_ready = order_disp_ready & port_rst_n;
+  assign req_ready = stage_ready & port_rst_n & {PORTS{core_rst_n}};
+  assign rsp_valid = merge_valid & port_rst_n & {PORTS{core_rst_n}};
+  assign disp_ready = order_disp_ready & order_rst_n & core_rst_n;
 
   // ---------------------------------------------------------------------------
   // Scan
@@ -117,6 +137,9 @@ module data_share
     logic [GROUPS:0]                arrival_valid;
     logic [GROUPS:0][RSP_WIDTH-1:0] arrival_data;
 
+    // The port's stage and response merge share one reset copy
+    reset_copy u_reset_copy (.clk (clk), .rst_n_in (core_rst_n), .rst_n_out (port_rst_n[p]));
+
     // Credits cover the staging register and the target's queue, and the
     // corridor stage on the way to u_group3 and the ordering unit
     port_stage #(
@@ -126,7 +149,7 @@ module data_share
       .RESPONSE_ENTRIES (RESPONSE_ENTRIES)
     ) u_port_stage (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (port_rst_n[p]),
       .scan_en        (scan_en),
       .req_valid      (req_valid[p]),
       .req_ready      (stage_ready[p]),
@@ -167,7 +190,7 @@ module data_share
       .ORDERED_ENTRIES  (ORDERED_ENTRIES)
     ) u_response_merge (
       .clk           (clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (port_rst_n[p]),
       .scan_en       (scan_en),
       .arrival_valid (arrival_valid),
       .arrival_data  (arrival_data),
@@ -189,7 +212,7 @@ module data_share
     .CREDITS (QUEUE_ENTRIES)
   ) u_staging_group0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (staging_rst_n[0]),
     .scan_en      (scan_en),
     .load         (target_launch[0]),
     .load_data    (group_request),
@@ -203,7 +226,7 @@ module data_share
     .CREDITS (QUEUE_ENTRIES)
   ) u_staging_group1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (staging_rst_n[1]),
     .scan_en      (scan_en),
     .load         (target_launch[1]),
     .load_data    (group_request),
@@ -217,7 +240,7 @@ module data_share
     .CREDITS (QUEUE_ENTRIES)
   ) u_staging_group2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (staging_rst_n[2]),
     .scan_en      (scan_en),
     .load         (target_launch[2]),
     .load_data    (group_request),
@@ -237,7 +260,7 @@ module data_share
     .CREDITS (QUEUE_ENTRIES + 1)
   ) u_staging_order (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (staging_rst_n[ORDER]),
     .scan_en      (scan_en),
     .load         (target_launch[ORDER]),
     .load_data    (append_request),
@@ -262,7 +285,7 @@ module data_share
     .QUEUE_ENTRIES (QUEUE_ENTRIES)
   ) u_corridor (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (corridor_rst_n),
     .scan_en               (scan_en),
     .group_load            (target_launch[3]),
     .group_load_data       (group_request),
@@ -299,7 +322,7 @@ module data_share
     .CREDITS (QUEUE_ENTRIES)
   ) u_staging_group3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (staging_rst_n[3]),
     .scan_en      (scan_en),
     .load         (corridor_group_valid),
     .load_data    (corridor_group_data),
@@ -314,7 +337,7 @@ module data_share
 
   bank_group u_group0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (group_rst_n[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_part_in[15:0]),
     .scan_out   (scan_part_out[15:0]),
@@ -327,7 +350,7 @@ module data_share
 
   bank_group u_group1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (group_rst_n[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_part_in[31:16]),
     .scan_out   (scan_part_out[31:16]),
@@ -340,7 +363,7 @@ module data_share
 
   bank_group u_group2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (group_rst_n[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_part_in[47:32]),
     .scan_out   (scan_part_out[47:32]),
@@ -353,7 +376,7 @@ module data_share
 
   bank_group u_group3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (group_rst_n[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_part_in[63:48]),
     .scan_out   (scan_part_out[63:48]),
@@ -380,7 +403,7 @@ module data_share
 
   ordering_unit u_order (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (order_rst_n),
     .scan_en         (scan_en),
     .disp_valid      (disp_valid),
     .disp_ready      (order_disp_ready),
@@ -416,7 +439,7 @@ module data_share
     .rr_out_valid   (rr_out_valid),
     .rr_out_data    (rr_out_data),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (ring_rst_n),
     .scan_en        (scan_en),
     .request_fire   (corridor_request_fire),
     .error_set      (error_set),

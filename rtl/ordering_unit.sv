@@ -225,7 +225,9 @@ module ordering_unit
       head_id <= '0;
       tail_id <= '0;
       outstanding <= '0;
-      disp_ready <= 1'b0;
+      // The ring is empty after reset. The top holds disp_ready low at its
+      // pin until this unit's reset has ended.
+      disp_ready <= 1'b1;
     end else begin
       head_valid <= head_valid || record_accept;
       if (record_accept && !head_valid) begin

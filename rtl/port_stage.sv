@@ -141,7 +141,9 @@ module port_stage
   always_ff @(posedge clk) begin
     if (reset) begin
       held_valid <= 1'b0;
-      ready <= 1'b0;
+      // Empty with every credit after reset. The top holds req_ready low at
+      // its pin until this stage's reset has ended.
+      ready <= 1'b1;
       request_fire <= 1'b0;
       response_count <= RESPONSE_BITS'(RESPONSE_ENTRIES);
       // u_group3 and the ordering unit lie behind the corridor stage

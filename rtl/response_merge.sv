@@ -172,8 +172,13 @@ module response_merge
   // Pointers
   // ---------------------------------------------------------------------------
 
-  logic [DEPTH-1:0] tail_next;
-  logic [LANES-1:0] tail_lane_next;
+  logic [DEPTH-1:0]      tail_next;
+  logic [LANES-1:0]      tail_lane_next;
+  logic [COUNT_BITS-1:0] count_arrived;
+
+  // rsp_ready arrives late and decides pop, so pop selects between two sums
+  // that are ready before it
+  assign count_arrived = count + arrivals;
 
   always_comb begin
     tail_next = '0;
@@ -203,7 +208,7 @@ module response_merge
       end
       tail <= tail_next;
       tail_lane <= tail_lane_next;
-      count <= count + arrivals - COUNT_BITS'(pop);
+      count <= pop ? count_arrived - COUNT_BITS'(1) : count_arrived;
       if (out_free) begin
         out_valid <= pop;
       end

@@ -30,6 +30,7 @@ DATA_SHARE_RTL := \
 	$(BANK_GROUP_RTL) \
 	rtl/sync_ff2.sv \
 	rtl/reset_sync.sv \
+	rtl/reset_copy.sv \
 	rtl/ring_decoder.sv \
 	rtl/ring_registers.sv \
 	rtl/ring_node.sv \
