@@ -1111,27 +1111,34 @@ module data_share_tb;
     worst_gap = 0;
     worst_others = 0;
 
-    // Bank conflicts: every port on its own row of one bank
-    for (int round = 0; round < 4; round++) begin
+    // Bank conflicts: ports on their own rows of one bank, in every bank. The
+    // second pass leaves two ports out, which the pointer must then skip.
+    for (int round = 0; round < 2 * GROUPS * 8; round++) begin
       int group;
       int bank;
-      group = random.below(GROUPS);
-      bank = random.below(8);
+      int absent;
+      int contenders;
+      group = round % GROUPS;
+      bank = (round / GROUPS) % 8;
+      absent = round < GROUPS * 8 ? -1 : (group + bank) % 4;
+      contenders = absent < 0 ? PORTS : PORTS - 2;
       words = {};
       for (int p = 0; p < PORTS; p++)
-        words.push_back(word_of(group, bank, 16 * round + p + 1));
+        words.push_back(word_of(group, bank, 16 * (round % 16) + p + 1));
       init_words(words);
       for (int i = 0; i < 12; i++)
         for (int p = 0; p < PORTS; p++)
-          served[p].push_back(send(p, i % 4 == 3 ? OP_LOAD : random_atomic(), random.chance(50),
-                                   word_address(words[p], random.below(2)), pick_value(0), random.next()));
+          if (p % 4 != absent)
+            served[p].push_back(send(p, i % 4 == 3 ? OP_LOAD : random_atomic(), random.chance(50),
+                                     word_address(words[p], random.below(2)), pick_value(0), random.next()));
       wait_drain();
 
-      // Round-robin service: every port is answered within eight grants of
-      // the bank, both at the start and between its own responses
-      first_response = served[0][0].valid_cycle;
+      // Round-robin service: before a port's first response, and between two
+      // of its responses, come at most as many others as there are other
+      // ports on the bank
+      first_response = 64'h7fff_ffff_ffff_ffff;
       for (int p = 0; p < PORTS; p++)
-        if (served[p][0].valid_cycle < first_response)
+        if (served[p].size() > 0 && served[p][0].valid_cycle < first_response)
           first_response = served[p][0].valid_cycle;
       for (int p = 0; p < PORTS; p++) begin
         longint previous;
@@ -1147,7 +1154,7 @@ module data_share_tb;
             worst_others = others;
           if (served[p][i].valid_cycle - previous > worst_gap)
             worst_gap = int'(served[p][i].valid_cycle - previous);
-          if (others > PORTS - 1 || served[p][i].valid_cycle - previous > SERVICE_GAP_LIMIT)
+          if (others > contenders - 1 || served[p][i].valid_cycle - previous > SERVICE_GAP_LIMIT)
             log::fail($sformatf("port %0d waited %0d cycles and %0d grants to other ports for its bank: %s", p,
                                 served[p][i].valid_cycle - previous, others, served[p][i].describe()));
           previous = served[p][i].valid_cycle;
@@ -1156,7 +1163,7 @@ module data_share_tb;
       for (int p = 0; p < PORTS; p++)
         served[p] = {};
     end
-    log::note($sformatf("eight ports on one bank: longest gap between a port's responses %0d cycles and %0d other responses",
+    log::note($sformatf("ports on one bank: longest gap between a port's responses %0d cycles and %0d other responses",
                         worst_gap, worst_others));
 
     // Mixed operations of four ports on one word, with distinct operands
@@ -1270,36 +1277,93 @@ module data_share_tb;
     end
     log::note($sformatf("four ports on one word: at least %0.2f atomics per cycle in every bank", lowest_rate));
 
-    // Two words of one bank whose rows differ in one bit: an atomic on one,
-    // and an access to the other that meets its write-back cycle
-    for (int row_bit = 0; row_bit < 8; row_bit++) begin
-      for (int order = 0; order < 2; order++) begin
-        int base_row;
-        int group;
-        int bank;
-        int first_port;
-        int second_port;
-        group = (row_bit + order) % GROUPS;
-        bank = (row_bit + 3 * order) % 8;
-        base_row = random.below(256) & ~(1 << row_bit);
-        words = {word_of(group, bank, base_row), word_of(group, bank, base_row | (1 << row_bit))};
-        first_port = random.below(PORTS);
-        second_port = (first_port + 1 + random.below(PORTS - 1)) % PORTS;
-        init_words(words);
-        for (int i = 0; i < 6; i++) begin
-          logic [3:0] opcode;
-          case (i % 3)
-            0:       opcode = OP_LOAD;
-            1:       opcode = OP_STORE;
-            default: opcode = random_atomic();
-          endcase
-          void'(send(first_port, OP_ADD, 1, word_address(words[order]), random.next()));
-          void'(send(second_port, opcode, 1, word_address(words[1 - order]), random.next(), random.next()));
+    // Rows one bit apart in one bank: an add reaches the idle bank a cycle
+    // ahead of an access to the other row, which meets the add's write-back
+    // cycle and must wait. Eight pairs run at once in distinct banks, and the
+    // shots cover every row bit, both orders and every bank index.
+    begin
+      int          base_row[GROUPS][8];
+      int          spread_low;
+      int          spread_high;
+      request      first[PORTS];
+      request      second[PORTS];
+
+      words = {};
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int b = 0; b < 8; b++) begin
+          base_row[g][b] = random.below(256);
+          words.push_back(word_of(g, b, base_row[g][b]));
+          for (int k = 0; k < 8; k++)
+            words.push_back(word_of(g, b, base_row[g][b] ^ (1 << k)));
         end
-        void'(send(first_port, OP_LOAD, 1, word_address(words[0])));
-        void'(send(second_port, OP_LOAD, 1, word_address(words[1])));
-        wait_drain();
       end
+      init_words(words);
+
+      spread_low = 1000;
+      spread_high = 0;
+      for (int shot = 0; shot < 8 * 2 * 8; shot++) begin
+        int row_bit;
+        int order;
+        int offset;
+        int shift;
+        row_bit = shot % 8;
+        order = (shot / 8) % 2;
+        offset = shot / 16;
+        shift = 1 + shot % 7;
+
+        for (int port = 0; port < PORTS; port++) begin
+          for (int role = 0; role < 2; role++) begin
+            int         pair;
+            int         group;
+            int         bank;
+            int         rows[2];
+            int         row;
+            logic [3:0] opcode;
+            logic       size;
+
+            // The pair whose first port this is, then the pair whose second it is
+            pair = role == 0 ? (port + PORTS - shift) % PORTS : port;
+            group = (pair + shot) % GROUPS;
+            bank = (offset + pair / GROUPS) % 8;
+            rows[0] = base_row[group][bank] & ~(1 << row_bit);
+            rows[1] = base_row[group][bank] | (1 << row_bit);
+            row = rows[role ^ order];
+            if (role == 0) begin
+              first[pair] = send(port, OP_ADD, 1, byte_address(group, bank, row), random.next());
+            end else begin
+              case ((shot + pair) % 4)
+                0:       opcode = OP_LOAD;
+                1:       opcode = OP_STORE;
+                default: opcode = random_atomic();
+              endcase
+              size = opcode == OP_STORE || (shot + pair) % 4 != 3;
+              second[pair] = send(port, opcode, size, byte_address(group, bank, row, random.below(2)),
+                                  pick_value(0), random.next());
+            end
+          end
+        end
+        wait_drain();
+
+        // The second of each pair must have met the first at the bank
+        for (int pair = 0; pair < PORTS; pair++) begin
+          int spread;
+          spread = int'(second[pair].valid_cycle - first[pair].valid_cycle);
+          if (spread < spread_low)
+            spread_low = spread;
+          if (spread > spread_high)
+            spread_high = spread;
+          if (spread < 1 || spread > 3)
+            log::fail($sformatf("pair in one bank answered %0d cycles apart, expected 1 to 3: %s and %s", spread,
+                                first[pair].describe(), second[pair].describe()));
+        end
+      end
+
+      // Stores of the second ports show only in the words
+      foreach (words[i])
+        void'(send(i % PORTS, OP_LOAD, 1, word_address(words[i])));
+      wait_drain();
+      log::note($sformatf("pairs on rows one bit apart: second answered %0d to %0d cycles after the first",
+                          spread_low, spread_high));
     end
 
     // An add, then a load, an add and a 64-bit store from other ports in
@@ -1779,6 +1843,64 @@ module data_share_tb;
   // Response backpressure
   // ---------------------------------------------------------------------------
 
+  // A target is on row 102 of the bank, a blocker is an atomic on row 100 or 101
+  function automatic void merge_send(int port, int group, int bank, int row, bit blocker);
+    void'(send(port, (blocker || random.chance(70)) ? random_atomic() : OP_LOAD, random.chance(50),
+               word_address(word_of(group, bank, row), random.below(2)), pick_value(0), random.next()));
+  endfunction
+
+  // Responses of all five sources meet at one port in one cycle. An atomic
+  // on another word holds the bank for its write-back cycle, so blockers
+  // from the port and from two feeder ports hold back the targets of the
+  // early groups until they line up with the late ones, and the wave's
+  // record releases the append into the same cycle. A burst brings nine
+  // responses to a buffer of ten entries, so ten bursts place the meeting
+  // at every offset. Every second burst holds rsp_ready low, so that the
+  // buffer fills behind the meeting.
+  task automatic merge_bursts(int port, ref logic [15:0] wave);
+    int first_feeder;
+    int second_feeder;
+
+    first_feeder = (port + 3) % PORTS;
+    second_feeder = (port + 4) % PORTS;
+    for (int burst = 0; burst < 10; burst++) begin
+      void'(send(port, OP_LOAD, 1, word_address(word_of(0, port, 102))));
+      void'(append(port, port, wave, 32'(random.next())));
+      wait_sent();
+      wait_cycles(ARRIVAL_CYCLES);
+      ready_low[port] = burst % 2;
+
+      merge_send(port, 3, port, 100, 1);
+      merge_send(second_feeder, 3, port, 101, 1);
+      wait_cycles(1);
+      merge_send(port, 3, port, 102, 0);
+      merge_send(first_feeder, 3, port, 100, 1);
+      wait_cycles(1);
+      merge_send(second_feeder, 0, port, 101, 1);
+      wait_cycles(1);
+      merge_send(port, 0, port, 101, 1);
+      wait_cycles(1);
+      merge_send(port, 0, port, 102, 0);
+      wait_cycles(1);
+      merge_send(port, 1, port, 101, 1);
+      merge_send(second_feeder, 0, port, 101, 1);
+      wait_cycles(1);
+      merge_send(port, 1, port, 102, 0);
+      merge_send(first_feeder, 3, port, 100, 1);
+      wait_cycles(1);
+      merge_send(port, 2, port, 102, 0);
+      wait_cycles(2);
+      dispatch(wave);
+      wave = wave + 16'd1;
+      wait_cycles(20);
+      ready_low[port] = 0;
+
+      // A burst drains within a few tens of cycles, and a short limit ends
+      // a run that has lost a response before the watchdog does
+      wait_drain(400);
+    end
+  endtask
+
   task automatic test_backpressure();
     int          words[$];
     int          answered_before;
@@ -1873,6 +1995,17 @@ module data_share_tb;
     ready_low[0] = 0;
     wait_drain();
     ring_read(REG_COUNTER + 7'd1, data);
+
+    // Bursts that meet at each port in turn
+    wave = wave + 16'd12;
+    words = {};
+    for (int g = 0; g < GROUPS; g++)
+      for (int p = 0; p < PORTS; p++)
+        for (int row = 100; row < 103; row++)
+          words.push_back(word_of(g, p, row));
+    init_words(words);
+    for (int p = 0; p < PORTS; p++)
+      merge_bursts(p, wave);
   endtask
 
   // ---------------------------------------------------------------------------

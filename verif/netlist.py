@@ -90,6 +90,34 @@ def is_clock_cell(cell):
     return re.match(r"(BUF|HB|INV|CKINV|ICG)", cell) is not None
 
 
+def is_clock_gate(cell):
+    return re.match(r"ICG\w*_ASAP7_75t_", cell) is not None
+
+
+BUFFER = re.compile(r"(BUF|HB\d)x\w+_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"(INV|CKINVDC)x\w+_ASAP7_75t_(R|L|SL)$")
+
+
+def source(netlist, net):
+    """The net that a net repeats through buffers and inverters, and the count
+    of inverters on the way."""
+    drivers = netlist.drivers()
+    net = netlist.net(net)
+    inverters = 0
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        instance, pin = drivers[net]
+        if pin != "Y" or "A" not in instance.pins:
+            break
+        if INVERTER.match(instance.cell):
+            inverters += 1
+        elif not BUFFER.match(instance.cell):
+            break
+        net = netlist.net(instance.pins["A"])
+    return net, inverters
+
+
 def clock_sinks(netlist, port):
     """Scan flops that a clock port reaches through buffers, inverters and clock gates."""
     loads = netlist.loads()

@@ -13,9 +13,9 @@ VERIF_BUILD := $(BUILD)/verif
 VERIF_KIT   ?= $(FLOW_HOME)/platforms/asap7
 
 # The per-level targets are pattern rules, which make skips for phony names
-.PHONY: verif equiv scan-sim reset-sim verif-faults
+.PHONY: verif equiv scan-sim reset-sim verif-faults verif-copy-faults
 
-verif: equiv scan-sim reset-sim verif-faults
+verif: equiv scan-sim reset-sim verif-faults verif-copy-faults
 
 # The last netlist of the flow at a level: the routed one, else the latest
 # stage's. A later stage's file that is older than an earlier one's is left
@@ -39,6 +39,11 @@ EQUIV_RTL_data_share    := $(DATA_SHARE_RTL)
 EQUIV_BOXES_data_share  := bank_group
 EQUIV_CLOCKS_bank_group := clk
 EQUIV_CLOCKS_data_share := clk rr_clk
+
+# The top's tree stage copies its larger clock gates. The proof merges each
+# copy back into its gate, and stops where a copy's clock, enable or scan
+# enable does not come from the nets of its gate.
+EQUIV_MERGE_COPIES_data_share := 1
 
 equiv: equiv-bank_group equiv-data_share
 
@@ -137,3 +142,13 @@ verif-faults: $(VERIF_SHIM)
 	    $(call scan_shift,bank_group,$(FAULT_DIR)/scan_in_tied.v,$(FAULT_DIR)/scan_in_tied.v,,$(VERIF_BUILD)/scan/fault_scan_in_tied))
 	$(call expect_failure,lost_reset,reset,^FAIL reset,\
 	    $(call gate_sim,reset_sim fault,reset_tb,,$(VERIF_CELLS) verif/reset_tb.sv $(FAULT_DIR)/lost_reset.v,,$(VERIF_BUILD)/reset/fault_lost_reset/sim.log))
+
+# The proof of the top must refuse a clock gate copy whose enable comes from
+# another gate. The copy is added to the top's own netlist.
+verif-copy-faults:
+	$(call need_netlist,verif_copy_faults,$(call last_netlist,data_share))
+	@mkdir -p $(FAULT_DIR)
+	@python3 tests/cases/gate_copy_faults.py $(call last_netlist,data_share) $(FAULT_DIR)/foreign_enable.v \
+	    > $(FAULT_DIR)/gate_copy_faults.log
+	$(call expect_failure,foreign_enable,equivalence,not merged: .*: pin ENA traces to,\
+	    $(call prove,data_share,$(FAULT_DIR)/foreign_enable.v,$(VERIF_BUILD)/equiv/fault_copies,$(EQUIV_RTL_data_share),$(EQUIV_BOXES_data_share),$(EQUIV_CLOCKS_data_share),scan_out))
