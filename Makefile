@@ -55,6 +55,10 @@ check-route-%: $(BUILD)/%/$(CHECK_STAGE).odb
 
 check-route: $(addprefix check-route-,$(LEVELS))
 
+include flow/flat.mk
+
+include flow/measures.mk
+
 # -----------------------------------------------------------------------------
 # Pictures for the records
 # -----------------------------------------------------------------------------
@@ -74,7 +78,7 @@ runs/pictures/%.png: FORCE
 
 # Rebuilds both levels to GDS, runs the sign-off command on each, then the
 # project's own checks. Its failures are the next work.
-signoff: route gds abstract
+signoff: route gds abstract views bumps
 	signoff run signoff/bank_group.toml
 	signoff run signoff/data_share.toml
-	$(MAKE) check-route check-floorplan verif
+	$(MAKE) check-route check-layout check-floorplan verif flat-timing correlate-bank_group correlate-data_share

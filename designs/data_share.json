@@ -13,6 +13,7 @@
     "rtl/bank_group.sv",
     "rtl/sync_ff2.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_copy.sv",
     "rtl/ring_decoder.sv",
     "rtl/ring_registers.sv",
     "rtl/ring_node.sv",

@@ -15,7 +15,7 @@ if {[info exists env(CHECK_STAGE)]} { set stage $env(CHECK_STAGE) }
 # The SDC is read here, so that a name that matches nothing shows in the log,
 # which the make rule scans
 flow_open $stage {slow fast} 1
-extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
+flow_extract $tech(rcx_rules)
 
 set block [ord::get_db_block]
 set failures 0

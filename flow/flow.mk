@@ -66,7 +66,7 @@ synth: $(BANK_GROUP_SYNTH)/netlist.v $(DATA_SHARE_SYNTH)/netlist.v
 # Layout stages
 # -----------------------------------------------------------------------------
 
-FLOW_COMMON := flow/lib.tcl flow/scan.tcl $(TECH_FILES)
+FLOW_COMMON := flow/lib.tcl flow/scan.tcl $(FLOW_HOOKS) $(TECH_FILES)
 
 # Prerequisites inherit these, so each level names all of its own.
 $(BUILD)/bank_group/%: export FLOW_LEVEL := bank_group
@@ -97,7 +97,7 @@ define level_rules
 $(call stage_rules,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v,flow/$(1)/floorplan.tcl)
 $(call stage_rules,$(1),place,$(BUILD)/$(1)/floorplan.odb,)
 $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb,flow/$(1)/clock.tcl)
-$(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb,flow/$(1)/eco.tcl)
+$(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb,flow/$(1)/eco.tcl $(wildcard flow/$(1)/nets.tcl flow/$(1)/finish.tcl))
 
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb
 	LEVEL_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/$$*.def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
@@ -182,11 +182,13 @@ gds: $(BUILD)/data_share/data_share.gds
 # Top supply bumps
 # -----------------------------------------------------------------------------
 
-# Feed points of the static drop, on the M9 straps that the floorplan lays
-$(BUILD)/data_share/bumps.toml: $(BUILD)/data_share/floorplan.odb flow/data_share/bumps.py
+# Feed points of the static drop, on the M9 straps that the floorplan lays.
+# The list is committed beside the sign-off configuration, which includes it,
+# so that sign-off reads without a layout. It changes with the floorplan.
+signoff/data_share.bumps.toml: $(BUILD)/data_share/floorplan.odb flow/data_share/bumps.py
 	python3 flow/data_share/bumps.py $(BUILD)/data_share/floorplan.def $@
 
-bumps: $(BUILD)/data_share/bumps.toml
+bumps: signoff/data_share.bumps.toml
 
 # -----------------------------------------------------------------------------
 # Top views
@@ -298,3 +300,30 @@ fit-rc: $(TECH_DIR)/tech.tcl
 	cp $(CORRELATION)/fit/rc_fitted.tcl flow/tech/rc_fitted.tcl
 
 .PHONY: fit-rc correlate-bank_group correlate-data_share
+
+# -----------------------------------------------------------------------------
+# Supply drop probes of the top
+# -----------------------------------------------------------------------------
+
+# Grid variants for the next floorplan, from sign-off's instance powers: the
+# grid as built, M5 straps over the register files, the files moved between
+# a VDD and a VSS bump in the band or 15 um west of where they stand, and M8
+# and M9 straps at half the pitch.
+comma := ,
+IR_PROBE_DIR := $(BUILD)/ir_probe
+IR_PROBE_POWERS ?= $(BUILD)/signoff/data_share/power/instances.tsv
+IR_PROBE_VARIANTS := built:21.6:: files:21.6:1.08: fine:10.8:1.08: moved:21.6:1.08:155.5,20,231.3,20 moved_fine:10.8:1.08:155.5,20,231.3,20 \
+	near:21.6:1.08:231.3,247.344,231.3,284.064 near_fine:10.8:1.08:231.3,247.344,231.3,284.064
+
+ir-probe: $(BUILD)/data_share/route.odb $(IR_PROBE_POWERS)
+	@mkdir -p $(IR_PROBE_DIR)
+	@$(foreach variant,$(IR_PROBE_VARIANTS),\
+	PROBE_VARIANT=$(word 1,$(subst :, ,$(variant))) PROBE_TOP_PITCH=$(word 2,$(subst :, ,$(variant))) \
+	PROBE_FILE_PITCH="$(word 3,$(subst :, ,$(variant)))" PROBE_MOVE="$(subst $(comma), ,$(word 4,$(subst :, ,$(variant))))" \
+	PROBE_OUT=$(IR_PROBE_DIR) PROBE_POWERS=$(IR_PROBE_POWERS) PROBE_BUMPS=signoff/data_share.bumps.toml \
+	FLOW_LEVEL=data_share FLOW_BLOCKS=bank_group BLOCK_DIR_bank_group=$(BLOCK_VIEWS) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow \
+	LEVEL_DIR=$(BUILD)/data_share FLOW_SDC=constraints/data_share/func.sdc \
+	$(PNR) flow/data_share/ir_probe.tcl > $(IR_PROBE_DIR)/$(word 1,$(subst :, ,$(variant))).log 2>&1 && \
+	grep '^probe .*worst' $(IR_PROBE_DIR)/$(word 1,$(subst :, ,$(variant))).log &&) true
+
+.PHONY: ir-probe

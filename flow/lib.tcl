@@ -4,6 +4,7 @@
 # =============================================================================
 
 source $env(TECH_DIR)/tech.tcl
+source $env(FLOW_HOOKS)
 
 set flow(level)    $env(FLOW_LEVEL)
 set flow(dir)      $env(FLOW_DIR)
@@ -236,7 +237,7 @@ proc flow_report {stage} {
     close $channel
     report_checks -path_delay max -group_path_count 20 -format end > $flow(reports)/$stage.ends.rpt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $flow(reports)/$stage.paths.rpt
-    report_failing_paths -format tsv -max_count 200 -file $flow(reports)/$stage.failing.tsv
+    flow_failing_paths $flow(reports)/$stage.failing.tsv
 }
 
 # A DRC-form congestion report summed over tiles of the die and written as a

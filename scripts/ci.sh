@@ -53,10 +53,10 @@ signoff_step() {
 step lock signoff lock
 
 (
-    signoff run signoff/bank_group.toml --only lock,design,bench,mutants -j 3 \
+    signoff run signoff/bank_group.toml --only lock,design,coverage,bench,mutants -j 3 \
         --out build/signoff/ci_bank_group > "$LOGS/function_bank_group.log" 2>&1
     echo $? > "$LOGS/function_bank_group.status"
-    signoff run signoff/data_share.toml --only lock,design,bench,mutants -j 3 \
+    signoff run signoff/data_share.toml --only lock,design,coverage,bench,mutants -j 3 \
         --out build/signoff/ci_data_share > "$LOGS/function_data_share.log" 2>&1
     echo $? > "$LOGS/function_data_share.status"
 ) &
@@ -68,6 +68,7 @@ function_job=$!
 
 step flow_bank_group make route-bank_group
 step check_route_bank_group make check-route-bank_group
+step check_layout_bank_group make check-layout-bank_group
 step flow_data_share_place make place-data_share
 step floorplan_checks make check-floorplan
 step early_bank_group signoff run signoff/bank_group.toml --early build/bank_group/place.def
@@ -78,6 +79,8 @@ step early_data_share signoff run signoff/data_share.toml --early build/data_sha
 step data_share_route make route-data_share
 if [ -f build/data_share/route.odb ]; then
     step check_route_data_share make check-route-data_share
+    step check_layout_data_share make check-layout-data_share
+    step layout_faults make check-layout-faults
 fi
 
 step equiv_bank_group make equiv-bank_group
@@ -85,6 +88,7 @@ step equiv_data_share make equiv-data_share
 step scan_sim make scan-sim
 step reset_sim make reset-sim
 step verif_faults make verif-faults
+step verif_copy_faults make verif-copy-faults
 
 # -----------------------------------------------------------------------------
 # Function checks, gathered

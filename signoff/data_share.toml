@@ -3,8 +3,11 @@
 # Sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/data_share.limits.toml"
+include = ["signoff/data_share.limits.toml", "signoff/data_share.bumps.toml"]
 design  = "designs/data_share.json"
+
+# The top holds 119,000 cells and 2.6 million fill cells besides its groups
+patience = 4
 
 [files]
 synth = "build/data_share/synth/netlist.v"
@@ -33,6 +36,18 @@ name      = ["scan_in*", "scan_out*", "scan_part_in*", "scan_part_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.01]
 output_ns = [0.0, 0.01]
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[157]", "req_data[158]", "req_data[159]", "req_data[317]", "req_data[318]", "req_data[319]",
+          "req_data[477]", "req_data[478]", "req_data[479]", "req_data[637]", "req_data[638]", "req_data[639]",
+          "req_data[797]", "req_data[798]", "req_data[799]", "req_data[957]", "req_data[958]", "req_data[959]",
+          "req_data[1117]", "req_data[1118]", "req_data[1119]", "req_data[1277]", "req_data[1278]", "req_data[1279]"]
+reason = "bits 159 to 157 of each port's request are reserved and ignored (interface specification, section 3.1), so no logic reads them"
 
 # -----------------------------------------------------------------------------
 # Macros and the hardened partition
@@ -66,6 +81,19 @@ reason = "asynchronous assertion, released through the two-flop reset synchroniz
 scheme = "synchroniser"
 from   = ["u_ring.u_decoder.request", "u_ring.u_registers.acknowledge", "u_ring.u_registers.core_ready"]
 reason = "four-phase handshake of the register ring node and the core reset state"
+
+# Chain 7 ends on the ring decoder's flops, and func.sdc times scan_out[7]
+# against clk with the other scan ports. The port carries data in shift
+# alone, where both clocks run at 10 ns; in the functional mode nothing
+# reads it. A second SDC cannot move the port to rr_clk, since OpenSTA keeps
+# an input or output delay given with a reference pin, so func.sdc itself
+# moves it at the next layout of the top.
+[[crossing]]
+scheme = "other"
+from   = ["u_ring.u_decoder.access_index"]
+to     = ["scan_out[7]"]
+modes  = ["func"]
+reason = "scan chain 7's output port: data in shift mode alone, unread in the functional mode"
 
 [[crossing]]
 scheme   = "qualified"

@@ -47,13 +47,24 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 set core [at_mean_arrival clk]
 
-set core_inputs [get_ports {rst_n scan_en req_valid[*] req_data[*] rsp_ready[*] disp_valid disp_wave_id[*] scan_in[*] scan_part_in[*]}]
+set core_inputs [get_ports {scan_en req_valid[*] req_data[*] rsp_ready[*] disp_valid disp_wave_id[*] scan_in[*] scan_part_in[*]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 
 set core_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*] disp_ready scan_out[*] scan_part_out[*]}]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# -----------------------------------------------------------------------------
+# Core reset
+# -----------------------------------------------------------------------------
+
+# rst_n is asserted asynchronously into the two-flop synchronizer, as in the
+# functional mode, and is bounded as there. Timed as an input, it missed
+# removal at the synchronizer's first stage by up to 52 ps, a miss that the
+# synchronizer exists to absorb.
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # -----------------------------------------------------------------------------
 # Register ring ports (rr_clk)

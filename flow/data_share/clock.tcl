@@ -197,7 +197,7 @@ create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $level(trunk_layers) [get_nets [lmap net $trunk_nets { $net getName }]]
+flow_net_layers $level(trunk_layers) [get_nets [lmap net $trunk_nets { $net getName }]]
 set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 
 # -----------------------------------------------------------------------------

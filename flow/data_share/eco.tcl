@@ -4,16 +4,20 @@
 # =============================================================================
 
 # The top has four times its cell area free, so that slack is bought with
-# area at a higher price than the default
-set_opt_config -area_per_period 10
+# area at ten percent of area for one percent of period. The held requests
+# cross 300 to 500 um of band and corridor, and their buffer chains came out
+# of global routing at two to three times their estimated wire, so late long
+# nets get spaced tracks where tracks are free.
+flow_repair_prices 10 1
 
-# The held requests cross 300 to 500 um of band and corridor, and their
-# buffer chains came out of global routing at two to three times their
-# estimated wire. Late long nets get spaced tracks where tracks are free.
-set_opt_config -wide_late_nets 1
-
+# Detours on global routes leave long nets past the slew and capacitance
+# limits, which repair_timing does not look at
 flow_allow_slvt
+repair_design
 repair_timing -setup -setup_margin 0
 flow_bar_slvt
 repair_timing -hold -hold_margin 5
 detailed_placement
+
+# The new buffers took over the layer range of the nets that they cut
+level_long_nets

@@ -15,9 +15,21 @@ set dbu   [$block getDbUnitsPerMicron]
 # u_group3 and of the ordering unit north. Cut counts (wires):
 #
 #   cut                              requests  responses  other  total
-#   band, worst vertical cut             1280        790    230   2300
-#   corridor, horizontal cut             1230        650    220   2100
+#   band, vertical cut under u_group1    1490       1460    150   3100
+#   corridor, horizontal cut             1740       1170     50   2960
 #   north band, vertical cut (ring)      1230          0     70   1300
+#
+# Each port's request bus runs the length of the band to the staging
+# registers of all four targets, so every cut of the band carries all eight
+# (8 x 154), and the appends of the ports beyond the corridor (4 x 63). Under
+# u_group1 it also carries the responses of u_group2 to ports 0 to 3, of
+# u_group0, u_group3 and the ordering unit to ports 4 to 7, and about half of
+# u_group1's own (8 x 73 x 2.5). The corridor carries u_group3's requests
+# (8 x 154) and the appends (8 x 63) north, and the responses of u_group3 and
+# of the ordering unit (2 x 8 x 73) south. The first counts left out the
+# ordering unit's traffic and most responses. Global routing then found 6,062
+# nets crossing the corridor's ends on 6,208 tracks, and after repair 3,151
+# nets crossing the band under u_group1 on 3,113 tracks.
 #
 # Horizontal wires use M4 and M6 and a fifth of M2, vertical ones M5 and M7
 # and a fifth of M3, each filled to the track use below.
@@ -102,8 +114,11 @@ foreach inst $groups site $group_sites {
 # Ordering unit memories
 # -----------------------------------------------------------------------------
 
-# Both register files stand against the notch, stacked from the top, with
-# their pins west towards the ordering logic.
+# Both register files stand against the notch, stacked up from its inner
+# corner above the dispatcher pins, with their pins west towards the ordering
+# logic. The logic settles near the corridor's top, between its traffic and
+# the memories, and with the memories at the top of the die the reads to the
+# counters crossed 200 to 300 um and missed by up to 167 ps at the tree.
 set files [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? [$inst getName] : [continue]}
 }]]
@@ -111,10 +126,10 @@ if {[llength $files] != 2} { error "expected 2 register files, found [llength $f
 set file_master  [[$block findInst [lindex $files 0]] getMaster]
 set file_width   [expr {double([$file_master getWidth]) / $dbu}]
 set file_height  [expr {double([$file_master getHeight]) / $dbu}]
-set y $y1
+set y [to_rows [expr {$yn + $level(file_clearance)}]]
 foreach name $files {
-    set y [expr {$y - $file_height}]
     place_macro -macro_name $name -location [list [expr {$xn - $file_width}] $y] -orientation R0
+    set y [to_rows [expr {$y + $file_height + 2 * $level(macro_halo)}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -139,7 +154,8 @@ proc on_track {position layer} {
 # Pins spread evenly along one stretch of an edge, alternating two layers.
 # Outer edges take the pins to the die boundary. Pins on the notch edges are
 # drawn inside the die against the edge, since the notch is no boundary that
-# the pin placer moves pins onto.
+# the pin placer moves pins onto. The routed layout moves them off the edge
+# (finish.tcl).
 proc place_stretch {pins edge start length layers} {
     set count [llength $pins]
     set index 0
@@ -255,26 +271,37 @@ set_routing_layers -signal $level(signal_layers) -clock $level(clock_layers)
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
-# Port regions
+# Regions
 # -----------------------------------------------------------------------------
 
-# Each port's stage and the count of its response merge are held in a region
-# over the port's own pins, which other cells may share. Unbounded, the placer
-# took the stages' ready registers and clock gates up to 180 um into the
-# corridor, though their inputs arrive 450 ps into the cycle.
-set region_cells {^ports\\\[(\d+)\\\]\.(u_port_stage\.|u_response_merge\.count)}
-for {set port 0} {$port < 8} {incr port} {
-    set region [odb::dbRegion_create $block port_$port]
+# Left free, the placer drew the response merges of ports 1 to 3 100 to 150
+# um up the corridor, and their wires came back down to the band through the
+# corridor's foot at four to six times their length.
+proc hold_region {name box pattern} {
+    global block dbu
+    set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {int($port_start($port) * $dbu)}] [expr {int($y0 * $dbu)}] \
-        [expr {int($port_end($port) * $dbu)}] [expr {int(($y0 + $level(port_region_depth)) * $dbu)}]
-    set port_group($port) [odb::dbGroup_create $region port_$port]
+    lassign $box xa ya xb yb
+    odb::dbBox_create $region [expr {int($xa * $dbu)}] [expr {int($ya * $dbu)}] \
+        [expr {int($xb * $dbu)}] [expr {int($yb * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} { $group addInst $inst }
+    }
+    set count [llength [$group getInsts]]
+    if {$count == 0} { error "region $name holds no cell" }
+    puts [format "floorplan: region %-10s holds %5d cells in (%.1f %.1f) to (%.1f %.1f)" $name $count $xa $ya $xb $yb]
 }
-foreach inst [$block getInsts] {
-    if {[regexp $region_cells [$inst getName] -> port]} { $port_group($port) addInst $inst }
-}
+
+# Each port's stage and response merge stand over the port's own pins, above
+# a strip along the edge that is left to the port buffers. Regions are closed
+# to the cells of no region, clock and repair buffers among them, so the rest
+# of the band, the corridor and the north band stay free.
+set port_bottom [expr {$y0 + $level(port_buffer_strip)}]
+set port_top [expr {$y0 + $level(port_region_depth)}]
 for {set port 0} {$port < 8} {incr port} {
-    puts "floorplan: region port_$port holds [llength [$port_group($port) getInsts]] cells"
+    hold_region port_$port [list $port_start($port) $port_bottom $port_end($port) $port_top] \
+        [format {^ports\\\[%d\\\]\.} $port]
 }
 
 # -----------------------------------------------------------------------------

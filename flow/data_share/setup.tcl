@@ -9,22 +9,25 @@
 
 set level(core_margin)   1.08
 set level(macro_halo)    1.5
+set level(file_clearance) 12
 set level(group_channel) 10.8
 set level(pin_layers)    {M3 M5}
 set level(side_layers)   {M4 M6}
+set level(notch_pin_gap) 0.1
 set level(signal_layers) M2-M7
 set level(clock_layers)  M4-M7
 
-# Each port's stage stands within this height of its pins, and no cell
-# within this distance of the corridor's two foot corners
-set level(port_region_depth) 20
+# Each port's stage and response merge stand within this height of its pins,
+# and no cell within this distance of the corridor's two foot corners
+set level(port_region_depth) 30
+set level(port_buffer_strip) 3
 set level(foot_keepout)      10
 
 # Wires that cross the router band (east-west), the corridor (north) and the
 # north band, and the share of their tracks that routing may fill. The
 # floorplan derives the three widths from these counts.
-set level(band_wires)     2300
-set level(corridor_wires) 2100
+set level(band_wires)     3100
+set level(corridor_wires) 2960
 set level(north_wires)    1300
 set level(track_use)      0.7
 
@@ -75,4 +78,6 @@ set level(tap_delay_step)    26
 # -----------------------------------------------------------------------------
 
 set level(layer_adjustment)  0.25
+set level(long_net_span)     80
+set level(long_net_layers)   M4-M7
 set level(route_slack_floor) -10

@@ -15,7 +15,7 @@ file mkdir $views
 flow_open $stage $corner
 if {$stage ne "floorplan" && $stage ne "place"} { set_propagated_clock [all_clocks] }
 if {$stage eq "route"} {
-    extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
+    flow_extract $tech(rcx_rules)
 } else {
     estimate_parasitics -placement
 }

@@ -48,5 +48,5 @@ flow_save place
 # A trial route of a copy, which leaves the design as it is
 set_routing_layers -signal $level(signal_layers) -clock $level(clock_layers)
 set_global_routing_layer_adjustment $level(signal_layers) $level(layer_adjustment)
-check_routability -allow_congestion -report_file $flow(reports)/place.congestion.rpt
+flow_check_routability $flow(reports)/place.congestion.rpt
 flow_congestion_map $flow(reports)/place.congestion.rpt $flow(reports)/place.congestion.map

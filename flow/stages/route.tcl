@@ -15,6 +15,7 @@ flow_bar_slvt
 
 set_routing_layers -signal $level(signal_layers) -clock $level(clock_layers)
 set_global_routing_layer_adjustment $level(signal_layers) $level(layer_adjustment)
+if {[file exists $flow(dir)/$flow(level)/nets.tcl]} { source $flow(dir)/$flow(level)/nets.tcl }
 global_route -congestion_report_file $flow(reports)/route.congestion.rpt
 flow_congestion_map $flow(reports)/route.congestion.rpt $flow(reports)/route.congestion.map
 estimate_parasitics -global_routing
@@ -43,12 +44,16 @@ if {$slack < $level(route_slack_floor)} {
 lassign [split $level(signal_layers) -] bottom top
 detailed_route -output_drc $flow(reports)/route.drc.rpt \
     -bottom_routing_layer $bottom -top_routing_layer $top
+
+# Level's own repairs on the routed layout
+if {[file exists $flow(dir)/$flow(level)/finish.tcl]} { source $flow(dir)/$flow(level)/finish.tcl }
+
 filler_placement $tech(fill_cells)
 global_connect
 check_placement
 flow_save route
 
 # Extraction drops the router's patches, so it comes after the save
-extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
+flow_extract $tech(rcx_rules)
 flow_report route
 report_checks -path_delay min -group_path_count 5 > $flow(reports)/route.hold.rpt

@@ -35,7 +35,7 @@ rc_check_table $rc_table [rc_level_layers $flow(dir)/$flow(level)/setup.tcl]
 set ::clock_tree_built 1
 read_sdc $flow(sdc)
 source $rc_table
-extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
+flow_extract $tech(rcx_rules)
 set extracted_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
 # Worst setup path of every constrained endpoint, as {slack start}

@@ -27,7 +27,7 @@ rc_check_table $base_table [concat $routing_layers $via_layers]
 
 set ::clock_tree_built 1
 read_sdc $flow(sdc)
-extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)
+flow_extract $tech(rcx_rules)
 
 set paths [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack]
 if {[llength $paths] < $endpoint_count} { error "only [llength $paths] endpoints, $endpoint_count wanted" }

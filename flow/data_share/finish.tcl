@@ -1,0 +1,76 @@
+# =============================================================================
+# finish.tcl
+# Top level repairs on the routed layout
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Dispatcher pins
+# -----------------------------------------------------------------------------
+
+# The router takes the notch for an obstruction, and the dispatcher pins drawn
+# against its edges left 36 end-of-line spacing violations that no wire mends
+# (run AA). Each pin moves off its edge by level(notch_pin_gap), and its net is
+# routed again.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set gap   $level(notch_pin_gap)
+set moved {}
+foreach bterm [$block getBTerms] {
+    if {![string match disp_* [$bterm getName]]} continue
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1} { error "[$bterm getName] has [llength $bpins] pins" }
+    set boxes [[lindex $bpins 0] getBoxes]
+    if {[llength $boxes] != 1} { error "[$bterm getName] has [llength $boxes] pin shapes" }
+    set box [lindex $boxes 0]
+    set width  [expr {double([$box getDX]) / $dbu}]
+    set height [expr {double([$box getDY]) / $dbu}]
+    set x [expr {double([$box xCenter]) / $dbu}]
+    set y [expr {double([$box yCenter]) / $dbu}]
+    # Pins on the notch's south edge stand upright, those on its west edge lie flat
+    if {$height > $width} { set y [expr {$y - $gap}] } else { set x [expr {$x - $gap}] }
+    place_pin -pin_name [$bterm getName] -layer [[$box getTechLayer] getName] \
+        -location [list $x $y] -pin_size [list $width $height]
+    set net [$bterm getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend moved [$net getName]
+}
+if {[llength $moved] != 18} { error "moved [llength $moved] dispatcher pins, expected 18" }
+puts "finish: [llength $moved] dispatcher pins moved off the notch by $gap um"
+
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc $flow(reports)/route.drc.rpt \
+    -bottom_routing_layer $bottom -top_routing_layer $top
+
+# -----------------------------------------------------------------------------
+# Timing
+# -----------------------------------------------------------------------------
+
+# The repairs on global routes left the routed top 8.5 ps short of setup
+# (run AA). Each round here repairs on extracted wires, routes its changes
+# and keeps the round only where it gains. On run AA two rounds gave +13.9
+# ps setup and +7.9 ps hold but left 31 pins at or over their slew and
+# capacitance limits, so a third round is allowed for those. Run AD kept
+# 10% of each limit in hand here, with up to five rounds: it ended at +4.4
+# ps setup and left the same 25 sign-off slew misses, so the call is run
+# AC's again.
+flow_allow_slvt
+flow_repair_routed 3 2 2 0 $tech(rcx_rules) \
+    [list -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $flow(reports)/route.drc.rpt]
+flow_bar_slvt
+
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+
+# func.sdc holds scan_en at 0, so that no repair saw a slew on its tree, and
+# sign-off read 25 pins there over the 0.32 ns limit by up to 30 ps, behind
+# hold-buffer cells driving 19 fF (run S18). Its nets are repaired here with
+# the enable free, keeping 10% of each limit in hand for the extraction's
+# difference, and the enable is then held again. In run AE one round was
+# kept, which left the worst slew on the tree at 130 ps by the flow's
+# extraction, setup at +13.3 ps and hold at +7.8 ps.
+unset_case_analysis [get_ports scan_en]
+flow_repair_routed_limits 2 10 $tech(rcx_rules) \
+    [list -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $flow(reports)/route.drc.rpt]
+set_case_analysis 0 [get_ports scan_en]

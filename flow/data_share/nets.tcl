@@ -1,0 +1,46 @@
+# =============================================================================
+# nets.tcl
+# Top level layer range of long nets
+# =============================================================================
+
+# Global routing took long nets of the band onto M2 and M3 and around the
+# crowded foot of the corridor, where a net of 53 um span came out at 53 fF
+# and 508 ps of wire. Nets that span more than level(long_net_span) keep to
+# the upper layers. Repairs pass the range on to the nets behind their new
+# buffers, so the range is set again after them, on the nets that still span
+# that far alone: short pieces held to M4 and up put a via stack on every
+# pin, and the detailed route of run Z left 364,815 violations.
+proc level_long_nets {} {
+    global level
+    set block [ord::get_db_block]
+    set limit [expr {$level(long_net_span) * [$block getDbUnitsPerMicron]}]
+    set long {}
+    set signals {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} continue
+        lappend signals [$net getName]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        if {[llength $xs] < 2} continue
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+        if {$span > $limit} { lappend long [$net getName] }
+    }
+    if {[llength $long] == 0} { error "no net spans more than $level(long_net_span) um" }
+    flow_net_layers_reset [get_nets $signals]
+    flow_net_layers $level(long_net_layers) [get_nets $long]
+    puts "nets: [llength $long] nets over $level(long_net_span) um keep to $level(long_net_layers)"
+}
+
+level_long_nets
