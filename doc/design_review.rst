@@ -31,8 +31,10 @@ R2   Two ports stream adds to one word and a  high     Round-robin among all hea
                                                        gets nothing and the pointer     granted)
                                                        stays.
 R3   The worst vertical cut of the router     high     Band of about 80 um, corridor    floorplan cut-count table;
-     band carries about 2,300 wires against            of about 70 um, both set again   first top-level global route
-     1,094 tracks in 30 um.                            from the first floorplan.
+     band carries about 2,300 wires against            of about 70 um, set again from   first top-level global and
+     1,094 tracks in 30 um.                            the first global routes to 105.6 detailed routes (runs V to
+                                                       and 100.7 um (3,100 and 2,960    AC)
+                                                       wires).
 R4   A 64-bit ordered append needs 89 bits    medium   32-bit counters and increments,  bench ``ordered`` (64-bit
      of pending entry against 64.                      a 58-bit entry with the error    append: error bit, counter
                                                        mark; size 64 is an error.       unchanged)

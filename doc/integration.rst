@@ -68,14 +68,17 @@ table.
 ======================= =====================================================
 Item                    Value
 ======================= =====================================================
-outline                 L-shaped, the northeast quarter removed for the wave
-                        dispatcher
+outline                 L-shaped, 509.9 x 409.1 um with a 253.9 x 172.8 um
+                        notch at the northeast for the wave dispatcher
+                        (164,726 um2)
 pins                    requester ports on the south edge, port 0 at the
                         west; dispatcher on the two notch edges near the
-                        inner corner; ring and scan on the west edge
+                        inner corner, standing 0.1 um off the edge; ring and scan
+                        on the west edge
 routing                 signals on M1 to M7; M8 and M9 carry power only
 supplies                ``VDD`` and ``VSS`` on M9 straps, fed from 16 um bump
-                        pads on a 50 um pitch for each rail
+                        pads on a 50 um pitch for each rail, 65 ``VDD`` and
+                        55 ``VSS`` pads over the die (the list in signoff/)
 static drop             2.2% of the supply inside the top and 0.8% inside a
                         bank group, so 3% in all
 ======================= =====================================================

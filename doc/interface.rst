@@ -409,7 +409,15 @@ completes one per cycle only when several ports feed it.
 --------------------
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``clk``. While the internal reset is active,
+synchronizer on ``clk``. Each region of the die takes the synchronized
+reset through a register copy of its own, one ``clk`` cycle behind the
+synchronizer, so that the reset reaches every clock gate over a short
+path. ``req_ready``, ``disp_ready`` and ``rsp_valid`` fall as soon as
+``rst_n`` is asserted and rise only after the copy of the logic behind
+them has left reset. The logic itself enters reset at the second rising
+edge of ``clk`` after ``rst_n`` falls; a request or response that the
+logic takes in the cycle between is discarded with the rest. While the
+internal reset is active,
 ``req_ready``, ``disp_ready`` and ``rsp_valid`` are 0 and every request and
 response in flight is discarded without a response. The counters, the
 registers, the head and tail, the arrival flags and all queues and

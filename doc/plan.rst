@@ -191,15 +191,19 @@ M7 64 nm), used to 70%.
 ================ ======= ================ ================ ==========
 Cut              Wires   Layers           Tracks per um    Width (um)
 ================ ======= ================ ================ ==========
-router band      2,300   M4, M6, some M2  36.5 (M4 + M6)   about 80
-corridor         2,100   M5, M7, some M3  36.4 (M5 + M7)   about 70
+router band      3,100   M4, M6, some M2  36.5 (M4 + M6)   about 105
+corridor         2,960   M5, M7, some M3  36.4 (M5 + M7)   about 100
 ================ ======= ================ ================ ==========
 
-The worst vertical cut of the band carries every port's request bus and
-the responses of the groups on the far side. The corridor carries the
-buses of ``u_group3`` and the ordering unit's traffic. With a partition
-side of about 150 um the outline is about 542 x 450 um and the notch
-about 271 x 210 um. The regions are given in the following table.
+Every vertical cut of the band carries all eight request buses (8 x 154
+wires), since each runs to the staging registers of all four targets, and
+under ``u_group1`` also the appends from beyond the corridor and about
+1,460 response wires. The corridor carries the
+requests of ``u_group3`` (8 x 154 wires) and the appends (8 x 63) north,
+and the responses of ``u_group3`` and the ordering unit (2 x 8 x 73)
+south. With the group's abstract of 132.1 x 128.5 um the die is
+509.9 x 409.1 um and the notch 253.9 x 172.8 um. The regions are given in
+the following table.
 
 =============================== ========================================= =========================================
 Region                          Place                                     Content
@@ -289,5 +293,28 @@ is padded or cut.
 Level          Estimate     Synthesized cells  Placed instances
 ============== ============ ================== ===================
 ``bank_group`` 68,000       33,581             41,419
-``data_share`` 35,000       56,423             about 80,000
+``data_share`` 35,000       57,074             84,854
 ============== ============ ================== ===================
+
+9. RTL Freeze
+=============
+
+The RTL is frozen from commit 2b1d9bc (first made as d39b2e9, in a
+history that was not kept), which gave each region a register
+copy of the core reset after the first full pass of both levels. The areas
+at the freeze are given in the following table, from the routed layouts of
+run T (bank group) and run AC (top). The top's die is the L-shaped outline
+less its northeast notch, and utilization counts cells and macros over the
+core.
+
+============== ===================== =============== =============== ===========
+Level          Die (um)              Die area (um2)  Core area (um2) Utilization
+============== ===================== =============== =============== ===========
+``bank_group`` 132.1 x 128.5         16,975          10,734          65.6%
+``data_share`` 509.9 x 409.1, notch  164,726         162,715         52.1%
+               253.9 x 172.8
+============== ===================== =============== =============== ===========
+
+A later change of the RTL needs a reason from a report, a review or a
+failing test, and names it in its commit.
+

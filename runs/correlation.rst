@@ -241,15 +241,38 @@ ideal clocks. The tree then costs up to 128 ps at single endpoints, most
 of all at the queues' head registers, which the request inputs feed, and
 at the enables of the clock gates.
 
+5.3 The routed top
+------------------
+
+``make correlate-data_share`` was run on the first routed top (layout run
+AC, commit 5cf2b87) with the fitted table, on the 2,000 worst of its 46,540
+endpoints. It passed:
+
+::
+
+    stage  estimate      clocks         error %  |error| %  worst 200    shift ps
+    place  placement     ideal            +1.02       4.34      +2.52       +60.2
+    cts    placement     propagated       +1.14       4.46      +2.66       -13.2
+    route  global route  propagated       -0.48       1.74      +0.15        +2.4
+
+The largest errors of both estimates fall on the response buffers of the
+far ports (``ports[1]`` and ``ports[7]``), which read 17 to 28% short of
+extraction, on the 300 to 400 um wires from the groups. The fit was not
+made again on the top, so M7 keeps the base table's capacitance.
+
+On layout run AE (commit a9cc902), whose finishing step repairs the scan
+enable tree, the check passed again with the same endpoints and the same
+averages, but for the worst 200 at global route (+0.14% against +0.15%).
+
 6. Open Items
 =============
 
 The following items are open.
 
-* The top is not routed, so its correlation and fit are not run. M7 and
-  M1 carry no global route in the bank group, and their values are the
-  platform's and M2's. The top routes signals on M7, so the fit must be
-  made again on the top once it routes.
+* The fit was made on the bank group alone. M7 and M1 carry no global
+  route in the group, and their values are the platform's and M2's. The
+  top routes signals on M7 and averages within 5% with them (section 5.3),
+  but the fit has not been made again on the top.
 * Neither level has been run again with the fitted table. The stage
   figures of section 5.1 are from run C, with the platform's values.
 * Hold, the fast corner and the shift mode are not correlated.

@@ -536,37 +536,244 @@ reached -86.4 ps at its tree, and its scan chains and reset simulation
 pass on the tree netlist. Its early sign-off passes with a token
 functional budget of 10 ps on the scan ports.
 
+3.10 Reset copies, cut counts and the register files
+---------------------------------------------------
+
+Run U's tree stage missed by 86.4 ps, and most of its failing ends were
+enables of clock gates and the groups' ``rst_n`` pins, all reached from
+the reset synchronizer's second stage across the die:
+
+::
+
+    u_group0/rst_n                                            -86.43 (VIOLATED)
+    u_staging_group0.ports[6].u_clock_gate.u_cell_copy7/ENA   -32.93 (VIOLATED)
+    u_staging_order.ports[3].u_clock_gate.u_cell_copy2/ENA    -31.59 (VIOLATED)
+
+Each region now takes the reset from a register copy of its own (commit
+d39b2e9), and the tree stage of run V met setup (+2.2 ps). Its global
+route failed, with 7 gcell edges short of free tracks at the foot of the
+corridor:
+
+::
+
+    Routing has little room in the area from (132.2, 79.8) to (204.6, 206.9)
+    um: 6062 nets must cross its edge, and at these settings the router
+    counts 6208 tracks across it.
+
+The corridor had been sized for 2,100 wires and the band for 2,300. The
+counts left out the ordering unit's traffic through the corridor (8 x 63
+append wires north, 8 x 73 response wires south) and most responses in the
+band, where every cut carries all eight request buses since each runs to
+the staging registers of all four targets. Recounted, the corridor carries
+2,960 wires and the band 3,100. Run W widened the corridor to 100.7 um, and
+run Y also raised the band to 105.6 um, which gives a die of 509.9 x 409.1
+um. In run X the response merges were held in their port regions with the
+stages (the placer had drawn those of ports 1 to 3 100 to 150 um up the
+corridor, and their nets came back at four to six times their length), and
+the repair on global routes first mended slew and capacitance. Its repair
+then overflowed the band under ``u_group1``, where 3,151 nets crossed on
+3,113 tracks, before the band was raised. A trial of regions for every unit
+stopped at placement, since regions are closed to every cell of no region.
+
+In run Y the ordering unit's logic settled near the top of the corridor,
+while its register files stood at the top of the die, and the reads of the
+pending memory to the counters missed by up to 167 ps at the tree over 200
+to 260 um. Run Z stacks the register files from the notch's inner corner
+instead, above the dispatcher pins. Nets that span over 80 um keep to M4 to
+M7 from runs Y on. The figures at the slow corner are given in the
+following table.
+
+===================== ===== ======== ======== ======== ======== ========
+Stage, figure         Unit  Run V    Run W    Run X    Run Y    Run Z
+===================== ===== ======== ======== ======== ======== ========
+die                   um    480.7 x  509.9 x  509.9 x  509.9 x  509.9 x
+                            381.8    381.8    381.8    409.1    409.1
+place, instances            81,512   82,936   85,584   85,414   84,854
+place, setup WNS      ps    +32.2    +25.9    -0.7     -38.5    +46.6
+place, utilization    %     58.3     55.1     55.2     50.4     50.5
+tree, setup WNS       ps    +2.2     -62.9    -92.2    -167.7   -14.3
+tree, setup TNS       ps    0        -34,207  -71,150  -164,775 -1,556
+global route, WNS     ps    fails             -287.0   -131.2   -82.5
+global route, short         7                 3        1        1
+repaired, setup WNS   ps             -193.5   fails    -75.7    -1.9
+repaired, setup TNS   ps             -13,447           -55,789  -1.9
+repaired, hold WNS    ps             +10.4             +3.6     +7.4
+repaired, instances                  100,678           122,971  118,731
+repaired, SLVT        %              23.2              16.7     18.4
+===================== ===== ======== ======== ======== ======== ========
+
+Run Z passed the flow's gate and went on to detailed routing, which left
+364,815 violations after two rounds (155,000 shorts, most on M4 to M6)
+and stopped. The router gave 122,734 nets that met in far more places than
+its rounds could part as the cause (the router's lines are kept with the
+tools' notes).
+
+The repairs had passed the M4 to M7 range of each long net on to the
+pieces behind their new buffers, and 10,515 such pieces of 3 to 40 um
+missed it. A trial route of run Z's repaired global route foretold 378,455
+violations, 17.4 a net. The range is now set again after the repairs, on
+the nets that still span over 80 um alone.
+
+3.11 First routed top
+---------------------
+
+Run AA is run Z with the range set again after the repairs. A trial route
+of run Z's repaired global route had foretold 45,660 violations with the
+range on the long nets alone and 6,862 without any range. Run AA's global
+route ended at -6.8 ps after repair, and its detailed route closed to 36
+violations in four rounds, all between the dispatcher pins and the notch,
+which the router takes for an obstruction (first at ``disp_ready``).
+
+Run AB drew the dispatcher pins 0.1 um off the notch in the floorplan. Its
+placement came out different, and its repair on global routes ended at
+-89.5 ps on three long paths (``u_group2`` scan outputs to the west edge
+over 460 um, and port 6 and 7 requests to the corridor stage over 420 to
+580 um), so it stopped at the gate. The floorplan was taken back, and the
+routed top is finished by a script instead (``flow/data_share/finish.tcl``).
+It moves the 18 dispatcher pins 0.1 um off the notch and routes their nets
+again, then repairs timing on extracted wires, routing each round's
+changes. Run AC is run AA so finished, from the same placement (the flow
+repeats exactly). The figures at the slow corner by the flow's extraction
+are given in the following table.
+
+===================== ===== ======== ======== ========
+Stage, figure         Unit  Run AA   Run AB   Run AC
+===================== ===== ======== ======== ========
+place, setup WNS      ps    +46.6    +39.8    +46.6
+tree, setup WNS       ps    -14.3    -9.6     -14.3
+global route, WNS     ps    -82.5    -135.2   -82.5
+repaired, setup WNS   ps    -6.8     -89.5    -6.8
+repaired, setup TNS   ps    -16.1    -677.6   -16.1
+routed, setup WNS     ps    -8.5              +13.3
+routed, setup TNS     ps    -35.6             0
+routed, hold WNS      ps    +6.7              +7.8
+router violations           36                0
+instances                   118,731           119,316
+SLVT                  %     18.4              18.4
+utilization           %     52.1              52.1
+===================== ===== ======== ======== ========
+
+In run AC the repair on extracted wires took two rounds:
+
+::
+
+    Round 1 kept: setup slack -18.575, total -21.532, hold slack 7.621,
+    pins at or over limits 64.
+    Round 2 kept: setup slack 13.334, total 0.000, hold slack 7.618, pins at
+    or over limits 29.
+
+Twenty-nine pins were still at or over their slew or capacitance limits
+after it. Placing fill took 2,579,284 filler cells of one and two sites,
+which makes the routed DEF 432 MB.
+
+3.12 Slew limits and the scan enable tree
+-----------------------------------------
+
+Sign-off read 25 pins over the 0.32 ns slew limit at the slow corner on
+run AC, by up to 30 ps (run S18). Run AD kept 10% of each slew and
+capacitance limit in hand in the finishing repair and allowed up to five
+rounds. It ended at +4.4 ps setup by the flow's extraction, and sign-off
+then read +2.0 ps setup at the slow corner and the same 25 pins over the
+limit (run S20), so the finishing repair went back to run AC's.
+
+All 25 pins lie on the scan enable's distribution: the scan enable pins
+of the corridor and staging registers and of their clock gates, and the
+buffers that feed them. The functional constraints hold ``scan_en`` at 0
+by case analysis, so the flow read a slew of about 38 ps on that tree,
+with no transition at the constant port, and no repair saw it; sign-off
+reads 0.33 to 0.35 ns there, behind hold-buffer cells (``HB1xp67``)
+driving up to 19 fF. Run AE is run AC with one more step in the finishing
+script: the case analysis on ``scan_en`` is taken off, the slew and
+capacitance repair alone runs on extracted wires with 10% of each limit
+in hand, the changes are routed, and the enable is held again. One round
+was kept:
+
+::
+
+    Round 1 kept: setup slack 13.317, total 0.000, hold slack 7.844, pins
+    at or over limits 27.
+    Round 2 undone: setup slack 13.317, total 0.000, hold slack 7.844,
+    pins at or over limits 28.
+
+It added 139 instances (119,455 in all). With the enable free, the flow's
+extraction reads at most 130 ps on the tree (``rebuffer2042/Y`` to
+``load_slew86285/A``), where ``rebuffer2708`` is now a ``BUFx2`` cell, and
+at most 258 ps on any pin of the top (``scan_out_3_port_buffer/Y``).
+Setup stays at +13.3 ps and hold at +7.8 ps at the slow corner by the
+flow's extraction, with no router violation.
+
+3.13 Register files between the bumps
+-------------------------------------
+
+Sign-off read the top's static drop at 5.07% on VDD and 3.67% on VSS
+(run S21), at the ordering unit's register files. The drop probes of
+``make ir-probe`` found the best variant near their present site: the
+files 15 um west, between the VDD and VSS bump columns nearest to the
+notch, with M5 straps at 1.08 um over them and M8 and M9 straps at 10.8
+um, half the pitch of run AE's (1.30% and 1.08% by the probe). Run AF is
+commit 026c8e7 with these changes in the floorplan and the bump script,
+in a build folder of its own. It sets the files 12.8 um back from the
+notch's edge, between the columns that the finer M9 straps give, and its
+own drop was not probed. It stopped at the flow's
+gate before detailed routing, as the following table gives.
+
+===================== ===== ======== ========
+Stage, figure         Unit  Run AE   Run AF
+===================== ===== ======== ========
+place, setup WNS      ps    +46.6    +46.1
+place, hold WNS       ps    -9.1     -9.0
+tree, setup WNS       ps    -14.3    -11.6
+global route, WNS     ps    -82.5    -79.8
+global route, hold    ps    -92.1    -85.2
+repaired, setup WNS   ps    -6.8     -85.3
+repaired, setup TNS   ps    -16.1    -5,141.9
+repaired, hold WNS    ps    +9.8     -133.1
+===================== ===== ======== ========
+
+The repair itself ended at -5.1 ps in its own last row, as run AE's did,
+and the slack was lost in the global route of its changes that follows.
+The failing ends are the request and response ports' paths into the port
+stages and response buffers of the band (``req_data`` to
+``ports[7].u_port_stage.ready`` at -83.5 ps, ``rsp_ready[3]`` to
+``ports[3].u_response_merge.count`` at -85.3 ps), with 170 to 196 ps of
+clock skew against the mean arrival. The cause was not found before
+these files were committed, so the floorplan and grid of run AE stand.
+The changes of run AF are not in the committed flow.
+
 4. Open Items
 =============
 
 The following items are open.
 
-* The top misses the route gate. The best run on the group's new views,
-  run Q, ended at -147.9 ps after the repair on global routes, against
-  -81.8 ps in run I, and run R, whose settings the flow holds, at -268.0
-  ps. With the scan ports' new budgets, run Q's settings did not finish
-  global routing (run S). No run was made with run I's settings on the
-  group's new views, the buffered ports and the fitted wire table, so that
-  the share of these inputs in the change is not known. The long requests
-  from the port stages to the corridor and the staging registers lose
-  about 200 ps between the tree and global routing, and the corridor's
-  foot asks for 136 to 146% of its tracks in every run.
-* The scan ports' budgets in the functional mode (450 ps at the inputs, 200
-  ps at the outputs) failed where the ports on the west edge reach
-  ``u_group2``, ``u_group1`` and the ring's chain, by up to 268 ps in run R.
-  The outside now takes a token 10 ps there, since these ports carry data
-  only in shift.
-* The trial route after placement foretells a die that will not route once
-  the port regions hold the output side of the response merges (run Q).
-  The blockages at the corridor's foot corners of run R halved the trial's
-  violations a net but did not help timing.
-* The top's detailed route, stream, views and pictures of the routed top
-  have not been made.
+* The top's timing closure rests on one placement. Run AB, whose only
+  change was the dispatcher pins drawn 0.1 um further in, missed the gate
+  by 89.5 ps on paths of 420 to 580 um (the far ports' requests to the
+  corridor stage, and ``u_group2``'s scan outputs to the west edge). Such
+  paths are buffered at 1.1 to 1.4 ps/um after the repair on global
+  routes, against about 0.3 ps/um for a well-buffered wire, so a new
+  placement can miss again. The scan ports of ``u_group1`` and
+  ``u_group2`` on the east edge beside the band would shorten the second
+  kind.
+* func.sdc times ``scan_in[7]`` and ``scan_out[7]``, the ring chain's
+  ports, against ``clk``. They belong on ``rr_clk``, and func.sdc moves
+  them at the next layout of the top. The sign-off lists the path to
+  ``scan_out[7]`` as a crossing of scheme other until then.
+* The top's static drop is 5.07% on VDD and 3.67% on VSS against its
+  2.2% share (run S21), at the ordering unit's two register files, which
+  draw 16.2 mW in the drop analysis, against the notch's west edge. The
+  drop probes of ``make ir-probe`` put the files 15 um west, between a
+  VDD and a VSS bump column, with M5 straps at 1.08 um over them and M8
+  and M9 straps at half their pitch (1.30% and 1.08% by the probe, which
+  reads 12 to 17% under sign-off). Run AF, which made those changes, lost
+  its setup and hold slack in the global route after its repair, for a
+  cause not yet found (section 3.13).
+* The flow's own repairs see no slew on nets that a mode's case analysis
+  holds constant. The scan enable tree is repaired with the enable free
+  since run AE; no other port is held so.
+* The top places 2.6 million fill cells of one and two sites, which makes
+  its routed DEF 432 MB and its flat timing and sign-off runs slow.
 * Hold buffers in the group (4,330 when routed) sit mostly behind the
   request inputs, whose minimum input delay is 0 against the mean clock
   arrival.
 * The group's clock nets are routed on M4 to M6, while the estimate
   before routing takes M5 values.
-* Not run: the top's static drop, and the rule that no chain ends on a
-  synchronizer's first stage. The equivalence of the routed top
-  with its copied clock gates has not been proved.

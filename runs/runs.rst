@@ -10,6 +10,15 @@ Global Data Share: Run Table
 1. Layout Runs
 ==============
 
+Seventeen commits that these tables name (3005173, 344c380, 4c9358a,
+5cf2b87, 64c7f20, 667a2d0, 99cb640, 9f8df04, a4ad256, a631434, a9cc902,
+b5a4d55, baf01ab, bf02e4e, d39b2e9, daa12b2 and 026c8e7) were made in a
+history of the repository that was not kept. Their changes stand in the
+repository from commit 2b1d9bc (RTL), fb9df5c (bench and netlist checks)
+and bdef72d (constraints and flow); run AF's changes were not committed.
+Runs from AG and S29 on name commits of the kept history, and were made on
+a build folder that started empty.
+
 The layout runs are listed in the following table. Slack is at the SS
 corner in ps, setup after extraction where the stage is ``route`` and by
 the flow's estimate before it. Overflow is the global router's count of
@@ -41,7 +50,24 @@ R   data_share   a543a3b  global route -268.0  -19,357    +6.3   2         n/a  
 S   data_share   a543a3b  global route fails   n/a        n/a    18        n/a   n/a
 T   bank_group   163e0e3  route        +20.2   0          +8.6   0         0     n/a
 U   data_share   163e0e3  clock tree   -86.4   n/a        +10.0  n/a       n/a   n/a
+V   data_share   d39b2e9  global route fails   n/a        n/a    7         n/a   58.3%
+W   data_share   d39b2e9* global route -193.5  -13,447    +10.4  2         n/a   56.5%
+X   data_share   d39b2e9* global route fails   n/a        n/a    162       n/a   55.2%
+Y   data_share   d39b2e9* global route -75.7   -55,789    +3.6   1         n/a   52.3%
+Z   data_share   64c7f20  route        -36.3   -444.6     +10.1  1         364k  52.1%
+AA  data_share   4c9358a  route        -8.5    -35.6      +6.7   1         36    52.1%
+AB  data_share   4c9358a* global route -89.5   -677.6     +10.3  1         n/a   n/a
+AC  data_share   daa12b2  route        +13.3   0          +7.8   1         0     52.1%
+AD  data_share   a631434  route        +4.4    n/a        n/a    1         n/a   52.1%
+AE  data_share   a9cc902  route        +13.3   0          +7.8   1         0     52.1%
+AF  data_share   026c8e7* global route -85.3   -5,141.9   -133.1 1         n/a   52.0%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
+
+A commit marked with * had further changes in the working tree, which the
+layout record describes under the run and which were committed with the
+next run's commit. Run AD's hold slack, total negative slack and router count
+were not kept when its build folder was lost. From run V on, the top's DRC column counts the router's
+violations at the end of detailed routing.
 
 Runs F to M and P to R stopped at the flow's gate before detailed routing,
 as their setup slack after global-route repair was under -10 ps, and run S
@@ -77,4 +103,46 @@ S9  data_share   e0fcd85  early, on run P's top placed   FAIL: sdc (a budget of 
 S10 bank_group   81005c0  gatesim, mutants, on run O     PASS of both with the sharper bench, which
                                                          also held the core reset too briefly
                                                          before
+S11 bank_group   074c6be  whole run on run T, recorded   PASS: 27 checks pass
+S12 bank_group   baf01ab  bench, coverage, gatesim       PARTIAL: all three pass on the top's RTL
+                                                         with its reset copies
+S13 bank_group   b5a4d55  bench, mutants                 PARTIAL: both pass, 96.7% and 75%, six
+                                                         survivors argued equivalent at the ports
+S14 bank_group   3005173  whole run on run T, recorded   PASS: 27 checks pass, on the frozen RTL and
+                                                         the sharper bench
+S15 data_share   5cf2b87  whole run on run AC, -j 3      stopped in ``drc`` after 85 minutes, which
+                                                         had 43 of 419 windows done; ``structure``
+                                                         and ``crossings`` had failed, 11 checks
+                                                         passed
+S16 data_share   9f8df04  structure, crossings           PARTIAL: ``structure`` passes with the
+                                                         reserved bits listed; ``crossings`` could
+                                                         not read a second SDC
+S17 data_share   667a2d0  crossings                      PARTIAL: passes, the ring chain's output
+                                                         listed as scheme other
+S18 data_share   667a2d0  whole run on run AC, -j 12     no verdict: stopped by the end of a
+                                                         session with 19 checks passed,
+                                                         ``electrical`` (25 slews) and ``slack``
+                                                         (shift-mode removal) failed, and 8 not
+                                                         ended
+S19 data_share   344c380  early, on run AC placed        PARTIAL: all five pass, ``rst_n`` bounded
+                                                         by a maximum delay in ``shift``
+S20 data_share   a631434  slack, electrical on run AD    FAIL: ``electrical``, the same 25 pins
+                                                         over the slew limit; setup +2.0 ps and
+                                                         hold +13.1 ps at SS in ``func``
+S21 data_share   a9cc902  whole run on run AE, -j 12,    FAIL: ``ir`` (5.07% VDD, 3.67% VSS),
+                              recorded                   ``levels`` (the group's GDS rebuilt);
+                                                         ``electrical`` and ``slack`` only on
+                                                         their stale pending rows; 25 pass
+S22 data_share   a4ad256  mutants                        PARTIAL: passes, 29 of 30 and 17 of 20,
+                                                         four survivors
+S23 data_share   bf02e4e  bench                          PARTIAL: passes, 8.6 s of simulation
+S24 data_share   bf02e4e  mutants                        PARTIAL: passes, 29 of 30 and 18 of 20,
+                                                         three survivors argued equivalent at the
+                                                         ports
+S25 data_share   bf02e4e  coverage                       PARTIAL: passes, 100% of lines and 99.5% of
+                                                         branches
+S26 data_share   99cb640  bench                          PARTIAL: passes, 8.6 s of simulation
+S27 data_share   99cb640  mutants                        PARTIAL: passes, 29 of 30 and 18 of 20,
+                                                         mutant 99 now a failure and not hung
+S28 data_share   99cb640  coverage                       PARTIAL: passes, as run S25
 === ============ ======== ============================== ========================================

@@ -1,15 +1,30 @@
 name,figure,value
-bank_group,bench_atomics_per_cycle,6.38
+bank_group,bench_atomics_per_cycle,6.39
 bank_group,bench_unloaded_latency_cycles,8
-bank_group,cell_area_um2,5088.78
+bank_group,cell_area_um2,5115.5
 bank_group,core_area_um2,10734.3
 bank_group,die_area_um2,16975.4
 bank_group,excepted_endpoints,0
 bank_group,exceptions,2
-bank_group,hold_slack_ns,0.008186
+bank_group,hold_slack_ns,0.008546
 bank_group,period_ns,0.9
-bank_group,power_mw,34.8693
-bank_group,setup_slack_ns,0.019299
+bank_group,power_mw,34.9373
+bank_group,setup_slack_ns,0.018548
 bank_group,synth_cells,33581
 bank_group,timed_endpoints,25024
-bank_group,wire_length_um,389484
+bank_group,wire_length_um,381359
+data_share,bench_atomics_per_cycle,6.39
+data_share,bench_unloaded_latency_cycles,8
+data_share,cell_area_um2,16116.8
+data_share,core_area_um2,206581
+data_share,die_area_um2,208562
+data_share,excepted_endpoints,5432
+data_share,exceptions,14
+data_share,hold_slack_ns,0.009169
+data_share,max_delays_ns,10.9
+data_share,period_ns,0.9
+data_share,power_mw,63.1337
+data_share,setup_slack_ns,0.015573
+data_share,synth_cells,57068
+data_share,timed_endpoints,93080
+data_share,wire_length_um,2.55985e+06

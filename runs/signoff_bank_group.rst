@@ -112,3 +112,91 @@ after both resets, and the bench is to follow it. The mutant draw moved
 with the edits to the top's assertions, and three survivors of the new
 draw sit in the compare-swap and exchange halves of the ALU, where the
 bench's operands are too regular.
+
+3. Run S11, the whole run on the final group
+============================================
+
+Run S11 was made with ``--record`` on the group as the committed flow
+builds it (layout run T, commit 163e0e3, scan outputs buffered), from
+commit 074c6be, and passed every check that applies:
+
+::
+
+    SIGNOFF PASS bank_group: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+Its figures replace those of run S8 in the run figures file. They are
+given in the following table.
+
+======================================= ========== ==========
+Figure                                  Run S8     Run S11
+======================================= ========== ==========
+setup slack, ``func``, SS               +19.3 ps   +18.5 ps
+hold slack, ``func``, FF                +8.2 ps    +8.5 ps
+clock latency and skew, SS              187, 26.5  190, 19.8 ps
+port skew, SS (limit 45 ps)                        6.1 ps
+placed cells                            41,419     41,898
+wire length                             389 mm     381 mm
+router violations, DRC markers          0, 0       0, 0
+power on the workload                   34.9 mW    34.9 mW
+static drop (limit 0.8%)                0.31%      0.27%
+line and branch coverage                           100%, 100%
+mutants caught (all, control)           80%, 75%   90%, 75%
+======================================= ========== ==========
+
+The worst setup path runs from ``rst_n`` to the clock gate of bank 2, and
+the worst hold path from a bank's response register to the stage of the
+next bank. The run was started on the RTL before the top took its reset
+through register copies. The group's own RTL did not change, but the bench
+runs around the top, and the bench, coverage and gate-level runs were made
+again on the new top as run S12.
+
+Eight mutants survived, the same places as in run S4. None of them was
+removed from the draw.
+
+4. Surviving mutants
+====================
+
+The conflicts run was then sharpened (commit b5a4d55), and a run of the
+bench and mutant checks (S13) caught 29 of 30 mutants of the whole draw
+(96.7%, one more proved equivalent) and 15 of 20 of the control draw
+(75%). The round-robin mutant is caught by rounds that leave two ports
+out, and the compare mutant by an add and an access to a row one bit
+apart that meet in the add's write-back cycle. Each mutant was also applied
+by hand to a scratch copy of the RTL, where the old bench passed it and the
+new one failed it. The six that survive are given in the following table.
+
+============================ =============================================== ===========================================
+Place                        Mutant                                          Why no port shows it
+============================ =============================================== ===========================================
+``bank.sv:135``, ``:34``     bank clock gate enabled more often (4, 94, 95,  the memory acts only on its chip enable,
+                             97)                                             which is set only in enabled cycles, and
+                                                                             every register behind the gate is read only
+                                                                             while it holds a value loaded then
+``bank.sv:135``              reset left out of bank 2's gate enable (109)    no register behind the bank's gate has a
+                                                                             reset; the valid bits are on the free clock
+``port_queue.sv:37``         head valid of port 7's queue not reset (100)    the group always sees at least two reset
+                                                                             edges, and a leftover head is popped in the
+                                                                             second; only a four-state start shows it
+============================ =============================================== ===========================================
+
+For these, the real and the mutated groups were also run side by side on
+the same random inputs for 200,000 cycles each, in a scratch test that is
+not part of the project. Only mutant 100 differed, and only under a reset
+of one cycle, which the top never gives. The equivalence checker cannot
+decide them, since it compares the memory at its pins and an always-on
+gate changes the memory's clock pin. The four-state run of the bench
+catches mutant 100 as a credit count beyond its limit. These remain listed
+as survivors.
+
+5. Run S14, on the frozen RTL
+=============================
+
+Run S14 repeated the whole run with ``--record`` on the same routed group
+(commit 3005173), now with the frozen RTL of the top around it and the
+sharper conflicts run, and passed all 27 checks that apply. Its figures
+equal those of run S11 to the recorded digits (setup +18.5 ps at SS, hold
++8.5 ps at FF, 34.9 mW, static drop 0.27%), since the group's layout is
+the same: the route stage, made again, wrote a database equal byte for
+byte.
+

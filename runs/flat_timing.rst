@@ -1,0 +1,90 @@
+.. ===========================================================================
+.. flat_timing.rst
+.. Flat timing of the whole chip across its hierarchy
+.. ===========================================================================
+
+=======================================
+Global Data Share: Flat Timing Record
+=======================================
+
+1. Method
+=========
+
+``make flat-timing`` times the whole chip in OpenSTA from the hand-off
+views of both levels: the top's routed netlist and its extracted
+parasitics, and the group's routed netlist, whose parasitics are read once
+for each of its four instances. Each corner is a session of its own. The
+same top is then timed through the group's timing views, and the group
+alone, so that the three can be compared. The check fails on a missing
+file, a failed link, a driver short of parasitics or a negative slack
+that the pending list does not name, and ``make flat-timing-faults`` shows
+it failing on a cut SPEF, a group module left out and a 300 ps clock.
+
+2. Run of the first routed top
+==============================
+
+The check was run on the hand-off views of layout runs T (group) and AC
+(top), commit 5cf2b87. It passed. Its slacks (ps) are given in the
+following table.
+
+=========== ================ ======= ======= ========== =======
+Corner      Figure           Flat    Views   Difference Alone
+=========== ================ ======= ======= ========== =======
+SS          setup WNS        +13.4   +13.8   -0.4       +16.3
+SS          hold WNS         +12.4   +12.4   0.0        +24.7
+FF          hold WNS         +7.8    +7.8    0.0        +8.6
+=========== ================ ======= ======= ========== =======
+
+Hold between registers of one group read the same flat and alone in all
+four groups (+24.7 ps at SS, +8.6 ps at FF), so the few picoseconds that
+flat timing can take from hold inside a block did not appear here. The
+clock insertion at the registers' clock pins is given in the following
+table (ps). The last column is the group's mean less the top's.
+
+========= ======= =========== ======= ======= ======= ====== ==========
+Corner    Clock   Registers   Min     Mean    Max     Skew   To top
+========= ======= =========== ======= ======= ======= ====== ==========
+SS        top     19,905      459.9   485.8   559.2   99.3
+SS        group0  5,648       471.8   477.8   492.4   20.5   -8.0
+SS        group1  5,648       479.3   485.3   499.8   20.5   -0.5
+SS        group2  5,648       461.2   467.3   481.8   20.5   -18.6
+SS        group3  5,648       499.9   505.9   520.4   20.5   +20.1
+FF        top     19,905      291.2   311.3   380.9   89.6
+FF        group0  5,648       295.1   300.9   312.0   16.9   -10.4
+FF        group3  5,648       319.1   324.9   336.0   16.9   +13.6
+========= ======= =========== ======= ======= ======= ====== ==========
+
+The top's tree drives the four group clock pins so that each group's
+registers sit within 20 ps of the top's mean. The spread of the top's own
+registers (99.3 ps at SS) includes the clock gate copies and the delay
+buffers that even out the taps of its trunk. A flat corner took 15
+minutes and 7.9 GB, most of it in reading the 2.6 million fill cells of
+the top's netlist.
+
+3. Run on the top with its scan enable tree repaired
+====================================================
+
+The check was run again on the hand-off views of layout runs T (group)
+and AE (top), commit a9cc902, and passed. Of the slacks, only setup
+through the group's views moved, from +13.8 to +12.2 ps; the path behind
+that figure was not read. The slacks (ps) are given in the following
+table; the clock insertion figures are those of the table above.
+
+=========== ================ ======= ======= ========== =======
+Corner      Figure           Flat    Views   Difference Alone
+=========== ================ ======= ======= ========== =======
+SS          setup WNS        +13.4   +12.2   +1.2       +16.3
+SS          hold WNS         +12.4   +12.4   0.0        +24.7
+FF          hold WNS         +7.8    +7.8    0.0        +8.6
+=========== ================ ======= ======= ========== =======
+
+The whole check took 33 minutes beside a sign-off run.
+
+4. Weaknesses
+=============
+
+The port budgets count from the mean clock arrival of all registers, which
+flat timing takes over the groups' registers as well, so the budgets sit
+about 9 ps apart from the top's own run. The slow and fast SPEF files come
+from one extraction, with the corner's cells alone differing. The joins
+between the levels are checked through the annotation report only.

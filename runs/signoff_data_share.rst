@@ -1,0 +1,334 @@
+.. ===========================================================================
+.. signoff_data_share.rst
+.. Sign-off runs of the top level
+.. ===========================================================================
+
+==================================
+Top Level: Sign-off Runs
+==================================
+
+1. Runs S15 to S17
+==================
+
+The first whole run of the sign-off command on the top (S15) was made on
+layout run AC, the first routed top, with three checks at a time. It
+stopped by hand after 85 minutes, when its ``drc`` check had done 43 of
+419 windows, since at that pace the check alone would have taken three
+hours. By then 11 checks had passed and two had failed:
+
+::
+
+    FAIL  structure    5 of 6 items passed
+        fail unread_input: 24 unread inputs not listed under [[allow]]
+        what = "unread_input": req_data[1117], req_data[1118], ...
+    FAIL  crossings    4 of 5 items passed
+        fail qualified/u_ring.u_decoder.access_write: scan_out[7] takes
+        u_ring.u_decoder.access_index with no select, enable or clock gate
+        that follows from a listed synchroniser out of rr_clk
+
+The unread inputs are bits 159 to 157 of each request, which the request
+format reserves, and they are now listed with that reason (S16 passed
+``structure``). Scan chain 7 holds the ring's ``rr_clk`` flops, while
+func.sdc times its ports against ``clk`` with the other scan ports. A
+second SDC that moved them to ``rr_clk`` could not be read, since OpenSTA
+keeps a port delay given with a reference pin (S16). The path to
+``scan_out[7]`` is therefore listed as a crossing of scheme other, with
+the reason that the port carries data in shift alone, and func.sdc moves
+the ports at the next layout of the top (S17 passed ``crossings``).
+
+2. Run S18, the whole run on the first routed top
+=================================================
+
+Run S18 repeated the whole run with twelve checks at a time (commit
+667a2d0, layout run AC). Its ``drc`` check took 86 minutes for the 419
+windows of the top's stream and passed. The checks that had ended when the
+project's files were last committed are given below; ``routing``, ``ir``,
+``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``levels`` and
+``record`` were still running then, so the run has no verdict and records
+no figures.
+
+::
+
+    PASS  lock         2 of 2      PASS  coverage     3 of 3
+    PASS  size         2 of 2      PASS  gatesim     24 of 24
+    PASS  design      14 of 14     PASS  mutants      2 of 2
+    PASS  structure    7 of 7      PASS  placement    4 of 4
+    PASS  bench       16 of 16     PASS  grid         7 of 7
+    PASS  equiv        6 of 6      PASS  drc          3 of 3
+    PASS  rtl          6 of 6      PASS  parasitics   3 of 3
+    PASS  crossings    6 of 6      PASS  macros      11 of 11
+    PASS  corners     11 of 11     PASS  power        4 of 4
+    PASS  lvs          7 of 7
+    FAIL  electrical  11 of 13
+        fail slew/func/SS: 25 pins over; worst load_slew56994/A 0.35 ns
+        (at most 0.32), u_corridor.ports[2].group_data[0]$_DFF_P_/SE
+    FAIL  slack       42 of 45
+        fail removal/shift/SS: -0.052074 ns (at least 0), rst_n to
+        u_reset_sync.first_stage$_DFF_PN0_/RESETN
+
+The main figures read from its reports are given in the following table.
+
+======================================= ==================
+Figure                                  Run S18
+======================================= ==================
+setup slack, ``func``, SS               +15.6 ps
+hold slack, ``func``, SS and FF         +13.1 ps, +9.2 ps
+setup slack, ``func``, TT and FF        +133.5 ps, +195.4 ps
+top's own power on the workload         59.1 mW (TT)
+power with the four groups' own runs    about 199 mW
+power density over the die              about 1.21 W/mm2
+======================================= ==================
+
+The slew misses are the 29 pins that the finishing repair of run AC left
+at or over their limits, among them the scan enable of the corridor
+stage. The removal misses come from the shift mode's SDC, which timed
+``rst_n`` as a plain input; the functional mode takes its release as
+asynchronous, and shift.sdc now does too, with its reason. Both are in the
+pending list. The power density stays under the 1.3 W/mm2 above which the
+plan found the top's 2.2% share of static drop tight, but the drop itself
+was not read before the files were committed.
+
+3. Run S21, the whole run on the repaired scan enable tree
+==========================================================
+
+Run S21 is the whole run with twelve checks at a time on layout run AE,
+which ended in SIGNOFF FAIL after 17,918 s,
+whose finishing step repairs the scan enable tree (commit a9cc902). The
+slews that failed in run S18 are gone, and so is the shift mode's removal
+miss on ``rst_n``, so ``electrical`` and ``slack`` fail only because their
+pending rows had nothing left to list. The static drop fails at both
+rails, and ``levels`` fails because no whole run of the group's own has
+judged the group's GDS as rebuilt for this run (run S14 judged that of
+an earlier build folder). 25 checks passed. The sign-off command's
+timing audits, one for each mode at SS, took about 80 minutes each on one
+core, with the 2,045 ports timed one at a time, and ``exceptions``,
+``clocks``, ``constrained`` and ``sdc`` ended only after them, 16,410 s
+into the run. The run wrote its 15 figures to the record file for the
+first time.
+
+::
+
+    PASS  lock          2 of 2      PASS  gatesim      24 of 24
+    PASS  size          2 of 2      PASS  mutants       2 of 2
+    PASS  design       14 of 14     PASS  grid          7 of 7
+    PASS  structure     7 of 7      PASS  crossings     6 of 6
+    PASS  bench        16 of 16     PASS  power         4 of 4
+    PASS  coverage      3 of 3      PASS  macros       11 of 11
+    PASS  equiv         6 of 6      PASS  lvs           7 of 7
+    PASS  rtl           6 of 6      PASS  parasitics    3 of 3
+    PASS  placement     4 of 4      PASS  corners      11 of 11
+    PASS  drc           3 of 3      PASS  exceptions    3 of 3
+    PASS  clocks       16 of 16     PASS  constrained  19 of 19
+    PASS  sdc          21 of 21     PASS  routing       6 of 6
+    PASS  goals         2 of 2      N/A   frozen, rebuilt, antenna,
+                                          faults, record
+
+The failures read:
+
+::
+
+    FAIL  electrical   13 of 14 items passed
+        fail pending/slew/*: nothing fails under the pending row
+        data_share:electrical:slew/*: remove the row
+    FAIL  slack        42 of 43 items passed
+        fail pending/removal/shift/*: nothing fails under the pending row
+        data_share:slack:removal/shift/*: remove the row
+    FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 5.0721 % (at most 2.2), 35.5 mV at
+        u_order.u_sequence_ram.u_macro (250.754, 301.008)
+        fail drop/VSS: 3.6667 % (at most 2.2), 25.7 mV at
+        u_order.u_pending_ram.u_macro (250.754, 263.904)
+    FAIL  levels       0 of 1 items passed
+        fail bank_group: no run of its own has judged this GDS
+    SIGNOFF FAIL data_share (not signed off): 25 passed; failed: ir,
+    slack, electrical, levels
+
+The main figures read from its reports are given in the following table.
+
+======================================= ================== ==================
+Figure                                  Run S18            Run S21
+======================================= ================== ==================
+setup slack, ``func``, SS               +15.6 ps           +15.6 ps
+hold slack, ``func``, SS and FF         +13.1 ps, +9.2 ps  +13.1 ps, +9.2 ps
+setup slack, ``func``, TT and FF        +133.5, +195.4 ps  +133.4, +195.2 ps
+worst slew at SS, limit 320 ps          350 ps             251 ps
+static drop, VDD and VSS                not read           5.07%, 3.67%
+======================================= ================== ==================
+
+The two stale rows were taken out of the pending list while the run went
+on, after both checks had ended. The
+register files of the ordering unit draw 8.1 mW each in the drop
+analysis, 16.2 mW of the top's 63.1 mW, on 2 x 281 um2.
+They stand against the notch's west edge, so that no strap feeds them
+from the east, and each is crossed by one M5 strap of each rail. The
+drop is local. ``make ir-probe`` solves the routed top with the run's
+instance powers and bump points, and in its voltage file for the grid as
+built no 40 um tile outside x 200 to 280 um, y 200 to 320 um drops more
+than 6.3 mV (0.9%). It takes the power report's 6.1 mW for each file,
+and its figures read 12 to 17% lower than sign-off's on the same layout,
+so they are estimates for the next floorplan. They are
+given in the following table.
+
+============================================= ========== ==========
+Grid variant (``make ir-probe``)              VDD        VSS
+============================================= ========== ==========
+as built                                      4.22%      3.24%
+M5 straps at 1.08 um over the files           3.18%      2.28%
+and M8, M9 straps at 10.8 um                  2.67%      1.40%
+files moved between a VDD and a VSS bump      2.02%      2.06%
+files moved, and M8, M9 straps at 10.8 um     1.40%      1.58%
+files 15 um west, between two bump columns     1.66%      1.66%
+and M8, M9 straps at 10.8 um                  1.30%      1.08%
+============================================= ========== ==========
+
+A local mesh of M6 and M7 over the files, tried once by hand in the same
+way, did not lower the drop (3.19% and 4.35%). The static drop therefore
+stays open in the pending list. Layout run AF tried the last variant in
+the flow and stopped at the gate before detailed routing (layout record,
+section 3.13).
+
+4. Runs S22 to S28, the survivors of the mutant check
+=====================================================
+
+Run S22 judged the top's mutants on commit a4ad256, in 1,136 s on two
+cores. The check passed its bars, with 29 of 30 caught in the whole draw
+and 17 of 20 in the control draw, and left four survivors:
+
+::
+
+    note: survivor 11 (all): rtl/port_stage.sv:78: ports[3].u_port_stage.reset
+    stuck at 0 in 'accept || reset', in the logic of
+    ports[3].u_port_stage.u_clock_gate.enable
+    note: survivor 99 (control): rtl/response_merge.sv:131:
+    ports[2].u_response_merge.tail[9] inverted in
+    'tail[(j - d + DEPTH) % DEPTH] && beyond[d]', in the logic of
+    ports[2].u_response_merge.write_enable
+    note: survivor 101 (control): rtl/bank.sv:89:
+    group_resets[0].u_reset_copy.rst_n_out stuck at 1 in 'stage_valid <= 1'b0;',
+    in the logic of u_group0.banks[6].u_bank.stage_valid
+    note: survivor 107 (control): rtl/ordering_unit.sv:429: u_order.claim[5]
+    stuck at 1 in 'claim[p] || reset', in the logic of
+    u_order.responses[5].u_gate.enable
+
+4.1 Mutant 99, five responses in one cycle
+------------------------------------------
+
+Mutant 99 inverts the tail term that writes buffer entry 3 of port 2 when
+five responses arrive in one cycle with the tail on entry 9. Entry 3 then
+misses the fifth arrival, and under five arrivals with the tail on entries
+4 to 8 it takes a copy of another. A count of arrivals in a scratch build
+found no cycle with more than four responses at any port in any run, and
+four only a few times in the workload and ring reset runs.
+
+The backpressure run now ends with bursts in which all five sources answer
+one port in the same cycle (commit bf02e4e). Atomics on other words of the
+port's bank in each group, sent by the port and by two helper ports, hold
+back the targets of the early groups by a write-back cycle each, and the
+record of a stored append releases it into the same cycle. Each port gets
+ten bursts of nine responses, so the meeting falls at every offset of its
+ten-entry buffer, and every second burst holds ``rsp_ready`` low. The same
+scratch count gave ten meetings at every port, one of them with the tail
+on entry 9. Repeated by hand on the mutated build of run S24, with the
+plusargs of its command for mutant 99 but without its time limit, the
+backpressure run fails in the bursts of port 2 and then waits out its
+drain limits until the watchdog ends it:
+
+::
+
+    BENCH FAIL cycle 3211: port 2: response with tag 0xd3 that no outstanding
+    request has, data 0x00000000b6f0bb0f
+    BENCH FAIL cycle 23203: 1 requests unanswered after 20000 cycles
+
+The bench cannot see the meeting itself, so a later change of the
+pipeline could move the responses apart without a failure. The scratch
+count is the only check that the bursts still meet.
+
+4.2 Mutants 11, 101 and 107, no output changes
+----------------------------------------------
+
+The other three change internal state only, and the reason that no port
+shows it is given in the following table.
+
+======= ============================================ ==============================================
+Mutant  Change                                       Why no port shows it
+======= ============================================ ==============================================
+11      port 3's held request is not clocked in      the held fields are read only with the held
+        reset unless a request is taken              valid, which the reset clears, and a request
+                                                     taken after the reset loads them again; the
+                                                     stages behind take the fields in reset too,
+                                                     but clear their valids there
+101     bank 6 of ``u_group0`` takes the grant into  the group sees at least two reset edges,
+        its stage valid in reset as well             since the synchronizer holds its output low
+                                                     for two edges after any pulse, and the queues
+                                                     are empty from the first, so the stage valid
+                                                     falls at the second; in reset the memory is
+                                                     disabled and the response valid is held low,
+                                                     and the stage fields and result are loaded
+                                                     again at the next grant before they are read
+107     the ordering unit's response register of     the register is also loaded in the cycle of
+        port 5 is loaded in every cycle              each claim, when its valid is set, and the
+                                                     corridor stage takes the data only with that
+                                                     valid
+======= ============================================ ==============================================
+
+The three were also applied by hand to every instance of a scratch copy of
+the RTL, which ran beside the real design on the bench's own inputs in
+all twelve runs, with every output of the top compared every 50 ps. No
+output differed in any run, while the mutated state did differ inside, as
+the following table gives.
+
+======= ============================================ ====================
+Mutant  State watched                                Cycles that differed
+======= ============================================ ====================
+11      port 3's held operand, tag and address       378 (core reset run)
+101     stage valid of bank 6 in ``u_group0``        2 (core reset run)
+107     the ordering unit's response data            17,963 (seven runs)
+99      port 2's buffer entries                      2,136 (backpressure)
+======= ============================================ ====================
+
+Mutant 99, applied the same way, gave 1,764 compares with a different
+output in the backpressure run, which shows that the comparison sees a
+change. The comparison is a simulation and no proof, and the sign-off
+command's own proof does not decide the three within its minute, so they
+stay survivors.
+
+4.3 Results
+-----------
+
+Run S23 passed the bench check on commit bf02e4e, with 8.6 s of simulation
+for all twelve runs. Run S24 judged the mutants on the same commit in
+1,294 s, with the draw unchanged, since the RTL did not change. Run S25
+passed the coverage check, with 553 of 553 lines and 207 of 208 branches
+(the else of ``ring_decoder.sv:68`` is not reached). The results before
+and after the new bursts are given in the following table.
+
+=============================== ================ ================
+Figure                          Run S22          Runs S23 to S25
+=============================== ================ ================
+whole draw caught               29 of 30         29 of 30
+control draw caught             17 of 20         18 of 20
+survivors                       11, 99, 101, 107 11, 101, 107
+bench simulation, twelve runs   not run          8.6 s
+coverage, lines and branches    not run          100%, 99.5%
+=============================== ================ ================
+
+Mutant 99 is counted as hung in run S24, because after the lost response
+the backpressure run waits out every drain limit and meets the check's
+time limit before it ends, and a hung run counts as caught. Mutant 12 (a
+credit of ``u_group3``'s queue of port 1 not reset) moved from caught to
+hung in the group 3 burst run, which did not change.
+
+Commit 99cb640 ends each burst's drain after 400 cycles, since a burst
+drains within a few tens. Runs S26 to S28 repeated the three checks on
+it. The bench passed with 8.6 s of simulation and coverage with the same
+figures as run S25. The mutant check (1,230 s) caught 29 of 30 and 18 of
+20 again, with the same three survivors, and mutant 99 now fails the
+backpressure run in about a second (``mutants/runs/99.log``):
+
+::
+
+    BENCH FAIL cycle 3211: port 2: response with tag 0xd3 that no outstanding
+    request has, data 0x00000000b6f0bb0f
+    BENCH FAIL cycle 3603: 1 requests unanswered after 400 cycles
+    ...
+    BENCH FAIL: stopped after 20 failures
