@@ -120,6 +120,7 @@ $(eval $(call level_rules,data_share))
 # The views are written from an SDC without set_driving_cell, whose cell would
 # count into every arc of the model.
 $(BUILD)/bank_group/abstract.sdc: constraints/bank_group/func.sdc
+	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
 $(BUILD)/bank_group/abstract.hash: $(BUILD)/bank_group/$(ABSTRACT_STAGE).odb $(BUILD)/bank_group/abstract.sdc FORCE
@@ -197,6 +198,7 @@ bumps: signoff/data_share.bumps.toml
 TOP_VIEWS := $(BUILD)/data_share/abstract
 
 $(BUILD)/data_share/abstract.sdc: constraints/data_share/func.sdc
+	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
 $(TOP_VIEWS)/data_share.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_VIEWS)/data_share_$(corner).lib) &: \
