@@ -61,6 +61,7 @@ AC  data_share   daa12b2  route        +13.3   0          +7.8   1         0    
 AD  data_share   a631434  route        +4.4    n/a        n/a    1         n/a   52.1%
 AE  data_share   a9cc902  route        +13.3   0          +7.8   1         0     52.1%
 AF  data_share   026c8e7* global route -85.3   -5,141.9   -133.1 1         n/a   52.0%
+AG  data_share   2dced6e  route        +13.3   0          +7.8   1         0     52.1%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 A commit marked with * had further changes in the working tree, which the
@@ -68,6 +69,10 @@ layout record describes under the run and which were committed with the
 next run's commit. Run AD's hold slack, total negative slack and router count
 were not kept when its build folder was lost. From run V on, the top's DRC column counts the router's
 violations at the end of detailed routing.
+
+Run AG is run AE made again from an empty build folder on a new machine, at
+the commit that holds run AE's files in this history; its reports give the
+same instance count and slacks as run AE's.
 
 Runs F to M and P to R stopped at the flow's gate before detailed routing,
 as their setup slack after global-route repair was under -10 ps, and run S
@@ -145,4 +150,10 @@ S26 data_share   99cb640  bench                          PARTIAL: passes, 8.6 s 
 S27 data_share   99cb640  mutants                        PARTIAL: passes, 29 of 30 and 18 of 20,
                                                          mutant 99 now a failure and not hung
 S28 data_share   99cb640  coverage                       PARTIAL: passes, as run S25
+S29 bank_group   2dced6e  whole run on the group of run  PASS: 27 checks pass in 27.5 minutes,
+                              AG's build folder, -j 8,   with run S14's figures
+                              recorded
+S30 data_share   2dced6e  early, on run AG placed        PARTIAL: all five pass
+S31 data_share   2dced6e  levels, on run AG              FAIL: only on its pending row, which
+                                                         nothing fails under and which is removed
 === ============ ======== ============================== ========================================

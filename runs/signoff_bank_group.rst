@@ -200,3 +200,27 @@ equal those of run S11 to the recorded digits (setup +18.5 ps at SS, hold
 the same: the route stage, made again, wrote a database equal byte for
 byte.
 
+
+6. Run S29, on a build folder started empty
+===========================================
+
+Run S29 is the whole run with ``--record`` on the group made again from an
+empty build folder (layout run AG's build, commit 2dced6e), with ``-j 8``.
+It passed all 27 checks that apply in 27.5 minutes, with the figures of
+runs S11 and S14:
+
+::
+
+    PASS  slack        36 of 36 items passed, 164 s
+    PASS  drc          3 of 3 items passed, 837 s
+    PASS  ir           2 of 2 items passed, 919 s
+    PASS  mutants      2 of 2 items passed, 947 s
+    PASS  sdc          20 of 20 items passed, 1639 s
+    figures: ... power_mw=34.937 period_ns=0.9 setup_slack_ns=0.018548
+             hold_slack_ns=0.008546 timed_endpoints=25024 ...
+    SIGNOFF PASS bank_group: 27 passed; not applicable: frozen, antenna,
+             rebuilt, levels, goals, faults, record
+
+This is the run that judged the group's GDS of this build, which the top's
+``levels`` check reads (run S31 passes it but for the pending row that it
+made stale).
