@@ -82,19 +82,6 @@ scheme = "synchroniser"
 from   = ["u_ring.u_decoder.request", "u_ring.u_registers.acknowledge", "u_ring.u_registers.core_ready"]
 reason = "four-phase handshake of the register ring node and the core reset state"
 
-# Chain 7 ends on the ring decoder's flops, and func.sdc times scan_out[7]
-# against clk with the other scan ports. The port carries data in shift
-# alone, where both clocks run at 10 ns; in the functional mode nothing
-# reads it. A second SDC cannot move the port to rr_clk, since OpenSTA keeps
-# an input or output delay given with a reference pin, so func.sdc itself
-# moves it at the next layout of the top.
-[[crossing]]
-scheme = "other"
-from   = ["u_ring.u_decoder.access_index"]
-to     = ["scan_out[7]"]
-modes  = ["func"]
-reason = "scan chain 7's output port: data in shift mode alone, unread in the functional mode"
-
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_ring.u_decoder.access_write", "u_ring.u_decoder.access_index", "u_ring.u_decoder.access_data", "u_ring.u_registers.read_data"]

@@ -73,11 +73,12 @@ set_output_delay {*}$core -min 0 [get_ports disp_ready]
 # Scan ports carry data in shift only, which times them against its own
 # budgets. Here the scan pins on the west edge reach the far chains and the
 # groups' chain inputs across the die, so the outside takes a token 10 ps.
-set scan_inputs [get_ports {scan_in[*] scan_part_in[*]}]
+# Chain 7 is the register ring's and its ports are timed on rr_clk below.
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_part_in[*]}]
 set_input_delay {*}$core -max 10 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 
-set scan_outputs [get_ports {scan_out[*] scan_part_out[*]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_part_out[*]}]
 set_output_delay {*}$core -max 10 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
@@ -104,6 +105,12 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set ring_outputs [get_ports {rr_out_valid rr_out_data[*]}]
 set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# The ring's scan chain, with the token budget of the other scan ports
+set_input_delay {*}$ring -max 10 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 10 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
 # -----------------------------------------------------------------------------
 # Crossing between clk and rr_clk

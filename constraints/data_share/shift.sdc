@@ -47,11 +47,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 set core [at_mean_arrival clk]
 
-set core_inputs [get_ports {scan_en req_valid[*] req_data[*] rsp_ready[*] disp_valid disp_wave_id[*] scan_in[*] scan_part_in[*]}]
+set core_inputs [get_ports {scan_en req_valid[*] req_data[*] rsp_ready[*] disp_valid disp_wave_id[*]
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_part_in[*]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 
-set core_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*] disp_ready scan_out[*] scan_part_out[*]}]
+set core_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*] disp_ready
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_part_out[*]}]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
@@ -72,11 +74,11 @@ set_false_path -hold -from [get_ports rst_n]
 
 set ring [at_mean_arrival rr_clk]
 
-set ring_inputs [get_ports {rr_rst_n rr_in_valid rr_in_data[*]}]
+set ring_inputs [get_ports {rr_rst_n rr_in_valid rr_in_data[*] scan_in[7]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 
-set ring_outputs [get_ports {rr_out_valid rr_out_data[*]}]
+set ring_outputs [get_ports {rr_out_valid rr_out_data[*] scan_out[7]}]
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 

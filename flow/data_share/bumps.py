@@ -20,8 +20,10 @@ OFFSETS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 # Points along the strap under a pad, from its centre
 ALONG = (-5.4, 0.0, 5.4)
 
-# Half the pitch of a rail's M9 straps
+# How far a pad may stand from its grid point across the straps: half the
+# pitch of a rail's M9 straps in the first grid (21.6 um)
 REACH = 10.8
+
 
 
 def read_def(path):
@@ -56,9 +58,9 @@ def inside(point, polygon):
     return crossings % 2 == 1
 
 
-# Each pad stands on the strap of its rail nearest its grid point, at most
-# half the strap pitch away, and keeps to the die. A grid point over the notch
-# has no strap within reach and gets no pad.
+# Each pad stands on the strap of its rail nearest its grid point on which it
+# keeps to the die, at most REACH away. A grid point over the notch has no
+# strap within reach and gets no pad.
 def sources(die, straps, net):
     x_max = max(x for x, _ in die)
     y_max = max(y for _, y in die)
@@ -70,11 +72,11 @@ def sources(die, straps, net):
         while x + PAD / 2 <= x_max:
             under = [s for s in straps[net] if s[1] <= y - PAD / 2 and s[2] >= y + PAD / 2
                      and abs(s[0] - x) <= REACH]
-            if under:
-                strap_x = min(under, key=lambda s: abs(s[0] - x))[0]
+            for strap_x in sorted({s[0] for s in under}, key=lambda sx: (abs(sx - x), sx)):
                 corners = [(strap_x + dx, y + dy) for dx in (-PAD / 2, PAD / 2) for dy in (-PAD / 2, PAD / 2)]
                 if all(inside(corner, die) for corner in corners):
                     points += [(strap_x, y + along) for along in ALONG]
+                    break
             x += PITCH
         y += PITCH
     return points

@@ -301,6 +301,36 @@ set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 
 flow_attach_macro_clocks $file_clocks BUFx12f_ASAP7_75t_L
 
+# The files' reads feed the ordering counters across 100 to 200 um. At the
+# flops' latency their read clock came 80 ps after the mean arrival and 110
+# ps after the counters' clock, so each read clock buffer climbs
+# level(file_read_lift) more clock buffers up the tree.
+set lifted 0
+foreach name [lsort [lmap inst [$block getInsts] {
+    expr {[string match macro_clock_* [$inst getName]] ? [$inst getName] : [continue]}
+}]] {
+    set cell [$block findInst $name]
+    set reads 0
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "rclk"} { incr reads }
+    }
+    if {!$reads} continue
+    for {set step 0} {$step < $level(file_read_lift)} {incr step} {
+        set input [$cell findITerm A]
+        set above ""
+        foreach driver [[$input getNet] getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $tech(clock_buffers)} {
+                set above [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        if {$above eq ""} { error "clock: no clock buffer drives the input of $name" }
+        $input disconnect
+        $input connect $above
+    }
+    incr lifted
+}
+if {$lifted != 2} { error "clock: lifted $lifted register file read clocks, expected 2" }
+
 # The trunk and macro clock cells are made here, after the floorplan joined
 # every cell to the supplies
 global_connect

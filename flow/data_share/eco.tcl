@@ -10,11 +10,15 @@
 # nets get spaced tracks where tracks are free.
 flow_repair_prices 10 1
 
+# The incremental global route after the repairs took 10 to 15 ps more from
+# the register files' reads across the ordering unit than the repair
+# estimated, so the repair keeps level(eco_setup_margin) in hand.
+#
 # Detours on global routes leave long nets past the slew and capacitance
 # limits, which repair_timing does not look at
 flow_allow_slvt
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $level(eco_setup_margin)
 flow_bar_slvt
 repair_timing -hold -hold_margin 5
 detailed_placement

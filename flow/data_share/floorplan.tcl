@@ -126,9 +126,10 @@ if {[llength $files] != 2} { error "expected 2 register files, found [llength $f
 set file_master  [[$block findInst [lindex $files 0]] getMaster]
 set file_width   [expr {double([$file_master getWidth]) / $dbu}]
 set file_height  [expr {double([$file_master getHeight]) / $dbu}]
+set x [expr {$xn - [to_sites [expr {$file_width + $level(file_setback)}]]}]
 set y [to_rows [expr {$yn + $level(file_clearance)}]]
 foreach name $files {
-    place_macro -macro_name $name -location [list [expr {$xn - $file_width}] $y] -orientation R0
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
     set y [to_rows [expr {$y + $file_height + 2 * $level(macro_halo)}]]
 }
 
@@ -239,8 +240,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 2.0
+set top_spacing [expr {$level(top_strap_pitch) / 2 - 1.6}]
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing $top_spacing -pitch $level(top_strap_pitch) -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing $top_spacing -pitch $level(top_strap_pitch) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -252,7 +254,9 @@ define_pdn_grid -name groups -macro -cells bank_group -halo $level(macro_halo)
 add_pdn_connect -grid groups -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name files -macro -cells fakeregfile_128x64 -halo $level(macro_halo)
+add_pdn_stripe -grid files -layer M5 -width 0.12 -spacing 0.072 -pitch $level(file_strap_pitch) -offset 0.3
 add_pdn_connect -grid files -layers {M4 M5}
+add_pdn_connect -grid files -layers {M5 M6}
 
 pdngen
 

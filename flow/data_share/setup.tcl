@@ -10,6 +10,13 @@
 set level(core_margin)   1.08
 set level(macro_halo)    1.5
 set level(file_clearance) 12
+# The register files draw 16 mW in 570 um2. They stand this far west of the
+# notch's edge, between the VDD and VSS bump columns nearest to it, with M5
+# straps at this pitch over them; M8 and M9 straps at this pitch a rail.
+set level(file_setback)    15.3
+set level(file_strap_pitch) 1.08
+set level(top_strap_pitch)  10.8
+set level(file_read_lift)   1
 set level(group_channel) 10.8
 set level(pin_layers)    {M3 M5}
 set level(side_layers)   {M4 M6}
@@ -65,6 +72,7 @@ lappend tech(dont_use) ICGx*DC_ASAP7_75t_*
 # -----------------------------------------------------------------------------
 
 set level(hold_margin)   10
+set level(eco_setup_margin) 10
 set level(gate_registers)    32
 set level(gate_share)        20
 set level(gate_kept)         {u_order.responses*}
@@ -78,6 +86,6 @@ set level(tap_delay_step)    26
 # -----------------------------------------------------------------------------
 
 set level(layer_adjustment)  0.25
-set level(long_net_span)     80
+set level(long_net_span)     40
 set level(long_net_layers)   M4-M7
 set level(route_slack_floor) -10
