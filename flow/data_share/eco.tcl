@@ -10,9 +10,10 @@
 # nets get spaced tracks where tracks are free.
 flow_repair_prices 10 1
 
-# The incremental global route after the repairs took 10 to 15 ps more from
-# the register files' reads across the ordering unit than the repair
-# estimated, so the repair keeps level(eco_setup_margin) in hand.
+# The incremental global route after the repairs took 15 to 22 ps more from
+# the register files' reads across the ordering unit and from the band's
+# requests than the repair estimated (runs AJ to AL), so the repair keeps
+# level(eco_setup_margin) in hand.
 #
 # Detours on global routes leave long nets past the slew and capacitance
 # limits, which repair_timing does not look at

@@ -72,7 +72,7 @@ lappend tech(dont_use) ICGx*DC_ASAP7_75t_*
 # -----------------------------------------------------------------------------
 
 set level(hold_margin)   10
-set level(eco_setup_margin) 10
+set level(eco_setup_margin) 20
 set level(gate_registers)    32
 set level(gate_share)        20
 set level(gate_kept)         {u_order.responses*}
@@ -86,6 +86,8 @@ set level(tap_delay_step)    26
 # -----------------------------------------------------------------------------
 
 set level(layer_adjustment)  0.25
-set level(long_net_span)     40
+set level(long_net_span)     80
+set level(late_net_span)     40
+set level(late_net_slack)    100
 set level(long_net_layers)   M4-M7
 set level(route_slack_floor) -10
