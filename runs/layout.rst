@@ -537,7 +537,7 @@ pass on the tree netlist. Its early sign-off passes with a token
 functional budget of 10 ps on the scan ports.
 
 3.10 Reset copies, cut counts and the register files
----------------------------------------------------
+----------------------------------------------------
 
 Run U's tree stage missed by 86.4 ps, and most of its failing ends were
 enables of clock gates and the groups' ``rst_n`` pins, all reached from
@@ -740,6 +740,78 @@ clock skew against the mean arrival. The cause was not found before
 these files were committed, so the floorplan and grid of run AE stand.
 The changes of run AF are not in the committed flow.
 
+3.14 Register files between the bumps, closed
+----------------------------------------------
+
+Run AG made run AE again from an empty build folder on a new machine, at
+commit 2dced6e, which holds run AE's files in this history. Its reports
+give run AE's figures: 119,455 instances, +13.3 ps setup and +7.8 ps hold
+after extraction, no router violation.
+
+Runs AH to AM move the register files as the drop probes advised (section
+3.13), in a build folder of their own, each made from the floorplan on.
+Each adds the change named below to the one before. Runs AH to AL were
+made on the working tree between 2dced6e and 9b5a44e, which holds run AK's
+files; run AM is commit f1222a3, and run AN that commit with one setting
+changed.
+
+===================== ===== ======= ======== ======= ======= ======= ======= =======
+Stage, figure         Unit  AE      AH       AI      AJ      AK      AL      AM
+===================== ===== ======= ======== ======= ======= ======= ======= =======
+tree, setup WNS       ps    -14.3   -45.4    -1.3    -1.3    -1.3    -1.3    -1.3
+global route, WNS     ps    -82.5   -101.2   -34.3   -82.5   -82.5   -76.2   -76.2
+repaired, setup WNS   ps    -6.8    -20.3    -66.6   -13.4   -6.5    -11.7   +2.0
+repaired, setup TNS   ps    -16.1   -2,973.1 -448.1  -20.8   -12.6   -11.7   0
+repaired, hold WNS    ps    +9.8    +9.9     +10.0   +9.6    +9.6    +9.5    +9.8
+===================== ===== ======= ======== ======= ======= ======= ======= =======
+
+* Run AH sets the files 15.3 um west of the notch's edge, between the VDD
+  bump column at x = 225 um and the VSS column at x = 250 um, lays M5
+  straps at 1.08 um over them (joined to M6), and M8 and M9 straps at
+  10.8 um, half the former pitch. It also times ``scan_in[7]`` and
+  ``scan_out[7]`` on ``rr_clk`` in both modes, which resynthesized the
+  top. The 32 failing ends were the pending file's reads into the
+  ordering counters: the file's read clock arrived at 566 ps, 129 ps after
+  the counters' 437 ps, since it hung on the net above the leaf of the
+  nearest flop of its clock.
+* Run AI hangs each file's read clock buffer one clock buffer higher, on
+  the north trunk tap's first tree net (480 ps). The tree stage then met
+  setup within 1.3 ps, but after the repair on global routes the requests
+  that cross the band to the corridor lost 73 ps against the repair's own
+  estimate (+6.6 ps): their 40 to 55 um buffered pieces ran on M2 and M3,
+  with BUFx2 stages of 55 to 85 ps each (1,413 ps/mm, against 323 for
+  the best wire).
+* Run AJ holds every signal net over 40 um (was 80 um) to M4 to M7. The
+  band closed, and the pending file's reads into the ordering unit's
+  response registers, 290 um away, failed 16 ps under the repair's own
+  estimate.
+* Run AK keeps 10 ps in hand in the repair on global routes (was 0) and
+  passed the gate at -6.5 ps, but its first detailed-route pass left
+  484,680 violations (run AE: 34,786), mostly shorts on M4 to M7 in the
+  band and the corridor, and still 233,774 in the fourth: the via stacks
+  of 26,000 nets held up crowded the pins, as in run Z. It was stopped.
+* Run AL holds nets over 80 um up as before, and nets of 40 to 80 um only
+  where their driver has under 100 ps of setup slack (435 nets before
+  global routing, 607 after the repairs). One request of port 7 to the
+  corridor failed, 21.7 ps under the repair's estimate.
+* Run AM keeps 20 ps in hand in that repair, for the 15 to 22 ps that the
+  incremental route took in runs AJ to AL, and passed the gate at +2.0 ps.
+  Its detailed route fell from 43,445 violations to 1,577 in three
+  passes, held near 1,570 for four more, all but a few shorts between
+  pairs of nets on one M7 track over ``u_group0`` (from the band's west
+  end to the north band), and then ended at none. After the finishing
+  repairs and extraction it has +12.2 ps of setup and +8.0 ps of hold,
+  119,011 instances (20.3% SLVT) and a utilization of 52.0%, in 26
+  minutes from the floorplan with eight threads.
+* Run AN is run AM with the M8 and M9 straps back at 21.6 um, made while
+  run AM's detailed route stalled, to see whether the denser straps
+  caused the stall. It stopped at the gate at -10.1 ps, one request of the
+  band, and was not routed, so the question stands unanswered; run AM's
+  route ended clean.
+
+A file's read clock also captures its read address, which kept 16 to 26
+ps of setup in run AJ, so the read clock was not lifted further.
+
 4. Open Items
 =============
 
@@ -754,10 +826,6 @@ The following items are open.
   placement can miss again. The scan ports of ``u_group1`` and
   ``u_group2`` on the east edge beside the band would shorten the second
   kind.
-* func.sdc times ``scan_in[7]`` and ``scan_out[7]``, the ring chain's
-  ports, against ``clk``. They belong on ``rr_clk``, and func.sdc moves
-  them at the next layout of the top. The sign-off lists the path to
-  ``scan_out[7]`` as a crossing of scheme other until then.
 * The top's static drop is 5.07% on VDD and 3.67% on VSS against its
   2.2% share (run S21), at the ordering unit's two register files, which
   draw 16.2 mW in the drop analysis, against the notch's west edge. The

@@ -62,6 +62,13 @@ AD  data_share   a631434  route        +4.4    n/a        n/a    1         n/a  
 AE  data_share   a9cc902  route        +13.3   0          +7.8   1         0     52.1%
 AF  data_share   026c8e7* global route -85.3   -5,141.9   -133.1 1         n/a   52.0%
 AG  data_share   2dced6e  route        +13.3   0          +7.8   1         0     52.1%
+AH  data_share   2dced6e* global route -20.3   -2,973.1   +9.9   1         n/a   52.0%
+AI  data_share   2dced6e* global route -66.6   -448.1     +10.0  1         n/a   n/a
+AJ  data_share   2dced6e* global route -13.4   -20.8      +9.6   1         n/a   n/a
+AK  data_share   9b5a44e  global route -6.5    -12.6      +9.6   1         233k  n/a
+AL  data_share   9b5a44e* global route -11.7   -11.7      +9.5   1         n/a   n/a
+AM  data_share   f1222a3  route        +12.2   0          +8.0   1         0     52.0%
+AN  data_share   f1222a3* global route -10.1   -10.1      +10.0  1         n/a   n/a
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 A commit marked with * had further changes in the working tree, which the
@@ -72,7 +79,14 @@ violations at the end of detailed routing.
 
 Run AG is run AE made again from an empty build folder on a new machine, at
 the commit that holds run AE's files in this history; its reports give the
-same instance count and slacks as run AE's.
+same instance count and slacks as run AE's. Runs AH to AN move the
+register files for the static drop (layout record, section 3.14); the
+slack of runs AK and AL is at global route, since run AK was stopped in
+detailed routing with 233,774 violations left, and run AN is run AM with
+the M8 and M9 straps at their former pitch. Run AM was made in a build
+folder of its own; the top's stream, views and sign-off runs from S32 on
+use its database in the main build folder, at commit d06dec0, whose flow
+files equal f1222a3's.
 
 Runs F to M and P to R stopped at the flow's gate before detailed routing,
 as their setup slack after global-route repair was under -10 ps, and run S
