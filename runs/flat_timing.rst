@@ -80,6 +80,51 @@ FF          hold WNS         +7.8    +7.8    0.0        +8.6
 
 The whole check took 33 minutes beside a sign-off run.
 
+4. Run on the top with its register files moved
+================================================
+
+The check was run on the hand-off views of layout runs AG (group, equal to
+run T's) and AM (top), commit d06dec0, in 22 minutes beside two
+partial sign-off runs. It failed setup at SS flat, and the miss is listed
+as ``flat_timing`` in the pending list. The slacks (ps) are given in the
+following table.
+
+=========== ================ ======= ======= ========== =======
+Corner      Figure           Flat    Views   Difference Alone
+=========== ================ ======= ======= ========== =======
+SS          setup WNS        -2.4    +6.0    -8.4       +16.3
+SS          setup TNS        -6.6    0.0     -6.6       0.0
+SS          hold WNS         +18.5   +18.5   0.0        +24.7
+FF          hold WNS         +8.6    +9.7    -1.1       +8.6
+=========== ================ ======= ======= ========== =======
+
+The three failing ends are input-port paths of the top alone:
+``rsp_ready[3]`` to ``ports[3].u_response_merge.count[3]`` (-2.4 ps) and
+``disp_wave_id[2]`` and ``[5]`` to the sequence file (-2.2 and -1.9 ps).
+They pass through the group's views by 6 ps and more, and no path through
+a group fails. The mean clock arrivals of the groups lie 24.9 ps before
+to 51.5 ps after the top registers' 488.2 ps at SS (run AE: within 20 ps),
+so the mean over all registers, from which flat timing counts the port
+budgets, lies about 7.5 ps later than the top's own. The spread comes
+from the top's tree: the groups' clock pins hang below the trunk taps
+that the files' move shifted, and the tap balancing counts the top's
+registers alone. The top's setup through the views reads +6.0 ps in
+OpenSTA, against +12.2 ps in the flow's own report; that gap was not
+read.
+
+The clock insertion figures of this run are given in the following
+table (ps, SS).
+
+========== ========== ======= ======= ======= =======
+Owner      Registers  Min     Mean    Max     To top
+========== ========== ======= ======= ======= =======
+top        19,905     462.4   488.2   549.2
+u_group0   5,648      514.0   520.1   534.6   +31.9
+u_group1   5,648      480.0   486.0   500.5   -2.2
+u_group2   5,648      457.3   463.3   477.8   -24.9
+u_group3   5,648      533.7   539.7   554.3   +51.5
+========== ========== ======= ======= ======= =======
+
 4. Weaknesses
 =============
 

@@ -332,3 +332,30 @@ backpressure run in about a second (``mutants/runs/99.log``):
     BENCH FAIL cycle 3603: 1 requests unanswered after 400 cycles
     ...
     BENCH FAIL: stopped after 20 failures
+
+5. Runs S32 to S34, the register files moved
+============================================
+
+Layout run AM moves the ordering unit's register files 15.3 um west of
+the notch, between a VDD and a VSS bump column, with M5 straps at 1.08 um
+over them and the M8 and M9 straps at 10.8 um (layout record, section
+3.14). Run S32 is ``ir`` alone on it (commit d06dec0, ``-j 4``, 2,107 s),
+which met both rails and failed only on the pending row that listed the
+former miss:
+
+::
+
+    FAIL  ir           2 of 3 items passed, 2107 s
+        fail pending/drop/*: nothing fails under the pending row
+        data_share:ir:drop/*: remove the row
+        note: static, with ideal supplies: VDD at the 195 points of
+        power.sources; VSS at the 165 points of power.sources
+
+The analysis logs read 15.3 mV (2.19%) on VDD and 15.3 mV (2.18%) on VSS
+at their worst, against the 2.2% share, from 202 mW in all. The worst
+point is now in ``u_group2`` (442.7, 170.7 um), not at the files (S21:
+35.5 mV there). The margin is 0.01 to 0.02 points of the share.
+
+Run S33 (``slack`` and ``electrical``, ``-j 4``) was stopped after 40
+minutes without a verdict, to give its cores to run S34, the whole run
+with ``--record`` on the same layout.
