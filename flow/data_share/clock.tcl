@@ -331,6 +331,95 @@ foreach name [lsort [lmap inst [$block getInsts] {
 }
 if {$lifted != 2} { error "clock: lifted $lifted register file read clocks, expected 2" }
 
+# -----------------------------------------------------------------------------
+# Group clock pins
+# -----------------------------------------------------------------------------
+
+# Each group's registers see its clock pin's arrival plus the group's own
+# insertion, which its slow view gives as max_clock_tree_path. The tree
+# builder and the tap balancing left the four groups' means 24.9 ps before
+# to 51.5 ps after the top's registers (flat timing of run AM), and flat
+# timing then counted the port budgets from a chip mean 7.5 ps later than
+# the top's own. Each group clock pin is aimed at the top registers' mean:
+# a late pin climbs one clock buffer up the tree a round, an early one gets
+# delay buffers in front of it.
+proc group_view_insertion {} {
+    set path [file join $::env(BLOCK_DIR_bank_group) bank_group_slow.lib]
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
+        error "clock: no max_clock_tree_path in $path"
+    }
+    return $value
+}
+
+proc top_register_mean {} {
+    global tap_nets
+    set total 0.0
+    set count 0
+    foreach tap $tap_nets {
+        foreach pin [tap_registers [lindex $tap 0]] {
+            set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+if {$level(group_balance)} {
+    set group_insertion [group_view_insertion]
+    set group_delays 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set mean [top_register_mean]
+        set changed 0
+        set report {}
+        foreach index {0 1 2 3} {
+            set inst [$block findInst u_group$index]
+            set iterm [$inst findITerm clk]
+            set offset [expr {[get_property [get_pins u_group$index/clk] arrival_max_rise] + $group_insertion - $mean}]
+            lappend report [format %+.0f $offset]
+            if {$offset > $level(tap_delay_step) / 2.0} {
+                set net [$iterm getNet]
+                set above ""
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $tech(clock_buffers)} {
+                        set above [[[$driver getInst] findITerm A] getNet]
+                    }
+                }
+                if {$above ne "" && ![string match clock_trunk_* [$above getName]]} {
+                    $iterm disconnect
+                    $iterm connect $above
+                    incr changed
+                }
+            } elseif {$offset < -$level(tap_delay_step) / 2.0} {
+                set steps [expr {int(round(-$offset / $level(tap_delay_step)))}]
+                lassign [$iterm getAvgXY] found x y
+                for {set step 0} {$step < $steps} {incr step} {
+                    set name clock_group_delay_[incr group_delays]
+                    set cell [odb::dbInst_create $block $delay_cell $name]
+                    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+                    $cell setPlacementStatus PLACED
+                    set parent [$iterm getNet]
+                    set middle [odb::dbNet_create $block ${name}_net]
+                    $middle setSigType CLOCK
+                    [$cell findITerm A] connect $parent
+                    [$cell findITerm Y] connect $middle
+                    $iterm disconnect
+                    $iterm connect $middle
+                    lappend trunk_cells $cell
+                }
+                incr changed
+            }
+        }
+        puts [format "clock: round %d, group offsets %s ps from the top registers' %.0f ps, %.0f ps inside" \
+            $round [join $report " "] $mean $group_insertion]
+        if {!$changed} break
+    }
+    set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+}
+
 # The trunk and macro clock cells are made here, after the floorplan joined
 # every cell to the supplies
 global_connect
