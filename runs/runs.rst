@@ -170,4 +170,8 @@ S29 bank_group   2dced6e  whole run on the group of run  PASS: 27 checks pass in
 S30 data_share   2dced6e  early, on run AG placed        PARTIAL: all five pass
 S31 data_share   2dced6e  levels, on run AG              FAIL: only on its pending row, which
                                                          nothing fails under and which is removed
+S32 data_share   d06dec0  ir, on run AM, -j 4            FAIL: only on its pending row; drop/VDD
+                                                         2.19% and drop/VSS 2.18% pass
+S33 data_share   d06dec0  slack, electrical on run AM    no verdict: stopped after 40 minutes for
+                                                         run S34
 === ============ ======== ============================== ========================================
