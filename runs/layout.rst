@@ -812,12 +812,42 @@ repaired, hold WNS    ps    +9.8    +9.9     +10.0   +9.6    +9.6    +9.5    +9.
 A file's read clock also captures its read address, which kept 16 to 26
 ps of setup in run AJ, so the read clock was not lifted further.
 
+3.15 Group clock pins against the top's registers
+--------------------------------------------------
+
+Flat timing of run AM missed setup at SS by 2.4 ps on three input-port
+paths (flat timing record, section 4): the groups' mean clock arrivals
+lay 24.9 ps before to 51.5 ps after the top registers', so the whole
+chip's mean, from which flat timing counts the port budgets, moved 7.5 ps
+later. Commit e43c692 aims each group's clock pin at the top registers'
+mean after the tap balancing, using the insertion that the group's slow
+view gives (192 ps): a late pin climbs one clock buffer, an early one gets
+delay buffers, in up to four rounds. Its first round measured the groups
+at +35, -5, -26 and +56 ps, close to what flat timing had read on run AM.
+
+Run AO is run AM with that balancing on, made from run AM's placement in
+a build folder of its own. The groups came to +1, -7, -2 and +6 ps at the
+tree stage, and flat timing put them within 4.1 ps of the top's mean. The
+top itself lost slack: +2.0 ps of setup and +8.6 ps of hold after
+extraction in the flow (run AM: +12.2 and +8.0), 119,935 instances, no
+router violation. Flat timing read -1.3 ps flat and -2.2 ps through the
+group's views at SS (TNS -2.3 and -5.3 ps), so the two now agree within
+0.9 ps but both miss; hold was +18.6 ps at SS and +8.6 ps at FF. Run AO
+has had no sign-off run, and the paths behind its setup loss were not
+read.
+
+Run AP is commit 0586eb0, the balancing switched off by
+level(group_balance) 0, made from an empty build folder: its routed DEF
+equals run AM's byte for byte, so the committed flow still builds run AM.
+
 4. Open Items
 =============
 
 The following items are open.
 
-* The top's timing closure rests on one placement. Run AB, whose only
+* The top's timing closure rested on one placement until runs AH to AM,
+  which closed a new placement by holding slow 40 to 80 um nets to the
+  upper layers and keeping 20 ps in hand at global route. Run AB, whose only
   change was the dispatcher pins drawn 0.1 um further in, missed the gate
   by 89.5 ps on paths of 420 to 580 um (the far ports' requests to the
   corridor stage, and ``u_group2``'s scan outputs to the west edge). Such
@@ -826,15 +856,19 @@ The following items are open.
   placement can miss again. The scan ports of ``u_group1`` and
   ``u_group2`` on the east edge beside the band would shorten the second
   kind.
-* The top's static drop is 5.07% on VDD and 3.67% on VSS against its
-  2.2% share (run S21), at the ordering unit's two register files, which
-  draw 16.2 mW in the drop analysis, against the notch's west edge. The
-  drop probes of ``make ir-probe`` put the files 15 um west, between a
-  VDD and a VSS bump column, with M5 straps at 1.08 um over them and M8
-  and M9 straps at half their pitch (1.30% and 1.08% by the probe, which
-  reads 12 to 17% under sign-off). Run AF, which made those changes, lost
-  its setup and hold slack in the global route after its repair, for a
-  cause not yet found (section 3.13).
+* The top's static drop meets the 2.2% share by 0.01 to 0.02 points
+  (2.19% on VDD, 2.18% on VSS, run S32), now at ``u_group2``. Any growth
+  of the groups' or the top's power, or a bump lost, fails it again.
+* The groups' clock means spread 76 ps about the top's on run AM, which
+  flat timing reads as a 2.4 ps setup miss on port paths (listed in the
+  pending list). The balancing of section 3.15 closes the spread but not
+  the top's setup in run AO.
+* Sign-off's timing of run AM found 20 pins over the 320 ps slew limit at
+  SS and 6 at FF in ``func`` (worst 374.8 ps, on the band's buffered
+  requests into the corridor). The flow's extraction shows 4 of them; its
+  routed limit repair made about 620 repeaters a round and undid each
+  round, as each lost 58 to 69 ps of setup. A repair that only sizes the
+  drivers of those nets is the next step.
 * The flow's own repairs see no slew on nets that a mode's case analysis
   holds constant. The scan enable tree is repaired with the enable free
   since run AE; no other port is held so.
