@@ -69,6 +69,8 @@ AK  data_share   9b5a44e  global route -6.5    -12.6      +9.6   1         233k 
 AL  data_share   9b5a44e* global route -11.7   -11.7      +9.5   1         n/a   n/a
 AM  data_share   f1222a3  route        +12.2   0          +8.0   1         0     52.0%
 AN  data_share   f1222a3* global route -10.1   -10.1      +10.0  1         n/a   n/a
+AO  data_share   e43c692  route        +2.0    0          +8.6   1         0     52.1%
+AP  data_share   0586eb0  route        +12.2   0          +8.0   1         0     52.0%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 A commit marked with * had further changes in the working tree, which the
@@ -86,7 +88,10 @@ detailed routing with 233,774 violations left, and run AN is run AM with
 the M8 and M9 straps at their former pitch. Run AM was made in a build
 folder of its own; the top's stream, views and sign-off runs from S32 on
 use its database in the main build folder, at commit d06dec0, whose flow
-files equal f1222a3's.
+files equal f1222a3's. Run AO balances the groups' clock pins against the
+top's registers (layout record, section 3.15), and was made on the files of
+e43c692 before its setting was split out; run AP is the committed flow with
+that balancing off, and gave run AM's DEF byte for byte.
 
 Runs F to M and P to R stopped at the flow's gate before detailed routing,
 as their setup slack after global-route repair was under -10 ps, and run S
