@@ -74,3 +74,74 @@ unset_case_analysis [get_ports scan_en]
 flow_repair_routed_limits 2 10 $tech(rcx_rules) \
     [list -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $flow(reports)/route.drc.rpt]
 set_case_analysis 0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Slew sizing
+# -----------------------------------------------------------------------------
+
+# Sign-off read 20 pins over the 320 ps slew limit at SS on run AM (run S34),
+# on buffered requests of the band, where the flow's extraction read 4, as
+# its routed limit repair undid each round for the setup that its 620 new
+# repeaters lost. Here each buffer whose net has a load over
+# level(slew_sizing) of the limit, by the flow's extraction, takes a larger
+# size in place; only the resized cells move, and only their nets are routed
+# again. Sign-off's slews on those nets read up to 25% over the flow's.
+proc level_sizing_target {master} {
+    if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|SL|R)$} $master -> size vt]} { return "" }
+    set next [dict create 2 4f 3 6f 4 8 4f 8 5 10 6f 12f 8 12f 10 16f 12 16f 12f 16f 16f 24]
+    if {![dict exists $next $size]} { return "" }
+    return BUFx[dict get $next $size]_ASAP7_75t_$vt
+}
+
+if {$level(slew_sizing) > 0} {
+    set threshold [expr {$level(slew_sizing) * $level(slew_limit)}]
+    for {set round 0} {$round < 2} {incr round} {
+        flow_extract $tech(rcx_rules)
+        set resized {}
+        set skipped 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "SIGNAL"} continue
+            set worst 0.0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {$pin eq ""} continue
+                set slew [get_property $pin slew_max]
+                if {$slew > $worst} { set worst $slew }
+            }
+            if {$worst <= $threshold || $driver eq ""} continue
+            set inst [$driver getInst]
+            set target [level_sizing_target [[$inst getMaster] getName]]
+            if {$target eq "" || [$inst isDoNotTouch]} { incr skipped; continue }
+            if {[lsearch -exact $resized $inst] < 0} { lappend resized $inst }
+        }
+        puts "finish: round $round, [llength $resized] buffers resized for slews over [format %.0f $threshold] ps, $skipped drivers left as they are"
+        if {![llength $resized]} break
+
+        global_route -start_incremental
+        set statuses {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+            lappend statuses $inst
+            $inst setPlacementStatus LOCKED
+        }
+        foreach inst $resized {
+            $inst setPlacementStatus PLACED
+            $inst swapMaster [[ord::get_db] findMaster [level_sizing_target [[$inst getMaster] getName]]]
+        }
+        detailed_placement
+        foreach inst $statuses { $inst setPlacementStatus PLACED }
+        foreach inst $resized {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $flow(reports)/route.drc.rpt \
+            -bottom_routing_layer $bottom -top_routing_layer $top
+    }
+}

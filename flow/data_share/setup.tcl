@@ -92,3 +92,7 @@ set level(late_net_span)     40
 set level(late_net_slack)    100
 set level(long_net_layers)   M4-M7
 set level(route_slack_floor) -10
+# Buffers whose loads exceed this share of the slew limit (ps) after the
+# routed repairs take a larger size in place (finish.tcl); 0 leaves them
+set level(slew_limit)        320
+set level(slew_sizing)       0.75
