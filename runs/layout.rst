@@ -840,6 +840,29 @@ Run AP is commit 0586eb0, the balancing switched off by
 level(group_balance) 0, made from an empty build folder: its routed DEF
 equals run AM's byte for byte, so the committed flow still builds run AM.
 
+3.16 Slews of the routed top
+----------------------------
+
+Sign-off's timing of run AM (run S34) found 20 pins over the 320 ps slew
+limit at SS, 8 at TT and 6 at FF, in both modes, the worst 374.8 ps at
+``u_corridor.ports[0].group_data[11]``, on the band's buffered requests
+into the corridor. The flow's own extraction read 4 pins over the limit,
+the worst 369.6 ps, and the same nets up to 25% faster than sign-off
+(298.8 against 374.8 ps at the worst pin). The finishing step's routed
+limit repair had tried them: each round placed about 620 repeaters,
+lost 58 to 69 ps of setup and was undone.
+
+Run AQ (commit 7ac0d20, from run AM's placement, in a build folder of its
+own) gives each buffer whose loads pass 75% of the limit (240 ps) by the
+flow's extraction a larger size in place; only the resized cells move,
+and only their nets are routed again. It resized 44 buffers and then 1,
+and left 9 and then 6 drivers that are not buffers or have no larger
+size. It ended at +12.3 ps of setup and +7.9 ps of hold, 119,011
+instances and no router violation. By the flow's extraction no pin is
+over the limit; the worst is 298.1 ps at ``load_slew32318/A``, behind a
+BUFx24 that has no larger size, and at sign-off's reading of these nets
+that pin may still be over. Run AQ has had no sign-off run.
+
 4. Open Items
 =============
 
@@ -867,8 +890,10 @@ The following items are open.
   SS and 6 at FF in ``func`` (worst 374.8 ps, on the band's buffered
   requests into the corridor). The flow's extraction shows 4 of them; its
   routed limit repair made about 620 repeaters a round and undid each
-  round, as each lost 58 to 69 ps of setup. A repair that only sizes the
-  drivers of those nets is the next step.
+  round, as each lost 58 to 69 ps of setup. Run AQ sizes those drivers
+  up (section 3.16) and is the committed layout, but has had no sign-off
+  run; a net behind the largest buffer still reads 298.1 ps by the flow's
+  extraction, and needs a repeater on its wire if sign-off finds it over.
 * The flow's own repairs see no slew on nets that a mode's case analysis
   holds constant. The scan enable tree is repaired with the enable free
   since run AE; no other port is held so.

@@ -71,6 +71,7 @@ AM  data_share   f1222a3  route        +12.2   0          +8.0   1         0    
 AN  data_share   f1222a3* global route -10.1   -10.1      +10.0  1         n/a   n/a
 AO  data_share   e43c692  route        +2.0    0          +8.6   1         0     52.1%
 AP  data_share   0586eb0  route        +12.2   0          +8.0   1         0     52.0%
+AQ  data_share   7ac0d20  route        +12.3   0          +7.9   1         0     52.0%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 A commit marked with * had further changes in the working tree, which the
@@ -91,7 +92,9 @@ use its database in the main build folder, at commit d06dec0, whose flow
 files equal f1222a3's. Run AO balances the groups' clock pins against the
 top's registers (layout record, section 3.15), and was made on the files of
 e43c692 before its setting was split out; run AP is the committed flow with
-that balancing off, and gave run AM's DEF byte for byte.
+that balancing off, and gave run AM's DEF byte for byte. Run AQ is run AM with
+the buffers behind near-limit slews sized up in the finishing step
+(section 3.16), and is the layout that the committed flow builds.
 
 Runs F to M and P to R stopped at the flow's gate before detailed routing,
 as their setup slack after global-route repair was under -10 ps, and run S

@@ -14,7 +14,7 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: not signed off.** The bank group's whole sign-off run on its final layout passes every check (SIGNOFF PASS, S14). The top is routed with no router marker at +13.3 ps setup and +7.8 ps hold by the flow's extraction (run AE), its routed netlist is proved equal to the RTL, and flat timing across both levels passes. Its whole sign-off run (S21) passed DRC, LVS, slack and slews on their items, and failed the static drop and the check that the group's own run judged the group's GDS, since that GDS was rebuilt here after run S14: 5.07% on VDD and 3.67% on VSS against the 2.2% share, at the ordering unit's two register files. That miss is listed in `signoff/pending` with its figure, and `make ir-probe` estimates 1.30% and 1.08% with the register files moved 15 um and denser straps, but the layout run with those changes (AF) missed timing at global route for a cause not yet found (runs/signoff_data_share.rst, section 3, and runs/layout.rst, section 3.13).
+**Status: not signed off.** The bank group passes every check of its whole sign-off run (SIGNOFF PASS, S29, on a build folder started empty). The top's register files were moved between two bump columns on a denser grid to meet the static-drop share, and that layout (run AM) routes with no router marker at +12.2 ps setup and +8.0 ps hold by the flow's extraction. Its whole sign-off run (S34), still under way at this commit, has passed slack (+7.9 ps setup at SS, +9.8 ps hold at FF), the static drop (2.19% and 2.18% against 2.2%), DRC, LVS, power, bench, coverage, mutants and equivalence, and failed `electrical`: 20 pins over the 0.32 ns slew limit at SS, listed with their figure in `signoff/pending`. Flat timing across both levels misses setup by 2.4 ps on three port paths, since the groups' clock means spread 76 ps about the top's, and is listed too. The committed flow builds run AQ, run AM with the buffers behind those slews sized up (no pin over the limit by the flow's extraction, not yet judged by sign-off); a balancing of the groups' clock pins (run AO) is in the flow but switched off, since it cost the top 10 ps of setup. runs/layout.rst, sections 3.14 to 3.16, and runs/signoff_data_share.rst, section 5, give the detail.
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
 level's die, core and utilization at the freeze). Open items stand in
@@ -28,27 +28,27 @@ SRAM views are estimates, because those views are typical only.
 
 | Target | Required | Bank group | Top (`data_share`) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.5 ps (S14, on run T) | +15.6 ps (S21, on run AE); +13.3 ps by the flow's extraction (run AE) |
-| Hold at SS and FF | slack >= 0 | +24.7 ps SS, +8.5 ps FF (S14) | +13.1 ps SS, +9.2 ps FF in `func`, and recovery and removal met in `shift` (S21) |
-| Flat timing across the hierarchy | slack >= 0 | | +13.4 ps setup, +12.4 / +7.8 ps hold at SS / FF, within 1.2 ps of the top through the group's views (`make flat-timing` on run AE, runs/flat_timing.rst) |
-| Clock insertion and skew | groups balanced against the top | 190 ps, 19.8 ps skew (S14) | top registers 486 ps mean, groups' means within 20 ps of it at SS (flat timing) |
-| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S14) | in the constraints; `sdc` passes (S21) |
-| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S14) | in the constraints; `sdc` passes (S21); the ring chain's scan ports are timed on `clk` and move to `rr_clk` at the next layout |
-| Unloaded latency | <= 12 cycles | 8 cycles (S14) | 8 cycles (S21 bench) |
-| Sustained atomics | >= 6 per cycle | 6.39 (S14) | 6.39 (S21 bench) |
-| SLVT share | <= 35% of instances | 15.3% routed (run T, `make check-layout`) | 18.4% routed (run AE, `make check-layout`) |
-| Utilization | 62% start (partition) | 61.6% at floorplan, 65.6% routed (run T) | 52.1% routed, core sized by its wires (run AE) |
-| Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run AE, `make check-layout`) |
-| Static IR drop | 0.8% group, 2.2% top | 0.27% at 34.9 mW (S14) | **fails**: 5.07% VDD, 3.67% VSS at the register files (S21); 1.30% / 1.08% estimated with the files moved and denser straps (`make ir-probe`); run AF with those changes missed timing at global route |
+| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.5 ps (S29, on run AG) | +7.9 ps (S34, on run AM); +12.2 ps by the flow's extraction (run AM) |
+| Hold at SS and FF | slack >= 0 | +24.7 ps SS, +8.5 ps FF (S29) | +23.1 ps SS, +9.8 ps FF in `func`; `slack` passes 42 of 42 items in both modes (S34) |
+| Flat timing across the hierarchy | slack >= 0 | | **misses**: -2.4 ps setup at SS flat on three port paths, listed; hold +18.5 / +8.6 ps at SS / FF; +6.0 ps setup through the group's views (`make flat-timing` on run AM, runs/flat_timing.rst) |
+| Clock insertion and skew | groups balanced against the top | 192 ps, 20.5 ps skew (flat timing of the group alone, run AG) | top registers 488 ps mean; groups' means 24.9 ps before to 51.5 ps after it at SS (run AM); within 4.1 ps with the balancing on (run AO, not signed off) |
+| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S29) | in the constraints; `sdc` passed on run AE (S21) |
+| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S29) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes on run AM's placement (S30) |
+| Unloaded latency | <= 12 cycles | 8 cycles (S29) | 8 cycles (S34 bench) |
+| Sustained atomics | >= 6 per cycle | 6.39 (S29) | 6.39 (S34 bench) |
+| SLVT share | <= 35% of instances | 15.3% routed (run AG, `make check-layout`) | 20.3% routed (run AM, `make check-layout`) |
+| Utilization | 62% start (partition) | 61.6% at floorplan, 65.6% routed (run AG) | 52.0% routed, core sized by its wires (run AM) |
+| Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run AM, `make check-layout`) |
+| Static IR drop | 0.8% group, 2.2% top | 0.27% at 34.9 mW (S29) | 2.19% VDD, 2.18% VSS, at `u_group2`, with the register files moved and denser straps (S32, on run AM); 0.01 points in hand |
 | Power density | measured at the first full pass | 2.06 W/mm2 of die at 34.9 mW (S14) | about 1.23 W/mm2 of die: 63.1 mW of its own and 4 x 34.9 mW in the groups (S21, S14), under the 1.3 W/mm2 above which the 2.2% share is tight |
-| Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,898 placed (S14); about 60% of the estimate with `BANKS` = 8, the most allowed | 57,074 synthesized, 119,455 routed (run AE); above the estimate, from the staging registers and response buffers |
-| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run AE) |
-| Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run AE) |
-| Equivalence | routed netlist equal to the RTL | proved (S14) | proved with the clock gate copies merged (run AE, 60 s); `equiv` passes (S21) |
-| Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.42%, global route +2.15% (runs/correlation.rst) | placement +1.02%, global route -0.48% (run AE) |
-| Coverage | 90% lines and branches | 100%, 100% (S14) | 100% lines, 99.5% branches (S28); one branch of the ring decoder is not covered |
-| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S14) | 0 router markers (run AE); `drc`, `lvs` pass (S21) |
-| Sign-off | SIGNOFF PASS | **PASS** (S14) | **FAIL** (S21): `ir` fails, listed; `electrical` and `slack` failed only on two stale pending rows, since removed; `levels` fails, listed; 25 checks pass |
+| Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,898 placed (S29); about 60% of the estimate with `BANKS` = 8, the most allowed | 57,074 synthesized, 119,011 routed (run AM); above the estimate, from the staging registers and response buffers |
+| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run AM) |
+| Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run AM) |
+| Equivalence | routed netlist equal to the RTL | proved (S29) | proved with the clock gate copies merged (run AM, 28 s); `equiv` passes (S34) |
+| Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.42%, global route +2.15% (runs/correlation.rst) | placement +1.02%, global route -0.48% (run AE; not redone on run AM) |
+| Coverage | 90% lines and branches | 100%, 100% (S29) | 100% lines, 99.5% branches (S34); one branch of the ring decoder is not covered |
+| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S29) | 0 router markers (run AM); `drc`, `lvs` pass (S34) |
+| Sign-off | SIGNOFF PASS | **PASS** (S29) | S34 on run AM under way at this commit: `electrical` fails (slews, listed), 19 checks pass so far; the last whole run that ended, S21 on run AE, failed `ir` |
 
 ## Layout
 
