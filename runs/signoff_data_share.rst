@@ -359,3 +359,37 @@ point is now in ``u_group2`` (442.7, 170.7 um), not at the files (S21:
 Run S33 (``slack`` and ``electrical``, ``-j 4``) was stopped after 40
 minutes without a verdict, to give its cores to run S34, the whole run
 with ``--record`` on the same layout.
+
+Run S34 is the whole run with ``--record`` and twelve checks at a time on
+layout run AM, started at commit 3d9346a, whose pending list no longer
+holds the static drop and holds the flat setup miss. In its first 6,164
+seconds these checks ended:
+
+::
+
+    PASS  lock          2 of 2      PASS  grid          7 of 7
+    PASS  size          2 of 2      PASS  lvs           7 of 7
+    PASS  design       14 of 14     PASS  power         4 of 4
+    PASS  structure     7 of 7      PASS  drc           3 of 3
+    PASS  bench        16 of 16     FAIL  electrical    7 of 13
+    PASS  coverage      3 of 3      PASS  parasitics    3 of 3
+    PASS  equiv         6 of 6      PASS  slack        42 of 42
+    PASS  rtl           6 of 6      PASS  corners      11 of 11
+    PASS  crossings     5 of 5      PASS  ir            2 of 2
+    PASS  gatesim      24 of 24
+    PASS  mutants       2 of 2
+
+    FAIL  electrical   7 of 13 items passed, 5560 s
+        fail slew/func/SS: 20 pins over; worst
+        u_corridor.ports[0].group_data[11]$_DFF_P_/D 0.3748 ns (at most
+        0.32), rebuffer8716/A 0.3721 ns (at most 0.32)
+        fail slew/func/TT: 8 pins over; ...
+        fail slew/func/FF: 6 pins over; ...
+        fail slew/shift/SS, TT, FF: 20, 8 and 6 pins over, the same worst
+
+Its timing reports read +7.9 ps of setup and +23.1 ps of hold at SS and
++9.8 ps of hold at FF in ``func``. The mutant check passed and named
+the same three survivors as run S28 (11, 101 and 107).
+The slews are the band's buffered requests into the corridor (layout
+record, section 3.16), where the flow's own extraction read 4 pins over
+the limit; they are listed in the pending list.
