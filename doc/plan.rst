@@ -246,7 +246,11 @@ M6 straps are its supply pins. The top adds M7 straps that drop onto
 those pins, and M8 and M9 straps, fed from 16 um bump pads on a 50 um
 pitch for each rail. The 3% static drop is shared as 0.8% inside a group
 and 2.2% at the top, since the drops of the two levels add. Each SRAM is
-counted at 2 mW.
+counted at 2 mW. The ordering unit's two register files, which the drop
+analysis counts at about 8 mW each, stand between the VDD and VSS bump
+columns nearest the notch with M5 straps at 1.08 um over them, and the
+M8 and M9 straps are 10.8 um apart for each rail (layout record, section
+3.14).
 
 The clock root is at the south end of the corridor. The top's tree drives
 the four group clock pins, balanced against the groups' own insertion
