@@ -264,6 +264,15 @@ On layout run AE (commit a9cc902), whose finishing step repairs the scan
 enable tree, the check passed again with the same endpoints and the same
 averages, but for the worst 200 at global route (+0.14% against +0.15%).
 
+On layout run AQ (commit 7ac0d20), the top with its register files moved
+(layout record, sections 3.14 and 3.16), the check passed on the 2,000
+worst of 46,540 endpoints, with an extracted WNS of 5.9 ps in its own
+session. The placement estimate averaged -0.35% (2.57% absolute) and the
+global-route estimate -0.57% (1.41% absolute); their slack shifts were
++58.5 ps and +0.4 ps. The largest errors at global route were -15.3% on
+port 7's response words and -14.3% on the clock gate enables of
+``u_staging_group2``'s port 1.
+
 6. Open Items
 =============
 

@@ -45,7 +45,7 @@ SRAM views are estimates, because those views are typical only.
 | Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run AM) |
 | Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run AM) |
 | Equivalence | routed netlist equal to the RTL | proved (S29) | proved with the clock gate copies merged (run AM, 28 s); `equiv` passes (S34) |
-| Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.42%, global route +2.15% (runs/correlation.rst) | placement +1.02%, global route -0.48% (run AE; not redone on run AM) |
+| Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.42%, global route +2.15% (runs/correlation.rst) | placement -0.35%, global route -0.57% (run AQ, `make correlate-data_share`) |
 | Coverage | 90% lines and branches | 100%, 100% (S29) | 100% lines, 99.5% branches (S34); one branch of the ring decoder is not covered |
 | DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S29) | 0 router markers (run AM); `drc`, `lvs` pass (S34) |
 | Sign-off | SIGNOFF PASS | **PASS** (S29) | S34 on run AM under way at this commit: `electrical` fails (slews, listed), 19 checks pass so far; the last whole run that ended, S21 on run AE, failed `ir` |
