@@ -182,7 +182,8 @@ S32 data_share   d06dec0  ir, on run AM, -j 4            FAIL: only on its pendi
                                                          2.19% and drop/VSS 2.18% pass
 S33 data_share   d06dec0  slack, electrical on run AM    no verdict: stopped after 40 minutes for
                                                          run S34
-S34 data_share   3d9346a  whole run on run AM, -j 12,    under way at this commit: ``electrical``
-                              recorded                   fails (slews); 19 checks passed in the
-                                                         first 6,164 s
+S34 data_share   3d9346a  whole run on run AM, -j 12,    no verdict at this commit: 25 checks
+                              recorded                   passed and ``electrical`` failed (slews)
+                                                         in 10,431 s; ``routing`` and ``levels``
+                                                         had not ended
 === ============ ======== ============================== ========================================

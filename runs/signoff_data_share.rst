@@ -387,6 +387,13 @@ seconds these checks ended:
         fail slew/func/FF: 6 pins over; ...
         fail slew/shift/SS, TT, FF: 20, 8 and 6 pins over, the same worst
 
+By 10,431 s ``placement``, ``exceptions``, ``constrained``, ``clocks``,
+``sdc`` and ``macros`` had passed as well, after the two timing audits
+at SS, which took about 37 and 40 minutes on one core each. ``routing``
+was then still at work on its tiles, and ``levels`` waited for it; the
+records of this section were committed with the run still going, so run
+S34 gives no verdict and wrote no figures to the record file.
+
 Its timing reports read +7.9 ps of setup and +23.1 ps of hold at SS and
 +9.8 ps of hold at FF in ``func``. The mutant check passed and named
 the same three survivors as run S28 (11, 101 and 107).

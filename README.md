@@ -14,7 +14,7 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: not signed off.** The bank group passes every check of its whole sign-off run (SIGNOFF PASS, S29, on a build folder started empty). The top's register files were moved between two bump columns on a denser grid to meet the static-drop share, and that layout (run AM) routes with no router marker at +12.2 ps setup and +8.0 ps hold by the flow's extraction. Its whole sign-off run (S34), still under way at this commit, has passed slack (+7.9 ps setup at SS, +9.8 ps hold at FF), the static drop (2.19% and 2.18% against 2.2%), DRC, LVS, power, bench, coverage, mutants and equivalence, and failed `electrical`: 20 pins over the 0.32 ns slew limit at SS, listed with their figure in `signoff/pending`. Flat timing across both levels misses setup by 2.4 ps on three port paths, since the groups' clock means spread 76 ps about the top's, and is listed too. The committed flow builds run AQ, run AM with the buffers behind those slews sized up (no pin over the limit by the flow's extraction, not yet judged by sign-off); a balancing of the groups' clock pins (run AO) is in the flow but switched off, since it cost the top 10 ps of setup. runs/layout.rst, sections 3.14 to 3.16, and runs/signoff_data_share.rst, section 5, give the detail.
+**Status: not signed off.** The bank group passes every check of its whole sign-off run (SIGNOFF PASS, S29, on a build folder started empty). The top's register files were moved between two bump columns on a denser grid to meet the static-drop share, and that layout (run AM) routes with no router marker at +12.2 ps setup and +8.0 ps hold by the flow's extraction. Its whole sign-off run (S34) had, after three hours and before this commit, passed 25 checks, among them slack (+7.9 ps setup at SS, +9.8 ps hold at FF), the static drop (2.19% and 2.18% against 2.2%), DRC, LVS, clocks, SDC, power, bench, coverage, mutants and equivalence, and failed `electrical`: 20 pins over the 0.32 ns slew limit at SS, listed with their figure in `signoff/pending`; `routing` and `levels` had not ended, so it gave no verdict. Flat timing across both levels misses setup by 2.4 ps on three port paths, since the groups' clock means spread 76 ps about the top's, and is listed too. The committed flow builds run AQ, run AM with the buffers behind those slews sized up (no pin over the limit by the flow's extraction, not yet judged by sign-off); a balancing of the groups' clock pins (run AO) is in the flow but switched off, since it cost the top 10 ps of setup. runs/layout.rst, sections 3.14 to 3.16, and runs/signoff_data_share.rst, section 5, give the detail.
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
 level's die, core and utilization at the freeze). Open items stand in
@@ -32,7 +32,7 @@ SRAM views are estimates, because those views are typical only.
 | Hold at SS and FF | slack >= 0 | +24.7 ps SS, +8.5 ps FF (S29) | +23.1 ps SS, +9.8 ps FF in `func`; `slack` passes 42 of 42 items in both modes (S34) |
 | Flat timing across the hierarchy | slack >= 0 | | **misses**: -2.4 ps setup at SS flat on three port paths, listed; hold +18.5 / +8.6 ps at SS / FF; +6.0 ps setup through the group's views (`make flat-timing` on run AM, runs/flat_timing.rst) |
 | Clock insertion and skew | groups balanced against the top | 192 ps, 20.5 ps skew (flat timing of the group alone, run AG) | top registers 488 ps mean; groups' means 24.9 ps before to 51.5 ps after it at SS (run AM); within 4.1 ps with the balancing on (run AO, not signed off) |
-| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S29) | in the constraints; `sdc` passed on run AE (S21) |
+| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S29) | in the constraints; `sdc` passes (S34) |
 | Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S29) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes on run AM's placement (S30) |
 | Unloaded latency | <= 12 cycles | 8 cycles (S29) | 8 cycles (S34 bench) |
 | Sustained atomics | >= 6 per cycle | 6.39 (S29) | 6.39 (S34 bench) |
@@ -48,7 +48,7 @@ SRAM views are estimates, because those views are typical only.
 | Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.42%, global route +2.15% (runs/correlation.rst) | placement -0.35%, global route -0.57% (run AQ, `make correlate-data_share`) |
 | Coverage | 90% lines and branches | 100%, 100% (S29) | 100% lines, 99.5% branches (S34); one branch of the ring decoder is not covered |
 | DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S29) | 0 router markers (run AM); `drc`, `lvs` pass (S34) |
-| Sign-off | SIGNOFF PASS | **PASS** (S29) | S34 on run AM under way at this commit: `electrical` fails (slews, listed), 19 checks pass so far; the last whole run that ended, S21 on run AE, failed `ir` |
+| Sign-off | SIGNOFF PASS | **PASS** (S29) | **not signed off**: S34 on run AM passed 25 checks and failed `electrical` (slews, listed), with `routing` and `levels` not ended at this commit; the last whole run that ended, S21 on run AE, failed `ir` |
 
 ## Layout
 
