@@ -79,7 +79,7 @@ routing                 signals on M1 to M7; M8 and M9 carry power only
 supplies                ``VDD`` and ``VSS`` on M9 straps, fed from 16 um bump
                         pads on a 50 um pitch for each rail, 65 ``VDD`` and
                         55 ``VSS`` pads over the die (the list in signoff/)
-static drop             2.2% of the supply inside the top and 0.8% inside a
+static drop             2.4% of the supply inside the top and 0.6% inside a
                         bank group, so 3% in all
 ======================= =====================================================
 

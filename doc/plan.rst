@@ -244,8 +244,11 @@ beside its macro's pins. The group routes on M1 to M6.
 The group's grid has rails on M1 and M2 and straps on M5 and M6, and its
 M6 straps are its supply pins. The top adds M7 straps that drop onto
 those pins, and M8 and M9 straps, fed from 16 um bump pads on a 50 um
-pitch for each rail. The 3% static drop is shared as 0.8% inside a group
-and 2.2% at the top, since the drops of the two levels add. Each SRAM is
+pitch for each rail. The 3% static drop is shared as 0.6% inside a group
+and 2.4% at the top, since the drops of the two levels add. The shares
+were set at RTL freeze from the first full pass, where the group drew
+0.27% and the top 2.19%, so that the top's closure repairs have room
+without thinning its grid. Each SRAM is
 counted at 2 mW. The ordering unit's two register files, which the drop
 analysis counts at about 8 mW each, stand between the VDD and VSS bump
 columns nearest the notch with M5 straps at 1.08 um over them, and the

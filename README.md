@@ -37,10 +37,11 @@ SRAM views are estimates, because those views are typical only.
 | Unloaded latency | <= 12 cycles | 8 cycles (S29) | 8 cycles (S34 bench) |
 | Sustained atomics | >= 6 per cycle | 6.39 (S29) | 6.39 (S34 bench) |
 | SLVT share | <= 35% of instances | 15.3% routed (run AG, `make check-layout`) | 20.3% routed (run AM, `make check-layout`) |
+| Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S29) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run AM) |
 | Utilization | 62% start (partition) | 61.6% at floorplan, 65.6% routed (run AG) | 52.0% routed, core sized by its wires (run AM) |
 | Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run AM, `make check-layout`) |
-| Static IR drop | 0.8% group, 2.2% top | 0.27% at 34.9 mW (S29) | 2.19% VDD, 2.18% VSS, at `u_group2`, with the register files moved and denser straps (S32, on run AM); 0.01 points in hand |
-| Power density | measured at the first full pass | 2.06 W/mm2 of die at 34.9 mW (S14) | about 1.23 W/mm2 of die: 63.1 mW of its own and 4 x 34.9 mW in the groups (S21, S14), under the 1.3 W/mm2 above which the 2.2% share is tight |
+| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.27% at 34.9 mW (S29) | 2.19% VDD, 2.18% VSS, at `u_group2`, with the register files moved and denser straps (S32, on run AM) |
+| Power density | measured at the first full pass | 2.06 W/mm2 of die at 34.9 mW (S14) | about 1.23 W/mm2 of die: 63.1 mW of its own and 4 x 34.9 mW in the groups (S21, S14), under the 1.3 W/mm2 above which the first 2.2% share was tight |
 | Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,898 placed (S29); about 60% of the estimate with `BANKS` = 8, the most allowed | 57,074 synthesized, 119,011 routed (run AM); above the estimate, from the staging registers and response buffers |
 | Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run AM) |
 | Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run AM) |
