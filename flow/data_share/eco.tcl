@@ -18,7 +18,7 @@ flow_repair_prices 10 1
 # Detours on global routes leave long nets past the slew and capacitance
 # limits, which repair_timing does not look at
 flow_allow_slvt
-repair_design
+repair_design -slew_margin $level(slew_margin)
 repair_timing -setup -setup_margin $level(eco_setup_margin)
 flow_bar_slvt
 repair_timing -hold -hold_margin 5
@@ -26,3 +26,6 @@ detailed_placement
 
 # The new buffers took over the layer range of the nets that they cut
 level_long_nets
+
+# Decap before detailed routing
+source $flow(dir)/$flow(level)/decap.tcl

@@ -92,7 +92,16 @@ set level(late_net_span)     40
 set level(late_net_slack)    100
 set level(long_net_layers)   M4-M7
 set level(route_slack_floor) -10
-# Buffers whose loads exceed this share of the slew limit (ps) after the
-# routed repairs take a larger size in place (finish.tcl); 0 leaves them
+# Sign-off read the slews of run AM up to 1.51 times the flow's extraction
+# (1.48 at the 99th percentile of 166 pins over 200 ps), on nets of 130 to
+# 200 um of M7, with the same resistance and capacitance. The repairs on
+# global routes keep this share of the limit (%) in hand, and buffers whose
+# loads still pass what is left after the routed repairs take a larger size.
 set level(slew_limit)        320
-set level(slew_sizing)       0.75
+set level(slew_margin)       33
+set level(slew_sizing)       [expr {1 - $level(slew_margin) / 100.0}]
+
+# Decap cells fill free runs of sites this far (um) from cells and macros
+set level(decap_cells)       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L}
+set level(decap_cell_gap)    1.08
+set level(decap_macro_gap)   10.8
