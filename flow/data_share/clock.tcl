@@ -340,9 +340,14 @@ if {$lifted != 2} { error "clock: lifted $lifted register file read clocks, expe
 # builder and the tap balancing left the four groups' means 24.9 ps before
 # to 51.5 ps after the top's registers (flat timing of run AM), and flat
 # timing then counted the port budgets from a chip mean 7.5 ps later than
-# the top's own. Each group clock pin is aimed at the top registers' mean:
-# a late pin climbs one clock buffer up the tree a round, an early one gets
-# delay buffers in front of it.
+# the top's own. Each group clock pin is aimed at the top registers' mean.
+#
+# Run AO moved a late pin one clock buffer up the tree, which took load off
+# the leaf that the pin shared with top registers and moved those registers
+# early by up to 13 ps (ports 3 and 7). Each pin now leaves the register
+# tree: it hangs on a branch of its own from the spine net of its nearest
+# tap, through a buffer at the tap and a chain of delay buffers by the pin,
+# whose length is set in a few rounds.
 proc group_view_insertion {} {
     set path [file join $::env(BLOCK_DIR_bank_group) bank_group_slow.lib]
     set channel [open $path]
@@ -370,52 +375,88 @@ proc top_register_mean {} {
 if {$level(group_balance)} {
     set group_insertion [group_view_insertion]
     set group_delays 0
-    for {set round 0} {$round < 4} {incr round} {
+    set spine_of [dict create]
+    foreach point $taps tap $tap_nets {
+        dict set spine_of [lindex $tap 0] [dict get $net_of [lindex $point 1]]
+    }
+    set chains [dict create]
+    foreach index {0 1 2 3} {
+        set iterm [[$block findInst u_group$index] findITerm clk]
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        foreach tap $tap_nets {
+            lassign $tap net tap_x tap_y
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+                set best_x $tap_x
+                set best_y $tap_y
+            }
+        }
+        set source [dict get $spine_of $best]
+        set name clock_group_delay_[incr group_delays]
+        set cell [odb::dbInst_create $block $delay_cell $name]
+        $cell setLocation $best_x $best_y
+        $cell setPlacementStatus PLACED
+        set middle [odb::dbNet_create $block ${name}_net]
+        $middle setSigType CLOCK
+        [$cell findITerm A] connect $source
+        [$cell findITerm Y] connect $middle
+        $iterm disconnect
+        $iterm connect $middle
+        lappend trunk_cells $cell
+        dict set chains $index [list $iterm $source [list $cell]]
+    }
+
+    for {set round 0} {$round < 5} {incr round} {
         estimate_parasitics -placement
         set mean [top_register_mean]
         set changed 0
         set report {}
         foreach index {0 1 2 3} {
-            set inst [$block findInst u_group$index]
-            set iterm [$inst findITerm clk]
+            lassign [dict get $chains $index] iterm source cells
             set offset [expr {[get_property [get_pins u_group$index/clk] arrival_max_rise] + $group_insertion - $mean}]
             lappend report [format %+.0f $offset]
-            if {$offset > $level(tap_delay_step) / 2.0} {
-                set net [$iterm getNet]
-                set above ""
-                foreach driver [$net getITerms] {
-                    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $tech(clock_buffers)} {
-                        set above [[[$driver getInst] findITerm A] getNet]
-                    }
-                }
-                if {$above ne "" && ![string match clock_trunk_* [$above getName]]} {
-                    $iterm disconnect
-                    $iterm connect $above
-                    incr changed
-                }
-            } elseif {$offset < -$level(tap_delay_step) / 2.0} {
-                set steps [expr {int(round(-$offset / $level(tap_delay_step)))}]
+            if {$offset < -$level(tap_delay_step) / 2.0} {
                 lassign [$iterm getAvgXY] found x y
+                set steps [expr {max(1, int(round(-$offset / $level(tap_delay_step))))}]
                 for {set step 0} {$step < $steps} {incr step} {
                     set name clock_group_delay_[incr group_delays]
                     set cell [odb::dbInst_create $block $delay_cell $name]
                     $cell setLocation [expr {int($x)}] [expr {int($y)}]
                     $cell setPlacementStatus PLACED
-                    set parent [$iterm getNet]
                     set middle [odb::dbNet_create $block ${name}_net]
                     $middle setSigType CLOCK
-                    [$cell findITerm A] connect $parent
+                    [$cell findITerm A] connect [$iterm getNet]
                     [$cell findITerm Y] connect $middle
                     $iterm disconnect
                     $iterm connect $middle
+                    lappend cells $cell
                     lappend trunk_cells $cell
                 }
                 incr changed
+            } elseif {$offset > $level(tap_delay_step) / 2.0 && [llength $cells] > 1} {
+                set last [lindex $cells end]
+                set above [[$last findITerm A] getNet]
+                $iterm disconnect
+                $iterm connect $above
+                set middle [[$last findITerm Y] getNet]
+                set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $last]
+                odb::dbInst_destroy $last
+                odb::dbNet_destroy $middle
+                set cells [lrange $cells 0 end-1]
+                incr changed
             }
+            dict set chains $index [list $iterm $source $cells]
         }
         puts [format "clock: round %d, group offsets %s ps from the top registers' %.0f ps, %.0f ps inside" \
             $round [join $report " "] $mean $group_insertion]
         if {!$changed} break
+    }
+    foreach index {0 1 2 3} {
+        lassign [dict get $chains $index] iterm source cells
+        puts [format "clock: u_group%d on %s behind %d delay buffers" $index [$source getName] [llength $cells]]
     }
     set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 }
