@@ -26,6 +26,3 @@ detailed_placement
 
 # The new buffers took over the layer range of the nets that they cut
 level_long_nets
-
-# Decap before detailed routing
-source $flow(dir)/$flow(level)/decap.tcl

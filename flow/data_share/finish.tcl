@@ -76,16 +76,19 @@ flow_repair_routed_limits 2 10 $tech(rcx_rules) \
 set_case_analysis 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
-# Slew sizing
+# Slew repeaters
 # -----------------------------------------------------------------------------
 
 # Sign-off read 20 pins over the 320 ps slew limit at SS on run AM (run S34),
-# on buffered requests of the band, where the flow's extraction read 4, as
-# its routed limit repair undid each round for the setup that its 620 new
-# repeaters lost. Here each buffer whose net has a load over
-# level(slew_sizing) of the limit, by the flow's extraction, takes a larger
-# size in place; only the resized cells move, and only their nets are routed
-# again. Sign-off's slews on those nets read up to 25% over the flow's.
+# on the band's and the corridor's long nets, where the flow's extraction
+# read 4: the same wires, written to SPEF and read back, gave sign-off's
+# slews to the picosecond, while the timer fed by the extraction directly
+# read nets with 130 to 200 um of M7 up to 1.51 times faster. Each round
+# here reads the routed wires back from SPEF. A net whose load slew passes
+# level(slew_sizing) of the limit gets a repeater halfway along its driver
+# to its farthest load where that wire is longer than level(repeater_span),
+# and a larger driver otherwise. Only the new and resized cells move, and
+# only their nets are routed again.
 proc level_sizing_target {master} {
     if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|SL|R)$} $master -> size vt]} { return "" }
     set next [dict create 2 4f 3 6f 4 8 4f 8 5 10 6f 12f 8 12f 10 16f 12 16f 12f 16f 16f 24]
@@ -93,55 +96,118 @@ proc level_sizing_target {master} {
     return BUFx[dict get $next $size]_ASAP7_75t_$vt
 }
 
-if {$level(slew_sizing) > 0} {
-    set threshold [expr {$level(slew_sizing) * $level(slew_limit)}]
-    for {set round 0} {$round < 2} {incr round} {
-        flow_extract $tech(rcx_rules)
-        set resized {}
-        set skipped 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "SIGNAL"} continue
-            set worst 0.0
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-                if {![$iterm isInputSignal]} continue
-                set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                if {$pin eq ""} continue
-                set slew [get_property $pin slew_max]
-                if {$slew > $worst} { set worst $slew }
-            }
-            if {$worst <= $threshold || $driver eq ""} continue
-            set inst [$driver getInst]
-            set target [level_sizing_target [[$inst getMaster] getName]]
-            if {$target eq "" || [$inst isDoNotTouch]} { incr skipped; continue }
-            if {[lsearch -exact $resized $inst] < 0} { lappend resized $inst }
-        }
-        puts "finish: round $round, [llength $resized] buffers resized for slews over [format %.0f $threshold] ps, $skipped drivers left as they are"
-        if {![llength $resized]} break
-
-        global_route -start_incremental
-        set statuses {}
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-            lappend statuses $inst
-            $inst setPlacementStatus LOCKED
-        }
-        foreach inst $resized {
-            $inst setPlacementStatus PLACED
-            $inst swapMaster [[ord::get_db] findMaster [level_sizing_target [[$inst getMaster] getName]]]
-        }
-        detailed_placement
-        foreach inst $statuses { $inst setPlacementStatus PLACED }
-        foreach inst $resized {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            }
-        }
-        global_route -end_incremental
-        detailed_route -output_drc $flow(reports)/route.drc.rpt \
-            -bottom_routing_layer $bottom -top_routing_layer $top
-    }
+proc level_read_wires {rules file} {
+    flow_extract $rules
+    write_spef $file
+    read_spef $file
 }
+
+set threshold [expr {$level(slew_sizing) * $level(slew_limit)}]
+set span [expr {$level(repeater_span) * $dbu}]
+set spef $flow(out)/finish.spef
+set repeaters 0
+for {set round 0} {$round < $level(slew_rounds)} {incr round} {
+    level_read_wires $tech(rcx_rules) $spef
+    set resized {}
+    set added {}
+    set skipped 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set worst 0.0
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} { set worst $slew }
+        }
+        if {$worst <= $threshold || $driver eq ""} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far ""
+        set far_distance 0
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$far eq "" || $distance > $far_distance} {
+                set far $load
+                set far_distance $distance
+                set far_x $x
+                set far_y $y
+            }
+        }
+        if {$far_distance > $span} {
+            lappend added [list $net $driver $far]
+            continue
+        }
+        set inst [$driver getInst]
+        set target [level_sizing_target [[$inst getMaster] getName]]
+        if {$target eq "" || [$inst isDoNotTouch]} { incr skipped; continue }
+        if {[lsearch -exact $resized $inst] < 0} { lappend resized $inst }
+    }
+    puts [format "finish: round %d, %d repeaters and %d larger buffers for slews over %.0f ps, %d drivers left as they are" \
+          $round [llength $added] [llength $resized] $threshold $skipped]
+    if {![llength $resized] && ![llength $added]} break
+
+    global_route -start_incremental
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lappend statuses $inst
+        $inst setPlacementStatus LOCKED
+    }
+    set touched {}
+    foreach inst $resized {
+        $inst setPlacementStatus PLACED
+        $inst swapMaster [[ord::get_db] findMaster [level_sizing_target [[$inst getMaster] getName]]]
+        foreach iterm [$inst getITerms] { lappend touched [$iterm getNet] }
+    }
+    foreach item $added {
+        lassign $item net driver far
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$far getAvgXY] found far_x far_y
+        # Loads nearer the far load than the driver follow the repeater
+        set moved {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [$load getAvgXY] found x y
+            if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+                lappend moved [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            }
+        }
+        lappend touched $net
+        set created [insert_buffer -buffer_cell $level(repeater_cell) -load_pins $moved \
+            -location [list [expr {($driver_x + $far_x) / 2.0 / $dbu}] [expr {($driver_y + $far_y) / 2.0 / $dbu}]] \
+            -buffer_name slew_repeater -net_name slew_repeater_net]
+        if {[catch {$created getName} name]} { set name [get_full_name $created] }
+        set cell [$block findInst $name]
+        $cell setPlacementStatus PLACED
+        foreach iterm [$cell getITerms] { lappend touched [$iterm getNet] }
+        incr repeaters
+    }
+    detailed_placement
+    foreach inst $statuses { $inst setPlacementStatus PLACED }
+    foreach net [lsort -unique $touched] {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $flow(reports)/route.drc.rpt \
+        -bottom_routing_layer $bottom -top_routing_layer $top
+}
+file delete $spef
+puts "finish: $repeaters slew repeaters in all"
+
+# -----------------------------------------------------------------------------
+# Decap
+# -----------------------------------------------------------------------------
+
+# Placed before detailed routing (runs AR to AT), the decap cells were taken
+# for fill by the routed repair above, whose rounds then failed on the fill
+# of the implant layers (DPL-0050, DPL-0002). Signals route on M2 and up
+# here, and the decap cells stand clear of every cell's pins, so they come
+# after the last routed change.
+source $flow(dir)/$flow(level)/decap.tcl
