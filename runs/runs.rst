@@ -185,5 +185,9 @@ S33 data_share   d06dec0  slack, electrical on run AM    no verdict: stopped aft
 S34 data_share   3d9346a  whole run on run AM, -j 12,    no verdict at this commit: 25 checks
                               recorded                   passed and ``electrical`` failed (slews)
                                                          in 10,431 s; ``routing`` and ``levels``
-                                                         had not ended
+                                                         had not ended, and the run was stopped
+S35 bank_group   a5aeb03  whole run under the new        PASS: 28 checks pass in 23 minutes,
+                              static-drop share and the  among them ``goals`` (die 16,975 um2)
+                              die-area goal, -j 4,       and ``ir`` (0.27% against 0.6%)
+                              recorded
 === ============ ======== ============================== ========================================

@@ -224,3 +224,27 @@ runs S11 and S14:
 This is the run that judged the group's GDS of this build, which the top's
 ``levels`` check reads (run S31 passes it but for the pending row that it
 made stale).
+
+
+7. Run S35, under the shares of RTL freeze
+==========================================
+
+The specification moved the group's static-drop share from 0.8% to 0.6%
+at RTL freeze and gave the group a goal on its die area, between 16,500
+and 17,300 um2. Run S35 is the whole run with ``--record`` on the same
+layout (commit a5aeb03, no flow change reaches the group), with ``-j 4``,
+and passed all 28 checks that apply in 23 minutes:
+
+::
+
+    PASS  slack        36 of 36 items passed, 470 s
+    PASS  ir           2 of 2 items passed, 1245 s
+    PASS  mutants      2 of 2 items passed, 1342 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: ... die_area_um2=16975 ... power_mw=34.937 period_ns=0.9
+             setup_slack_ns=0.018548 hold_slack_ns=0.008546 ...
+    SIGNOFF PASS bank_group: 28 passed; not applicable: frozen, antenna,
+             rebuilt, levels, faults, record
+
+The drop is 0.27% (1.87 mV) against the new 0.6%. The figures equal those
+of run S29, so the recorded table did not change.
