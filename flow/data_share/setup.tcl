@@ -80,7 +80,7 @@ set level(trunk_buffer)      BUFx24_ASAP7_75t_L
 set level(trunk_layers)      M6-M7
 set level(tap_delay_buffer)  BUFx4_ASAP7_75t_L
 set level(tap_delay_step)    26
-set level(group_balance)     0
+set level(group_balance)     1
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -91,6 +91,7 @@ the wire correlation. Each of them is seen to fail on a faulty input
 | `make check-floorplan`, `make check-route`, `make check-layout` | the floorplan and scan targets, the end-of-flow checks and the layout measures |
 | `make flat-timing` | the whole chip timed flat from both levels' routed netlists and parasitics |
 | `make correlate-LEVEL`, `make fit-rc` | the pre-route wire correlation and its fit |
+| `make slew-compare-LEVEL` | the flow's slews against a sign-off run's parasitics, pin by pin (`SLEW_SPEF`) |
 | `make ir-probe` | estimates of the top's static drop under grid variants, from the last sign-off run's instance powers |
 | `make gds`, `make views` | the streams, and the hand-off views of each level in `build/handoff/` |
 | `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks (outside CI) |
