@@ -72,14 +72,16 @@ AN  data_share   f1222a3* global route -10.1   -10.1      +10.0  1         n/a  
 AO  data_share   e43c692  route        +2.0    0          +8.6   1         0     52.1%
 AP  data_share   0586eb0  route        +12.2   0          +8.0   1         0     52.0%
 AQ  data_share   7ac0d20  route        +12.3   0          +7.9   1         0     52.0%
-AR  data_share   807a85f* route        -2.1    -2.1       +10.1  1         0     51.6%
-AS  data_share   807a85f  route        -17.1   -44.0      +1.9   1         0     51.6%
-AT  data_share   4b3021a* route        +2.4    0          +9.6   1         0     51.5%
-AU  data_share   98f1bb1* route        +10.3   0          +9.6   1         0     52.0%
-AV  data_share   98f1bb1  route        +12.2   0          +8.0   1         0     52.0%
+AR  data_share   807a85f* route        -2.1    -2.1       +10.1  0         0     51.6%
+AS  data_share   807a85f  route        -17.1   -44.0      +1.9   0         0     51.6%
+AT  data_share   4b3021a* route        +2.4    0          +9.6   0         0     51.5%
+AU  data_share   98f1bb1* route        +10.3   0          +9.6   0         0     52.0%
+AV  data_share   98f1bb1  route        +12.2   0          +8.0   0         0     52.0%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
-A commit marked with * had further changes in the working tree, which the
+For runs AR to AV the overflow is read from the first global route's
+summary (GRT-9010), where every edge over its adjusted capacity still had
+free tracks. A commit marked with * had further changes in the working tree, which the
 layout record describes under the run and which were committed with the
 next run's commit. Run AD's hold slack, total negative slack and router count
 were not kept when its build folder was lost. From run V on, the top's DRC column counts the router's
