@@ -105,6 +105,7 @@ proc link_netlists {top netlists {block ""}} {
         finish
     }
 
+    # Fill, taps and decap have no timing view
     set physical [concat $tech(fill_cells) $tech(tap_cell)]
     set refs {}
     foreach cell [get_cells -hierarchical *] {
@@ -114,7 +115,7 @@ proc link_netlists {top netlists {block ""}} {
     set empty {}
     set modules {}
     dict for {ref cell} $refs {
-        if {[llength [get_lib_cells -quiet */$ref]] || $ref in $physical} continue
+        if {[llength [get_lib_cells -quiet */$ref]] || $ref in $physical || [string match DECAP* $ref]} continue
         if {[get_property $cell is_hierarchical]} {
             lappend modules $ref
         } else {
