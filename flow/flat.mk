@@ -10,7 +10,9 @@ FLAT_SET     ?= chip
 FLAT_CORNERS ?= slow fast
 FLAT_PENDING ?= signoff/pending
 FLAT_GROUPS  := u_group0 u_group1 u_group2 u_group3
-FLAT_OUT     := $(FLAT_DIR)/$(FLAT_SET)
+# The mode's SDC at both levels: func or shift
+FLAT_MODE    ?= func
+FLAT_OUT     := $(FLAT_DIR)/$(FLAT_SET)$(if $(filter-out func,$(FLAT_MODE)),_$(FLAT_MODE))
 FLAT_TRIAL   := $(FLAT_DIR)/trial
 FLAT_FAULTS  := $(FLAT_DIR)/faults
 
@@ -74,20 +76,20 @@ $(FLAT_OUT)/flat_%.log: FORCE
 	@mkdir -p $(@D)
 	@$(call flat_env,flat,$*,$(@D)) FLAT_PENDING=$(FLAT_PENDING) FLAT_TOP=data_share \
 	FLAT_NETLISTS="$(flat_netlists)" FLAT_TOP_SPEF="$(call flat_top_spef,$*)" \
-	FLAT_BLOCK=bank_group FLAT_BLOCK_SPEFS="$(call flat_block_spefs,$*)" FLAT_SDC=constraints/data_share/func.sdc \
+	FLAT_BLOCK=bank_group FLAT_BLOCK_SPEFS="$(call flat_block_spefs,$*)" FLAT_SDC=constraints/data_share/$(FLAT_MODE).sdc \
 	$(FLAT_RESOURCES) $(FLAT_STA) flow/flat_timing.tcl > $@ 2>&1 || true
 
 $(FLAT_OUT)/view_%.log: FORCE
 	@mkdir -p $(@D)
 	@$(call flat_env,view,$*,$(@D)) FLAT_TOP=data_share FLAT_BLOCK=bank_group FLAT_NETLISTS="$(FLAT_TOP_NETLIST_$(FLAT_SET))" \
 	FLAT_TOP_SPEF="$(call flat_top_spef,$*)" FLAT_VIEWS="$(subst CORNER,$*,$(FLAT_VIEW_$(FLAT_SET)))" \
-	FLAT_SDC=constraints/data_share/func.sdc $(FLAT_RESOURCES) $(FLAT_STA) flow/view_timing.tcl > $@ 2>&1 || true
+	FLAT_SDC=constraints/data_share/$(FLAT_MODE).sdc $(FLAT_RESOURCES) $(FLAT_STA) flow/view_timing.tcl > $@ 2>&1 || true
 
 $(FLAT_OUT)/alone_%.log: FORCE
 	@mkdir -p $(@D)
 	@$(call flat_env,alone,$*,$(@D)) FLAT_PENDING=$(FLAT_PENDING) FLAT_TOP=bank_group \
 	FLAT_NETLISTS="$(FLAT_GROUP_NETLIST_$(FLAT_SET))" FLAT_TOP_SPEF="$(call flat_group_spef,$*)" \
-	FLAT_BLOCK= FLAT_BLOCK_SPEFS= FLAT_SDC=constraints/bank_group/func.sdc \
+	FLAT_BLOCK= FLAT_BLOCK_SPEFS= FLAT_SDC=constraints/bank_group/$(FLAT_MODE).sdc \
 	$(FLAT_RESOURCES) $(FLAT_STA) flow/flat_timing.tcl > $@ 2>&1 || true
 
 # The group's netlist and parasitics are timed flat, while its views stand in

@@ -198,8 +198,124 @@ for {set round 0} {$round < $level(slew_rounds)} {incr round} {
     detailed_route -output_drc $flow(reports)/route.drc.rpt \
         -bottom_routing_layer $bottom -top_routing_layer $top
 }
-file delete $spef
 puts "finish: $repeaters slew repeaters in all"
+
+# -----------------------------------------------------------------------------
+# Group clock trim
+# -----------------------------------------------------------------------------
+
+# The tree stage aims each group clock pin at the top registers' mean by the
+# placement estimate, in steps of one delay buffer. Flat timing of run AU
+# then read the groups' register means +14.6, +16.3, -1.2 and -9.7 ps from
+# the top's at SS. Here, on the routed wires read back from SPEF, the cells
+# of each group's delay chain take other buffer sizes, one change at a
+# time, while that brings the group closer to the top registers' mean, down
+# to level(group_tolerance) ps. A size change leaves the wires as they are,
+# so each trial is timed on the routed parasitics.
+proc level_group_insertion {} {
+    set path [file join $::env(BLOCK_DIR_bank_group) bank_group_slow.lib]
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
+        error "finish: no max_clock_tree_path in $path"
+    }
+    return $value
+}
+
+proc level_top_mean {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc level_group_offset {index insertion pins} {
+    expr {[get_property [get_pins u_group$index/clk] arrival_max_rise] + $insertion - [level_top_mean $pins]}
+}
+
+if {$level(group_balance)} {
+    level_read_wires $tech(rcx_rules) $spef
+    set insertion [level_group_insertion]
+    set register_pins [all_registers -clock [get_clocks clk] -clock_pins]
+    set trims {}
+    foreach index {0 1 2 3} {
+        set chain [lsort [lmap inst [$block getInsts] {
+            expr {[string match clock_group_delay_* [$inst getName]] ? $inst : [continue]}
+        }]]
+        set cells {}
+        foreach inst $chain {
+            # A chain cell drives the group pin or another cell of the same chain
+            set net [[$inst findITerm Y] getNet]
+            set index_of ""
+            set stack [list $net]
+            while {[llength $stack]} {
+                set stack [lassign $stack current]
+                foreach iterm [$current getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [$iterm getInst]
+                    if {[$load getName] eq "u_group$index"} { set index_of $index }
+                    if {[string match clock_group_delay_* [$load getName]]} { lappend stack [[$load findITerm Y] getNet] }
+                }
+            }
+            if {$index_of ne ""} { lappend cells $inst }
+        }
+        foreach inst $cells { $inst setDoNotTouch 0 }
+        set offset [level_group_offset $index $insertion $register_pins]
+        set before $offset
+        set changed {}
+        while {abs($offset) > $level(group_tolerance)} {
+            set best ""
+            foreach inst $cells {
+                set original [[$inst getMaster] getName]
+                foreach name $level(group_trim_cells) {
+                    if {$name eq $original} continue
+                    $inst swapMaster [[ord::get_db] findMaster $name]
+                    set trial [level_group_offset $index $insertion $register_pins]
+                    if {abs($trial) < abs($offset) && ($best eq "" || abs($trial) < abs($best_offset))} {
+                        set best [list $inst $name]
+                        set best_offset $trial
+                    }
+                }
+                $inst swapMaster [[ord::get_db] findMaster $original]
+            }
+            if {$best eq ""} break
+            lassign $best inst name
+            $inst swapMaster [[ord::get_db] findMaster $name]
+            if {[lsearch -exact $changed $inst] < 0} { lappend changed $inst }
+            set offset $best_offset
+        }
+        foreach inst $cells { $inst setDoNotTouch 1 }
+        puts [format "finish: u_group%d from %+.1f to %+.1f ps of the top registers' mean, %d of %d chain cells resized" \
+              $index $before $offset [llength $changed] [llength $cells]]
+        set trims [concat $trims $changed]
+    }
+
+    if {[llength $trims]} {
+        global_route -start_incremental
+        set statuses {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+            if {[lsearch -exact $trims $inst] >= 0} continue
+            lappend statuses $inst
+            $inst setPlacementStatus LOCKED
+        }
+        foreach inst $trims { $inst setDoNotTouch 0; $inst setPlacementStatus PLACED }
+        detailed_placement
+        foreach inst $statuses { $inst setPlacementStatus PLACED }
+        foreach inst $trims {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            $inst setDoNotTouch 1
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $flow(reports)/route.drc.rpt \
+            -bottom_routing_layer $bottom -top_routing_layer $top
+    }
+}
+file delete $spef
 
 # -----------------------------------------------------------------------------
 # Decap

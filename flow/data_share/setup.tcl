@@ -81,6 +81,9 @@ set level(trunk_layers)      M6-M7
 set level(tap_delay_buffer)  BUFx4_ASAP7_75t_L
 set level(tap_delay_step)    26
 set level(group_balance)     1
+# The routed group clock chains take these sizes, to within this many ps
+set level(group_trim_cells)  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set level(group_tolerance)   3
 
 # -----------------------------------------------------------------------------
 # Routing
