@@ -125,7 +125,36 @@ u_group2   5,648      457.3   463.3   477.8   -24.9
 u_group3   5,648      533.7   539.7   554.3   +51.5
 ========== ========== ======= ======= ======= =======
 
-4. Weaknesses
+5. Run on the top with the group clock pins on chains of their own
+===================================================================
+
+The check was run on layout run AU (commit badd987 with the group's build
+of run AG), in ``func`` and, with ``make flat-timing FLAT_MODE=shift``, in
+``shift``. Both passed. Its slacks (ps) are given in the following table.
+
+====== ====== ============ ======= ======= ==========
+Mode   Corner Figure       Flat    Views   Difference
+====== ====== ============ ======= ======= ==========
+func   SS     setup WNS    +1.1    +4.2    -3.1
+func   SS     hold WNS     +16.9   +16.9   0.0
+func   FF     hold WNS     +8.6    +9.8    -1.2
+shift  SS     setup WNS    +825.7  +825.7  0.0
+shift  SS     hold WNS     +24.7   +28.3   -3.6
+shift  FF     hold WNS     +8.6    +7.3    +1.3
+====== ====== ============ ======= ======= ==========
+
+The groups' register means against the top's are given in the following
+table (ps). At SS two groups are still more than 10 ps late, by the step
+of one delay buffer that the tree stage aims with on estimated wires.
+
+========== ======= ======= ======= ======= =======
+Corner     top     group0  group1  group2  group3
+========== ======= ======= ======= ======= =======
+SS         489.6   +14.6   +16.3   -1.2    -9.7
+FF         314.1   -2.8    +4.3    -3.2    -7.6
+========== ======= ======= ======= ======= =======
+
+6. Weaknesses
 =============
 
 The port budgets count from the mean clock arrival of all registers, which
