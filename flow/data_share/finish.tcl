@@ -81,14 +81,15 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Sign-off read 20 pins over the 320 ps slew limit at SS on run AM (run S34),
 # on the band's and the corridor's long nets, where the flow's extraction
-# read 4: the same wires, written to SPEF and read back, gave sign-off's
-# slews to the picosecond, while the timer fed by the extraction directly
-# read nets with 130 to 200 um of M7 up to 1.51 times faster. Each round
-# here reads the routed wires back from SPEF. A net whose load slew passes
-# level(slew_sizing) of the limit gets a repeater halfway along its driver
-# to its farthest load where that wire is longer than level(repeater_span),
-# and a larger driver otherwise. Only the new and resized cells move, and
-# only their nets are routed again.
+# read 4. Both extractions give these nets the same total resistance and
+# capacitance within 1 to 4%, but sign-off's network reads their far loads
+# up to 1.51 times slower (run AM, nets with 130 to 200 um of M7), so the
+# flow's target keeps 1 - level(slew_sizing) of the limit in hand. A net
+# whose load slew passes it gets a repeater halfway from its driver to its
+# farthest load where that is more than level(repeater_span) away, and a
+# larger driver otherwise. Sign-off reads every net with no case analysis,
+# so the scan enable is free here too. Only the new and resized cells move,
+# and only their nets are routed again.
 proc level_sizing_target {master} {
     if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|SL|R)$} $master -> size vt]} { return "" }
     set next [dict create 2 4f 3 6f 4 8 4f 8 5 10 6f 12f 8 12f 10 16f 12 16f 12f 16f 16f 24]
@@ -96,18 +97,12 @@ proc level_sizing_target {master} {
     return BUFx[dict get $next $size]_ASAP7_75t_$vt
 }
 
-proc level_read_wires {rules file} {
-    flow_extract $rules
-    write_spef $file
-    read_spef $file
-}
-
 set threshold [expr {$level(slew_sizing) * $level(slew_limit)}]
 set span [expr {$level(repeater_span) * $dbu}]
-set spef $flow(out)/finish.spef
 set repeaters 0
+unset_case_analysis [get_ports scan_en]
 for {set round 0} {$round < $level(slew_rounds)} {incr round} {
-    level_read_wires $tech(rcx_rules) $spef
+    flow_extract $tech(rcx_rules)
     set resized {}
     set added {}
     set skipped 0
@@ -198,6 +193,7 @@ for {set round 0} {$round < $level(slew_rounds)} {incr round} {
     detailed_route -output_drc $flow(reports)/route.drc.rpt \
         -bottom_routing_layer $bottom -top_routing_layer $top
 }
+set_case_analysis 0 [get_ports scan_en]
 puts "finish: $repeaters slew repeaters in all"
 
 # -----------------------------------------------------------------------------
@@ -207,7 +203,7 @@ puts "finish: $repeaters slew repeaters in all"
 # The tree stage aims each group clock pin at the top registers' mean by the
 # placement estimate, in steps of one delay buffer. Flat timing of run AU
 # then read the groups' register means +14.6, +16.3, -1.2 and -9.7 ps from
-# the top's at SS. Here, on the routed wires read back from SPEF, the cells
+# the top's at SS. Here, on the extracted routed wires, the cells
 # of each group's delay chain take other buffer sizes, one change at a
 # time, while that brings the group closer to the top registers' mean, down
 # to level(group_tolerance) ps. A size change leaves the wires as they are,
@@ -234,7 +230,7 @@ proc level_group_offset {index insertion pins} {
 }
 
 if {$level(group_balance)} {
-    level_read_wires $tech(rcx_rules) $spef
+    flow_extract $tech(rcx_rules)
     set insertion [level_group_insertion]
     set register_pins [all_registers -clock [get_clocks clk] -clock_pins]
     set trims {}
@@ -315,8 +311,6 @@ if {$level(group_balance)} {
             -bottom_routing_layer $bottom -top_routing_layer $top
     }
 }
-file delete $spef
-
 # -----------------------------------------------------------------------------
 # Decap
 # -----------------------------------------------------------------------------

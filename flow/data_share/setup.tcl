@@ -97,18 +97,17 @@ set level(long_net_layers)   M4-M7
 set level(route_slack_floor) -10
 # Sign-off read the slews of run AM up to 1.51 times the flow's extraction
 # (1.48 at the 99th percentile of 166 pins over 200 ps), on nets with 130 to
-# 200 um of M7, from the same resistance and capacitance. Read back from
-# SPEF, the flow's slews equal sign-off's. The repairs on global routes keep
-# level(slew_margin) percent of the limit in hand; the last routed step
-# reads the wires from SPEF and keeps 1 - level(slew_sizing) in hand, with a
-# repeater on a net longer than level(repeater_span) um, in up to
-# level(slew_rounds) rounds.
+# 200 um of M7, whose resistance and capacitance the two extractions agree
+# on within 4%. The last routed step keeps 1 - level(slew_sizing) of the
+# limit in hand, from that ratio, with a repeater on a net longer than
+# level(repeater_span) um, in up to level(slew_rounds) rounds. The repairs
+# on global routes keep level(slew_margin) percent in hand.
 set level(slew_limit)        320
 set level(slew_margin)       0
-set level(slew_sizing)       0.9
+set level(slew_sizing)       0.66
 set level(repeater_span)     100
 set level(repeater_cell)     BUFx6f_ASAP7_75t_L
-set level(slew_rounds)       2
+set level(slew_rounds)       3
 
 # Decap cells fill free runs of sites this far (um) from cells and macros
 set level(decap_cells)       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L}
