@@ -795,6 +795,21 @@ module data_share_tb;
     ring_queue.push_back(packet);
   endfunction
 
+  // The node's address and a read command at bytes 16 and 17 of each 16
+  function automatic void long_packet(int length);
+    ring_packet packet;
+    packet = new();
+    for (int i = 0; i < length; i++) begin
+      case (i % 16)
+        0:       packet.bytes.push_back(NODE);
+        1:       packet.bytes.push_back({1'b0, REG_CONTROL});
+        default: packet.bytes.push_back(8'(random.next()));
+      endcase
+    end
+    packet.bytes[0] = NODE ^ 8'h01;
+    ring_queue.push_back(packet);
+  endfunction
+
   task automatic wait_settled();
     while (settle_end < 0.0 || $realtime <= settle_end)
       @(posedge rr_clk);
@@ -1664,6 +1679,12 @@ module data_share_tb;
     // Packets for other nodes, of every length, pass unchanged
     for (int length = 1; length <= 14; length++)
       foreign_packet(length);
+    ring_idle();
+
+    // Foreign packets past the last byte position, which must not wrap to byte 0
+    long_packet(16);
+    long_packet(17);
+    long_packet(40);
     ring_idle();
 
     // Indexes that hold nothing
