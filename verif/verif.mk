@@ -52,6 +52,67 @@ equiv-%:
 	@$(call prove,$*,$(call last_netlist,$*),$(VERIF_BUILD)/equiv/$*,$(EQUIV_RTL_$*),$(EQUIV_BOXES_$*),$(EQUIV_CLOCKS_$*),scan_out)
 
 # -----------------------------------------------------------------------------
+# Surviving mutants of the top
+# -----------------------------------------------------------------------------
+
+# A mutant of the sign-off draw that the bench cannot catch is written as a
+# patch of the RTL and proved equal to the RTL at the top's ports, from a
+# reset of EQUIV_RESET_CYCLES clocks. Modules that the change cannot reach are
+# black boxes, compared at their pins. The merges, the corridor stage and the
+# bank memories stand behind models that mask data that they do not read;
+# the lemmas below prove this for the merge and the corridor stage, and the
+# memory's model is taken on trust. Mutant 101 is tried with group 0 built
+# apart from the other groups, which are boxes, after a proof that this
+# changes nothing; it has ended without an answer, so it is left out of
+# equiv-mutants. Mutant 20 and the inverted form of mutant 101 are caught by
+# the bench and must fail the same proofs.
+MUTANT_DIR     := $(VERIF_BUILD)/mutants
+MUTANT_CASES   := tests/cases/mutants
+MUTANT_RESETS  := rst_n=0 rr_rst_n=0
+MUTANT_LEMMAS  := merge_mask corridor_mask group0_apart
+MUTANTS_PROVED := 107
+
+MUTANT_BOXES_ORDER := bank_group ring_node port_stage request_stage append_queue ring_ram \
+                      response_merge_pins corridor_stage_pins
+MUTANT_BOXES_GROUP := bank_group port_stage request_stage corridor_stage ordering_unit ring_node \
+                      response_merge fakeram_256x64_pins
+MUTANT_MODELS_ORDER := $(MUTANT_CASES)/masked_merge.sv $(MUTANT_CASES)/masked_corridor.sv
+MUTANT_MODELS_GROUP := $(MUTANT_CASES)/idle_ram.sv
+
+.PHONY: equiv-mutants equiv-mutant-fault equiv-mutant-101 $(addprefix equiv-lemma-,$(MUTANT_LEMMAS)) \
+    $(addprefix equiv-mutant-,$(MUTANTS_PROVED))
+
+# $(call mutant_proof,PATCHES,NAME,BOXES,MODELS,GOLDEN_PATCHES)
+mutant_proof = EQUIV_GOLDEN_PATCHES="$(5)" \
+    $(call prove_mutant,data_share,"$(1)",$(MUTANT_DIR)/$(2),$(DATA_SHARE_RTL),$(3),clk,$(MUTANT_RESETS),$(4))
+
+equiv-mutants: $(addprefix equiv-lemma-,$(MUTANT_LEMMAS)) $(addprefix equiv-mutant-,$(MUTANTS_PROVED)) \
+    equiv-mutant-fault
+
+equiv-lemma-merge_mask:
+	@$(call prove_mutant,response_merge,$(MUTANT_CASES)/merge_mask.patch,$(MUTANT_DIR)/merge_mask,$(DATA_SHARE_RTL),,clk,,)
+
+equiv-lemma-corridor_mask: EQUIV_RESET_CYCLES := 1
+equiv-lemma-corridor_mask:
+	@$(call prove_mutant,corridor_view,$(MUTANT_CASES)/corridor_mask.patch,$(MUTANT_DIR)/corridor_mask,$(DATA_SHARE_RTL),request_stage,clk,rst_n=0,$(MUTANT_CASES)/corridor_view.sv)
+
+equiv-lemma-group0_apart:
+	@$(call prove_mutant,data_share,$(MUTANT_CASES)/group0_apart.patch,$(MUTANT_DIR)/group0_apart,$(DATA_SHARE_RTL),,$(EQUIV_CLOCKS_data_share),,)
+
+equiv-mutant-107:
+	@$(call mutant_proof,$(MUTANT_CASES)/107.patch,107,$(MUTANT_BOXES_ORDER),$(MUTANT_MODELS_ORDER))
+
+equiv-mutant-101:
+	@$(call mutant_proof,$(MUTANT_CASES)/101.patch,101,$(MUTANT_BOXES_GROUP),$(MUTANT_MODELS_GROUP),$(MUTANT_CASES)/group0_apart.patch)
+
+equiv-mutant-fault:
+	@mkdir -p $(FAULT_DIR)
+	$(call expect_failure,mutant_20,mutant proof,not equivalent,\
+	    $(call mutant_proof,$(MUTANT_CASES)/20.patch,20,$(MUTANT_BOXES_ORDER),$(MUTANT_MODELS_ORDER)))
+	$(call expect_failure,mutant_101_inverted,mutant proof,not equivalent,\
+	    $(call mutant_proof,$(MUTANT_CASES)/101_inverted.patch,101_inverted,$(MUTANT_BOXES_GROUP),$(MUTANT_MODELS_GROUP),$(MUTANT_CASES)/group0_apart.patch))
+
+# -----------------------------------------------------------------------------
 # Cell models
 # -----------------------------------------------------------------------------
 
