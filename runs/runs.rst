@@ -187,3 +187,17 @@ S34 data_share   3d9346a  whole run on run AM, -j 12,    no verdict at this comm
                                                          in 10,431 s; ``routing`` and ``levels``
                                                          had not ended
 === ============ ======== ============================== ========================================
+
+The runs made beside these, each with an output folder of its own, are
+listed in the following table.
+
+=== ============ ======== ============================== ========================================
+Run Level        Commit   Scope                          Verdict
+=== ============ ======== ============================== ========================================
+M1  data_share   a5aeb03  coverage, -j 2                 PARTIAL: passes, 553 of 553 lines and 207
+                                                         of 208 branches, the else of
+                                                         ``ring_decoder.sv:68`` not reached
+M2  data_share   c85e36c  bench, coverage, mutants,      PARTIAL: all three pass, 100% of lines and
+                          -j 1                           branches, 29 of 30 and 18 of 20 caught,
+                                                         survivors 11, 101 and 107
+=== ============ ======== ============================== ========================================

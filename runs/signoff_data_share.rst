@@ -400,3 +400,180 @@ the same three survivors as run S28 (11, 101 and 107).
 The slews are the band's buffered requests into the corridor (layout
 record, section 3.16), where the flow's own extraction read 4 pins over
 the limit; they are listed in the pending list.
+
+6. Runs M1 and M2, mutant 107 proved and the last branch
+========================================================
+
+Runs M1 and M2 were made beside the S runs, each with its own output
+folder, and are listed apart in the run list. Run M1 is ``coverage`` on
+commit a5aeb03, which found the branch that the bench missed. Run M2 is
+``bench``, ``coverage`` and ``mutants`` on commit c85e36c, with the case
+of section 6.1.
+
+6.1 The ring decoder's last branch
+----------------------------------
+
+The branch that no run reached is the else of ``ring_decoder.sv:68``:
+
+::
+
+    rtl/ring_decoder.sv:68  ring_decoder  else  end else if (position != 4'hf) begin
+
+The byte position holds at 15 while valid bytes keep coming, so the branch
+needs a run of more than 15 bytes. A packet for this node has 11 bytes,
+and the foreign packets of the register ring run went up to 14. That run
+now sends foreign packets of 16, 17 and 40 bytes (commit c85e36c). Bytes 16
+and 32 of each hold the node's address, and the byte after each a read
+command for CONTROL. With the position held at 15 the node passes them
+unchanged, as the Interface Reference (section 6.1) requires of
+packets for other nodes. The run was also built on a scratch copy of
+``ring_decoder.sv`` whose position wraps from 15 to 0. The node then takes
+byte 16 for the start of its own packet and answers in bytes 22 to 26, and
+the run fails:
+
+::
+
+    BENCH FAIL cycle 1187: ring byte 22 of a foreign packet forwarded as 0x03, expected 0x35
+    BENCH FAIL cycle 1191: ring byte 23 of a foreign packet forwarded as 0x00, expected 0x4d
+    ...
+    BENCH FAIL cycle 1205: ring byte 26 of a foreign packet forwarded as 0x01, expected 0x8c
+    BENCH FAIL: 7 failures
+
+6.2 Proofs of the survivors
+---------------------------
+
+Mutants 107 and 101 are written as patches of the RTL
+(``tests/cases/mutants``) that change the one instance that the draw
+names, and the equivalence tool proves the patched RTL equal to the RTL at
+the top's ports
+(``make equiv-mutants``, ``tools/equiv_mutant.sh``). The proof starts
+after ``rst_n`` and ``rr_rst_n`` have been held low for 8 clocks, as after
+the power-up reset that the Interface Reference (section 8.3) assumes, and
+it then covers every input sequence, later resets and ``scan_en``
+included.
+Registers without a reset power up alike in both designs.
+
+Modules that a mutant cannot reach are black boxes, compared at their
+pins. Where a difference reaches a module that reads it only with its
+valid, that module stands behind a model which masks the data by the valid
+before the box. The masks are proved or stated as the following table
+gives.
+
+=================== ============================================ ======================================
+Model               Masks                                        Ground
+=================== ============================================ ======================================
+``masked_merge``    each arrival's data, by its valid            lemma ``merge_mask``
+``masked_corridor`` each port's ordered response data, by its    lemma ``corridor_mask``
+                    valid
+``idle_ram``        write enable, address and write data of the  the macro's model, taken on trust
+                    bank memory while ``ce_in`` is low
+=================== ============================================ ======================================
+
+The proofs and the two mutants that must fail are given in the following
+table. Mutant 20 inverts the first stage of the reset synchronizer, and
+the inverted form of 101 is mutant 106's change moved to bank 6 of
+``u_group0``. Both are caught by the bench.
+
+====================== ============== ============== ======= ================ =======
+Proof                  Top            Mode           Flops   Result           Time
+====================== ============== ============== ======= ================ =======
+lemma merge_mask       response_merge register pairs 835     equivalent       0 s
+lemma corridor_mask    corridor_view  after 1 reset  1,200   equivalent       14 s
+lemma group0_apart     data_share     register pairs 42,630  equivalent       5 s
+mutant 107             data_share     after 8 resets 1,902   equivalent       424 s
+mutant 101             data_share     after 8 resets 5,670   no answer        1,641 s
+mutant 20              data_share     after 8 resets 1,902   not equivalent   2 s
+mutant 101, inverted   data_share     after 8 resets 5,670   not equivalent   3 s
+====================== ============== ============== ======= ================ =======
+
+Mutant 107 is proved with the groups, the ring node, the port stages, the
+staging registers, the append queues and the ring RAMs as boxes, and the
+merges and the corridor stage behind their masks. Only ``clk`` is named,
+since no register outside the boxes takes ``rr_clk``. The difference then
+lies in the ordering unit's response register of port 5, which is read
+only in the cycle after a claim, when both designs have just loaded it.
+The proof and its fault control end with these lines (Tools, section 8,
+gives the jobs on the way that did not end):
+
+::
+
+    make equiv-mutant-107
+    PASS equiv mutant 107: equivalent to the RTL at the ports of data_share (424 s)
+
+    make equiv-mutant-fault
+    PASS fault mutant_20: the mutant proof check fails as it must
+        FAIL equiv mutant 20: not equivalent, exit 1 after 2 s
+
+Mutant 101 was tried on a copy of the RTL in which ``u_group0`` is an
+instance of its own module, a copy of ``bank_group``, so that the other
+three groups can be boxes (``group0_apart.patch``). The lemma
+``group0_apart`` proves this copy equal to the RTL register by register.
+In group 0 the queues, crossbars and banks are kept, since the proof rests
+on the queues being empty from the first reset edge on, and the bank
+memories stand behind ``idle_ram``. A first job with the queues boxed
+failed, because their outputs were then free during reset:
+
+::
+
+    Found difference for PO: u_group0.ports[6].u_queue.pop (index 0)
+
+With the queues kept, the job (``make equiv-mutant-101
+EQUIV_WALL_S=1800``) ended without an answer, and its control failed at
+once, on the memory's write enable:
+
+::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a
+    relation used up its share at 1640 s; no-proof no relation between the
+    registers was found
+    FAIL equiv mutant 101: no answer, exit 2 after 1641 s
+
+    Found difference for PO: u_group0.banks[6].u_bank.u_ram.macros[0].u_macro.u_pins.we_in (index 0)
+    FAIL equiv mutant 101_inverted: not equivalent, exit 1 after 3 s
+
+The difference of mutant 101 passes from the stage valid through
+``stage_forward`` and the result register into the response data, and it
+is hidden only by the response valid. The relation that the proof needs
+therefore spans several registers of each bank, and with eight banks open
+it was not found within the budget of 1,800 s. Mutant 101 stays a
+survivor, argued equal by the simulation of section 4.2.
+
+6.3 Mutant 11, not proved
+-------------------------
+
+Mutant 11 was not given to the equivalence tool. In reset the staging
+registers of the three near groups and of the corridor stage load port 3's
+held fields, and the queues of all four groups and the ordering unit's
+append queues load their inputs while idle. The stale fields therefore
+reach the queues of every group and of the ordering unit, and a proof
+would keep nearly the whole top open, well beyond the 5,670 flops of the
+largest job that ended. Lemmas that a group and the corridor stage ignore
+a request's data while its valid is low would let them be boxes, but these
+were not written. Mutant 11 stays a survivor, argued equal at the ports by
+the simulation of section 4.2.
+
+6.4 Results
+-----------
+
+Run M2 passed all three checks on commit c85e36c. The mutant check took
+1,844 s on one core and drew the same mutants, since the RTL did not
+change. The sign-off command's own proof still leaves 101 and 107
+undecided, so they stay survivors in its report, and the proofs of
+section 6.2 stand beside it. The figures before and after are given in the
+following table.
+
+============================== ================ ================
+Figure                         Runs S26 to S28  Runs M1 and M2
+============================== ================ ================
+lines covered                  553 of 553       553 of 553
+branches covered               207 of 208       208 of 208
+whole draw caught              29 of 30         29 of 30
+control draw caught            18 of 20         18 of 20
+survivors                      11, 101, 107     11, 101, 107
+survivors proved equivalent    none             107
+============================== ================ ================
+
+Mutant 107 is proved from a reset of 8 clocks with both resets low, with
+the bank memories' model not involved. Mutants 101 and 11 are not proved,
+and the masks of the memory model, which only the job of mutant 101 uses,
+are taken on trust.
