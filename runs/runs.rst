@@ -198,3 +198,17 @@ S35 bank_group   a5aeb03  whole run under the new        PASS: 28 checks pass in
                               die-area goal, -j 4,       and ``ir`` (0.27% against 0.6%)
                               recorded
 === ============ ======== ============================== ========================================
+
+The runs made beside these, each with an output folder of its own, are
+listed in the following table.
+
+=== ============ ======== ============================== ========================================
+Run Level        Commit   Scope                          Verdict
+=== ============ ======== ============================== ========================================
+M1  data_share   a5aeb03  coverage, -j 2                 PARTIAL: passes, 553 of 553 lines and 207
+                                                         of 208 branches, the else of
+                                                         ``ring_decoder.sv:68`` not reached
+M2  data_share   c85e36c  bench, coverage, mutants,      PARTIAL: all three pass, 100% of lines and
+                          -j 1                           branches, 29 of 30 and 18 of 20 caught,
+                                                         survivors 11, 101 and 107
+=== ============ ======== ============================== ========================================
