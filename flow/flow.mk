@@ -97,7 +97,7 @@ define level_rules
 $(call stage_rules,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v,flow/$(1)/floorplan.tcl)
 $(call stage_rules,$(1),place,$(BUILD)/$(1)/floorplan.odb,)
 $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb,flow/$(1)/clock.tcl)
-$(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb,flow/$(1)/eco.tcl $(wildcard flow/$(1)/nets.tcl flow/$(1)/decap.tcl flow/$(1)/finish.tcl))
+$(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb,flow/$(1)/eco.tcl $(wildcard flow/$(1)/nets.tcl flow/$(1)/decap.tcl flow/$(1)/extract.tcl flow/$(1)/finish.tcl))
 
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb
 	LEVEL_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/$$*.def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \

@@ -82,14 +82,31 @@ set_case_analysis 0 [get_ports scan_en]
 # Sign-off read 20 pins over the 320 ps slew limit at SS on run AM (run S34),
 # on the band's and the corridor's long nets, where the flow's extraction
 # read 4. Both extractions give these nets the same total resistance and
-# capacitance within 1 to 4%, but sign-off's network reads their far loads
-# up to 1.51 times slower (run AM, nets with 130 to 200 um of M7), so the
-# flow's target keeps 1 - level(slew_sizing) of the limit in hand. A net
-# whose load slew passes it gets a repeater halfway from its driver to its
-# farthest load where that is more than level(repeater_span) away, and a
-# larger driver otherwise. Sign-off reads every net with no case analysis,
-# so the scan enable is free here too. Only the new and resized cells move,
-# and only their nets are routed again.
+# capacitance within 1 to 4%, but the open extractor's network, which
+# sign-off uses, reads their far loads up to 1.51 times slower (nets with
+# 130 to 200 um of M7). Kept in hand by a third of the limit instead, run AX
+# still left 5 pins over it. Each round here therefore writes the routed
+# DEF and reads back the open extractor's SPEF of it. A net whose load slew
+# passes level(slew_sizing) of the limit gets a repeater halfway from its
+# driver to its farthest load where that is more than level(repeater_span)
+# away, a larger driver where the driver is a buffer, and else a buffer
+# after its driver. Sign-off reads every net with no case analysis, so the
+# scan enable is free here too. Only the new and resized cells move, and
+# only their nets are routed again.
+proc level_open_extraction {} {
+    global flow tech level
+    set def  $flow(out)/finish.def
+    set spef $flow(out)/finish.spef
+    write_def $def
+    set lefs [concat [list $tech(tech_lef)] $tech(cell_lefs) $tech(macro_lefs) \
+        [lmap block [flow_blocks] { lindex $block 1 }]]
+    exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_RULES=$tech(rcx_rules) \
+        EXTRACT_CUTS=$level(cut_resistance) \
+        openroad -no_splash -no_init -threads 4 -exit $flow(dir)/$flow(level)/extract.tcl > $flow(out)/logs/finish_extract.log 2>@1
+    read_spef $spef
+    file delete $def $spef
+}
+
 proc level_sizing_target {master} {
     if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|SL|R)$} $master -> size vt]} { return "" }
     set next [dict create 2 4f 3 6f 4 8 4f 8 5 10 6f 12f 8 12f 10 16f 12 16f 12f 16f 16f 24]
@@ -102,9 +119,10 @@ set span [expr {$level(repeater_span) * $dbu}]
 set repeaters 0
 unset_case_analysis [get_ports scan_en]
 for {set round 0} {$round < $level(slew_rounds)} {incr round} {
-    flow_extract $tech(rcx_rules)
+    level_open_extraction
     set resized {}
     set added {}
+    set isolated {}
     set skipped 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL"} continue
@@ -139,13 +157,17 @@ for {set round 0} {$round < $level(slew_rounds)} {incr round} {
             continue
         }
         set inst [$driver getInst]
+        if {[$inst isDoNotTouch]} { incr skipped; continue }
         set target [level_sizing_target [[$inst getMaster] getName]]
-        if {$target eq "" || [$inst isDoNotTouch]} { incr skipped; continue }
-        if {[lsearch -exact $resized $inst] < 0} { lappend resized $inst }
+        if {$target eq ""} {
+            lappend isolated $net
+        } elseif {[lsearch -exact $resized $inst] < 0} {
+            lappend resized $inst
+        }
     }
-    puts [format "finish: round %d, %d repeaters and %d larger buffers for slews over %.0f ps, %d drivers left as they are" \
-          $round [llength $added] [llength $resized] $threshold $skipped]
-    if {![llength $resized] && ![llength $added]} break
+    puts [format "finish: round %d, %d repeaters, %d larger buffers and %d buffers after their drivers for slews over %.0f ps, %d drivers left as they are" \
+          $round [llength $added] [llength $resized] [llength $isolated] $threshold $skipped]
+    if {![llength $resized] && ![llength $added] && ![llength $isolated]} break
 
     global_route -start_incremental
     set statuses {}
@@ -177,6 +199,19 @@ for {set round 0} {$round < $level(slew_rounds)} {incr round} {
         set created [insert_buffer -buffer_cell $level(repeater_cell) -load_pins $moved \
             -location [list [expr {($driver_x + $far_x) / 2.0 / $dbu}] [expr {($driver_y + $far_y) / 2.0 / $dbu}]] \
             -buffer_name slew_repeater -net_name slew_repeater_net]
+        if {[catch {$created getName} name]} { set name [get_full_name $created] }
+        set cell [$block findInst $name]
+        $cell setPlacementStatus PLACED
+        foreach iterm [$cell getITerms] { lappend touched [$iterm getNet] }
+        incr repeaters
+    }
+    foreach net $isolated {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        lassign [$driver getAvgXY] found x y
+        lappend touched $net
+        set created [insert_buffer -buffer_cell $level(repeater_cell) -net [get_nets [$net getName]] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name slew_repeater -net_name slew_repeater_net]
         if {[catch {$created getName} name]} { set name [get_full_name $created] }
         set cell [$block findInst $name]
         $cell setPlacementStatus PLACED

@@ -98,13 +98,15 @@ set level(route_slack_floor) -10
 # Sign-off read the slews of run AM up to 1.51 times the flow's extraction
 # (1.48 at the 99th percentile of 166 pins over 200 ps), on nets with 130 to
 # 200 um of M7, whose resistance and capacitance the two extractions agree
-# on within 4%. The last routed step keeps 1 - level(slew_sizing) of the
-# limit in hand, from that ratio, with a repeater on a net longer than
-# level(repeater_span) um, in up to level(slew_rounds) rounds. The repairs
-# on global routes keep level(slew_margin) percent in hand.
+# on within 4%. The last routed step reads the open extractor's parasitics,
+# with these via resistances (ohms a cut, as in the wire table), and keeps
+# 1 - level(slew_sizing) of the limit in hand, with a repeater on a net
+# longer than level(repeater_span) um, in up to level(slew_rounds) rounds.
+# The repairs on global routes keep level(slew_margin) percent in hand.
 set level(slew_limit)        320
 set level(slew_margin)       0
-set level(slew_sizing)       0.66
+set level(slew_sizing)       0.9
+set level(cut_resistance)    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2}
 set level(repeater_span)     100
 set level(repeater_cell)     BUFx6f_ASAP7_75t_L
 set level(slew_rounds)       3
