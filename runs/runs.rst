@@ -77,6 +77,9 @@ AS  data_share   807a85f  route        -17.1   -44.0      +1.9   0         0    
 AT  data_share   4b3021a* route        +2.4    0          +9.6   0         0     51.5%
 AU  data_share   98f1bb1* route        +10.3   0          +9.6   0         0     52.0%
 AV  data_share   98f1bb1  route        +12.2   0          +8.0   0         0     52.0%
+AW  data_share   7e39056  route        +10.6   0          +9.6   0         0     52.0%
+AX  data_share   54fd9f7  route        +10.6   0          +9.6   0         0     52.0%
+AY  data_share   23f97b8  route        +10.6   0          +9.6   0         0     52.0%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 For runs AR to AV the overflow is read from the first global route's
@@ -197,6 +200,9 @@ S35 bank_group   a5aeb03  whole run under the new        PASS: 28 checks pass in
                               static-drop share and the  among them ``goals`` (die 16,975 um2)
                               die-area goal, -j 4,       and ``ir`` (0.27% against 0.6%)
                               recorded
+S36 data_share   3515e99  whole run on layout run AU,    no verdict: stopped at 6,300 s for run
+                              -j 14, recorded            S37; 22 checks passed, ``electrical``
+                                                         failed (5 slews at SS), six not ended
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are

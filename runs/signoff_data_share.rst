@@ -577,3 +577,50 @@ Mutant 107 is proved from a reset of 8 clocks with both resets low, with
 the bank memories' model not involved. Mutants 101 and 11 are not proved,
 and the masks of the memory model, which only the job of mutant 101 uses,
 are taken on trust.
+
+
+7. Run S36, slews and decap on layout run AU
+============================================
+
+Run S36 is the whole run with ``--record`` and fourteen checks at a time
+on layout run AU (commit 3515e99, layout record, section 3.17), whose
+pending list no longer held the slews. The flow's finishing step had read
+the routed wires back from its own SPEF and found no pin over the limit.
+In 6,300 seconds these checks ended:
+
+::
+
+    PASS  lock          2 of 2      PASS  drc           3 of 3     2021 s
+    PASS  size          2 of 2      PASS  crossings     5 of 5
+    PASS  design       14 of 14     PASS  grid          7 of 7
+    PASS  structure     7 of 7      FAIL  electrical   11 of 13    2818 s
+    PASS  bench        16 of 16     PASS  parasitics    3 of 3
+    PASS  coverage      3 of 3      PASS  slack        42 of 42    2822 s
+    PASS  equiv         6 of 6      PASS  corners      11 of 11
+    PASS  rtl           6 of 6      PASS  placement     4 of 4
+    PASS  gatesim      24 of 24     PASS  lvs           7 of 7     4486 s
+    PASS  mutants       2 of 2      PASS  power         4 of 4
+                                    PASS  macros
+                                    PASS  ir            2 of 2     5285 s
+
+    FAIL  electrical   11 of 13 items passed, 2818 s
+        fail slew/func/SS: 5 pins over; worst rebuffer8557/A 0.3342 ns
+        (at most 0.32), load_slew83790/A 0.3299 ns (at most 0.32)
+        fail slew/shift/SS: 5 pins over; the same
+
+The drop was 2.19% on VDD and 2.18% on VSS, against the 2.4% share. Two
+causes lay behind the five pins. Three of them sit on one net of the scan
+enable (``net2890``, driven by a hold buffer), which the finishing step
+had read with the enable held at 0 by ``func.sdc``: free, the flow read
+340 ps there and sign-off 326 to 330 ps. The others are long nets that
+the flow's own extraction reads about a quarter faster than sign-off's,
+written to SPEF and read back or not (``rebuffer8557/A``: 267 against
+334 ps). The two extractions agree on such a net's total resistance and
+capacitance within 1% and 2%, and differ in its network.
+
+The run was stopped at 6,300 s, when layout run AY was ready, with
+``routing``, ``levels``, ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` not ended. The timing audits ran one at a time on one
+core, about 40 minutes each, and ``routing`` had finished one strip of
+its tiles (33 markers at that tile size, all of them judged against the
+second tile size only at the end).
