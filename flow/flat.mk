@@ -117,7 +117,8 @@ flat-timing: $(FLAT_LOGS)
 # Each faulty input must end its session with exit 1 and a FAIL line of the
 # named check: a cut copy of one group's SPEF, a netlist set without the
 # group's module, and an SDC whose clock is cut to 300 ps. No pending row
-# excuses them.
+# excuses them. A copy of the slow flat log with one group's clock mean
+# moved 25 ps late must fail the summary's group clock check.
 # $(call flat_fault,NAME,CHECK,SETTINGS)
 define flat_fault
 	@$(call flat_env,$(1),slow,$(FLAT_FAULTS)) FLAT_PENDING=/dev/null FLAT_TOP=data_share FLAT_BLOCK=bank_group \
@@ -139,3 +140,9 @@ flat-timing-faults:
 	FLAT_BLOCK_SPEFS="$(call flat_block_spefs,slow)")
 	$(call flat_fault,short_clock,setup_slow,FLAT_NETLISTS="$(flat_netlists)" FLAT_SDC=$(FLAT_FAULTS)/func_300ps.sdc \
 	FLAT_BLOCK_SPEFS="$(call flat_block_spefs,slow)")
+	sed -E 's/^(figure flat  slow    skew_to_top\.clk\.u_group1 +)[-0-9.]+/\125.0/' $(FLAT_OUT)/flat_slow.log > $(FLAT_FAULTS)/late_group.log
+	grep -q 'skew_to_top.clk.u_group1 *25.0' $(FLAT_FAULTS)/late_group.log
+	@if tclsh flow/flat_compare.tcl $(FLAT_FAULTS)/late_group.txt $(FLAT_FAULTS)/late_group.log > /dev/null \
+	    || ! grep -qE '^FAIL +group_clocks ' $(FLAT_FAULTS)/late_group.txt; then \
+	    echo "FAIL  fault late_group gave no FAIL group_clocks line, see $(FLAT_FAULTS)/late_group.txt"; exit 1; \
+	else echo "PASS  fault late_group fails on group_clocks as it must"; fi

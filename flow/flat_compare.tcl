@@ -113,6 +113,32 @@ dict for {session pair} $resources {
 table "Sessions" [format "%-16s %10s %10s" session seconds "peak MB"] $rows
 
 # -----------------------------------------------------------------------------
+# Group clock means
+# -----------------------------------------------------------------------------
+
+# Each group's register mean must lie within FLAT_GROUP_SPREAD ps of the
+# top registers' mean, at every corner that the flat sessions timed
+set spread [expr {[info exists ::env(FLAT_GROUP_SPREAD)] ? $::env(FLAT_GROUP_SPREAD) : 10}]
+foreach corner $corners {
+    if {![dict exists $figures flat $corner]} continue
+    set off {}
+    set count 0
+    foreach name [lsort [dict keys [dict get $figures flat $corner]]] {
+        if {![regexp {^skew_to_top\.clk\.(u_group\d+)$} $name -> group]} continue
+        incr count
+        set value [value flat $corner $name]
+        if {abs($value) > $spread} { lappend off "$group $value" }
+    }
+    if {!$count} {
+        lappend verdicts [list group_clocks FAIL $corner "no group clock mean in the flat session"]
+    } elseif {[llength $off]} {
+        lappend verdicts [list group_clocks FAIL $corner "over $spread ps from the top's mean: [join $off {, }]"]
+    } else {
+        lappend verdicts [list group_clocks PASS $corner "$count groups within $spread ps of the top's mean"]
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 
