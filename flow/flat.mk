@@ -108,7 +108,7 @@ FLAT_LOGS += $(FLAT_OUT)/views.log
 endif
 
 flat-timing: $(FLAT_LOGS)
-	@tclsh flow/flat_compare.tcl $(FLAT_OUT)/summary.txt $^
+	@FLAT_GROUP_SPREAD=$(if $(filter func,$(FLAT_MODE)),10) tclsh flow/flat_compare.tcl $(FLAT_OUT)/summary.txt $^
 
 # -----------------------------------------------------------------------------
 # Faults

@@ -117,9 +117,12 @@ table "Sessions" [format "%-16s %10s %10s" session seconds "peak MB"] $rows
 # -----------------------------------------------------------------------------
 
 # Each group's register mean must lie within FLAT_GROUP_SPREAD ps of the
-# top registers' mean, at every corner that the flat sessions timed
+# top registers' mean, at every corner that the flat sessions timed. In
+# shift, OpenSTA passes no clock through a gate whose SE is held at 1, so
+# only the ungated registers have a clock there, and the check is left to
+# func (FLAT_GROUP_SPREAD empty).
 set spread [expr {[info exists ::env(FLAT_GROUP_SPREAD)] ? $::env(FLAT_GROUP_SPREAD) : 10}]
-foreach corner $corners {
+foreach corner [expr {$spread eq "" ? {} : $corners}] {
     if {![dict exists $figures flat $corner]} continue
     set off {}
     set count 0

@@ -154,7 +154,41 @@ SS         489.6   +14.6   +16.3   -1.2    -9.7
 FF         314.1   -2.8    +4.3    -3.2    -7.6
 ========== ======= ======= ======= ======= =======
 
-6. Weaknesses
+6. Run on the top with the routed group clock trim
+==================================================
+
+The check was run on layout run AY (commit 23f97b8), in ``func`` and
+``shift``. The summary now also holds each group's register mean within
+10 ps of the top registers' in ``func`` (``group_clocks``); in ``shift``
+the clock gates' held SE passes no clock in OpenSTA, so only the 2,321
+ungated top registers and 688 in each group carry one there, and the
+check is left out. Its slacks (ps) are given in the following table.
+
+====== ====== ============ ======= ======= ==========
+Mode   Corner Figure       Flat    Views   Difference
+====== ====== ============ ======= ======= ==========
+func   SS     setup WNS    +2.3    +4.2    -1.9
+func   SS     hold WNS     +16.9   +16.9   0.0
+func   FF     hold WNS     +8.6    +9.6    -1.0
+shift  SS     setup WNS    +825.7
+shift  SS     hold WNS     +24.7
+shift  FF     hold WNS     +8.6
+====== ====== ============ ======= ======= ==========
+
+The groups' register means against the top's in ``func`` are given in the
+following table (ps). The trim brought all four within 5.7 ps at SS, the
+corner it aims at, and ``u_group0``, whose chain has six delay buffers,
+lies 10.3 ps early at FF, so the check fails there by 0.3 ps and the item
+stays in the pending list.
+
+========== ======= ======= ======= ======= =======
+Corner     top     group0  group1  group2  group3
+========== ======= ======= ======= ======= =======
+SS         489.6   -0.1    +3.5    +5.7    -0.4
+FF         314.1   -10.3   -2.4    -1.9    -7.9
+========== ======= ======= ======= ======= =======
+
+7. Weaknesses
 =============
 
 The port budgets count from the mean clock arrival of all registers, which
