@@ -82,3 +82,5 @@ signoff: route gds abstract views bumps
 	signoff run signoff/bank_group.toml
 	signoff run signoff/data_share.toml
 	$(MAKE) check-route check-layout check-floorplan verif flat-timing correlate-bank_group correlate-data_share
+	$(MAKE) flat-timing FLAT_MODE=shift
+	$(MAKE) slew-compare-data_share

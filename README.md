@@ -28,28 +28,29 @@ SRAM views are estimates, because those views are typical only.
 
 | Target | Required | Bank group | Top (`data_share`) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.5 ps (S29, on run AG) | +7.9 ps (S34, on run AM); +12.2 ps by the flow's extraction (run AM) |
-| Hold at SS and FF | slack >= 0 | +24.7 ps SS, +8.5 ps FF (S29) | +23.1 ps SS, +9.8 ps FF in `func`; `slack` passes 42 of 42 items in both modes (S34) |
-| Flat timing across the hierarchy | slack >= 0 | | **misses**: -2.4 ps setup at SS flat on three port paths, listed; hold +18.5 / +8.6 ps at SS / FF; +6.0 ps setup through the group's views (`make flat-timing` on run AM, runs/flat_timing.rst) |
-| Clock insertion and skew | groups balanced against the top | 192 ps, 20.5 ps skew (flat timing of the group alone, run AG) | top registers 488 ps mean; groups' means 24.9 ps before to 51.5 ps after it at SS (run AM); within 4.1 ps with the balancing on (run AO, not signed off) |
+| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.5 ps (S35, on run AG) | +10.6 ps by the flow's extraction (run AY); sign-off S37_SETUP |
+| Hold at SS and FF | slack >= 0 | +24.7 ps SS, +8.5 ps FF (S35) | +9.6 ps by the flow's extraction (run AY); S37_HOLD |
+| Flat timing across the hierarchy | slack >= 0 | | setup +2.3 ps at SS, hold +16.9 / +8.6 ps at SS / FF in `func`, +825.7 / +24.7 / +8.6 ps in `shift` (`make flat-timing` on run AY, runs/flat_timing.rst) |
+| Clock insertion and skew | groups within 10 ps of the top's register mean at SS and FF | 192 ps, 20.5 ps skew (flat timing of the group alone, run AG) | top registers 489.6 ps mean at SS; groups -0.4 to +5.7 ps from it at SS, **-10.3** to -1.9 ps at FF (`u_group0` misses by 0.3 ps, listed; run AY) |
 | Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S29) | in the constraints; `sdc` passes (S34) |
 | Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S29) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes on run AM's placement (S30) |
 | Unloaded latency | <= 12 cycles | 8 cycles (S29) | 8 cycles (S34 bench) |
 | Sustained atomics | >= 6 per cycle | 6.39 (S29) | 6.39 (S34 bench) |
-| SLVT share | <= 35% of instances | 15.3% routed (run AG, `make check-layout`) | 20.3% routed (run AM, `make check-layout`) |
-| Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S29) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run AM) |
-| Utilization | 62% start (partition) | 61.6% at floorplan, 65.6% routed (run AG) | 52.0% routed, core sized by its wires (run AM) |
+| SLVT share | <= 35% of instances | 15.3% routed (run AG, `make check-layout`) | 22.8% routed (run AY) |
+| Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S35, `goals` passes) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run AY) |
+| Utilization | 62% start (partition) | 61.6% at floorplan, 65.6% routed (run AG) | 52.0% routed, core sized by its wires (run AY) |
 | Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run AM, `make check-layout`) |
-| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.27% at 34.9 mW (S29) | 2.19% VDD, 2.18% VSS, at `u_group2`, with the register files moved and denser straps (S32, on run AM) |
+| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.27% at 34.9 mW (S35) | S37_IR |
 | Power density | measured at the first full pass | 2.06 W/mm2 of die at 34.9 mW (S14) | about 1.23 W/mm2 of die: 63.1 mW of its own and 4 x 34.9 mW in the groups (S21, S14), under the 1.3 W/mm2 above which the first 2.2% share was tight |
-| Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,898 placed (S29); about 60% of the estimate with `BANKS` = 8, the most allowed | 57,074 synthesized, 119,011 routed (run AM); above the estimate, from the staging registers and response buffers |
+| Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,898 placed (S35); about 60% of the estimate with `BANKS` = 8, the most allowed | 57,068 synthesized, 118,515 routed (run AY), besides 124,113 decap and 1.25 million fill cells; above the estimate, from the staging registers and response buffers |
 | Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run AM) |
 | Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run AM) |
 | Equivalence | routed netlist equal to the RTL | proved (S29) | proved with the clock gate copies merged (run AM, 28 s); `equiv` passes (S34) |
 | Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.42%, global route +2.15% (runs/correlation.rst) | placement -0.35%, global route -0.57% (run AQ, `make correlate-data_share`) |
-| Coverage | 90% lines and branches | 100%, 100% (S29) | 100% lines, 99.5% branches (S34); one branch of the ring decoder is not covered |
-| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S29) | 0 router markers (run AM); `drc`, `lvs` pass (S34) |
-| Sign-off | SIGNOFF PASS | **PASS** (S29) | **not signed off**: S34 on run AM passed 25 checks and failed `electrical` (slews, listed), with `routing` and `levels` not ended at this commit; the last whole run that ended, S21 on run AE, failed `ir` |
+| Coverage | 90% lines and branches | 100%, 100% (S35) | 100% lines, 100% branches (run M2; long foreign ring packets reach the ring decoder's position hold) |
+| Mutants | checked by sign-off | 100% caught, 95% of control mutants (S35) | 29 of 30 and 18 of 20 caught (M2); of the three survivors, 107 is proved equal to the RTL at the top's ports after reset (`make equiv-mutants`), 101 (no answer in 1,800 s) and 11 remain argued equal by simulation (runs/signoff_data_share.rst, section 6) |
+| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S35) | 0 router markers (run AY); S37_DRC |
+| Sign-off | SIGNOFF PASS | **PASS** (S35) | S37_VERDICT |
 
 ## Layout
 
@@ -95,5 +96,17 @@ the wire correlation. Each of them is seen to fail on a faulty input
 | `make ir-probe` | estimates of the top's static drop under grid variants, from the last sign-off run's instance powers |
 | `make gds`, `make views` | the streams, and the hand-off views of each level in `build/handoff/` |
 | `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks (outside CI) |
+
+CI runs `make ci` on every landing, in about 40 minutes: the sign-off
+command's lock, design, coverage, bench and mutant checks of both levels,
+its early checks on the placed layouts, the flow at full size through
+detailed routing of both levels with the end-of-flow, layout and floorplan
+checks, the equivalence proofs of the routed netlists, and the scan-shift
+and reset simulations. It leaves to `make signoff` the streams and views,
+the whole sign-off run of each level (about 25 minutes for the group and
+two to three hours for the top), flat timing in both modes, the wire
+correlation and the slew comparison against the top's sign-off
+parasitics. The proofs of the mutant survivors (`make equiv-mutants`) run
+in neither.
 
 `build/` is a link to a folder under `/var/cache`, made by hand.
