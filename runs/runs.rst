@@ -203,6 +203,10 @@ S35 bank_group   a5aeb03  whole run under the new        PASS: 28 checks pass in
 S36 data_share   3515e99  whole run on layout run AU,    no verdict: stopped at 6,300 s for run
                               -j 14, recorded            S37; 22 checks passed, ``electrical``
                                                          failed (5 slews at SS), six not ended
+S37 data_share   23f97b8  whole run on layout run AY,    PASS: 29 checks pass in 7,162 s, among
+                              -j 14, recorded            them ``electrical``, ``routing`` (7,155
+                                                         s) and ``levels``; setup +9.1 ps at SS,
+                                                         hold +9.6 ps at FF
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are

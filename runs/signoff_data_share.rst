@@ -624,3 +624,51 @@ The run was stopped at 6,300 s, when layout run AY was ready, with
 core, about 40 minutes each, and ``routing`` had finished one strip of
 its tiles (33 markers at that tile size, all of them judged against the
 second tile size only at the end).
+
+
+8. Run S37, the whole run on layout run AY
+==========================================
+
+Run S37 is the whole run with ``--record`` and fourteen checks at a time
+on layout run AY (commit 23f97b8, layout record, section 3.18), with the
+group's run S35 on the same group GDS. It passed every check that applies
+in 7,162 seconds:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 684 s
+    PASS  drc          3 of 3 items passed, 1464 s
+    PASS  electrical   13 of 13 items passed, 2884 s
+    PASS  slack        42 of 42 items passed, 2889 s
+    PASS  sdc          20 of 20 items passed, 5925 s
+    PASS  ir           2 of 2 items passed, 6149 s
+    PASS  routing      6 of 6 items passed, 7155 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: ... synth_cells=57068 ... power_mw=201.55 period_ns=0.9
+             setup_slack_ns=0.009109 hold_slack_ns=0.00959
+             timed_endpoints=93080 exceptions=14 excepted_endpoints=5424
+    SIGNOFF PASS data_share: 29 passed; not applicable: frozen, antenna,
+             rebuilt, faults, record
+
+The figures of the run are given in the following table, beside those of
+run S34 on run AM where it had them.
+
+============================== ============== ==============
+Figure                         S34, run AM    S37, run AY
+============================== ============== ==============
+setup, SS, ``func``            +7.9 ps        +9.1 ps
+hold, SS / FF, ``func``        +23.1 / +9.8   +20.4 / +9.6 ps
+pins over the slew limit, SS   20             0
+static drop, VDD / VSS         2.19 / 2.18%   2.19 / 2.18% (share 2.4%)
+decap cells                    0              124,113
+fill cells                     2.6 million    1.25 million
+``drc``                        passed         1,464 s
+``routing``                    not ended      7,155 s
+whole run                      no verdict     7,162 s
+============================== ============== ==============
+
+The timing audits behind ``exceptions``, ``clocks``, ``constrained`` and
+``sdc`` ran one at a time on one core, about 40 minutes each, and
+``routing`` ran its tiles after them, in about 35 minutes. ``drc`` ran its
+deck on 419 of the die's 2,091 windows, which is its default draw.
