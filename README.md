@@ -14,7 +14,7 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: not signed off.** The bank group passes every check of its whole sign-off run (SIGNOFF PASS, S29, on a build folder started empty). The top's register files were moved between two bump columns on a denser grid to meet the static-drop share, and that layout (run AM) routes with no router marker at +12.2 ps setup and +8.0 ps hold by the flow's extraction. Its whole sign-off run (S34) had, after three hours and before this commit, passed 25 checks, among them slack (+7.9 ps setup at SS, +9.8 ps hold at FF), the static drop (2.19% and 2.18% against 2.2%), DRC, LVS, clocks, SDC, power, bench, coverage, mutants and equivalence, and failed `electrical`: 20 pins over the 0.32 ns slew limit at SS, listed with their figure in `signoff/pending`; `routing` and `levels` had not ended, so it gave no verdict. Flat timing across both levels misses setup by 2.4 ps on three port paths, since the groups' clock means spread 76 ps about the top's, and is listed too. The committed flow builds run AQ, run AM with the buffers behind those slews sized up (no pin over the limit by the flow's extraction, not yet judged by sign-off); a balancing of the groups' clock pins (run AO) is in the flow but switched off, since it cost the top 10 ps of setup. runs/layout.rst, sections 3.14 to 3.16, and runs/signoff_data_share.rst, section 5, give the detail.
+**Status: both levels pass their whole sign-off runs; one project target is open.** The bank group passes its whole sign-off run under the shares set at RTL freeze (SIGNOFF PASS, S35: 28 checks, die 16,975 um2 within its goal, static drop 0.27% of 0.6%). The committed flow builds the top of layout run AY: decap in its open areas (124,113 cells, with 1.25 million fill cells where run AM had 2.6 million), the group clock pins on delay chains of their own, trimmed on the routed wires, and its last slews repaired on the parasitics of the open extractor that sign-off uses, which read long M7 nets up to 1.5 times slower than the flow's own. It routes with no router marker at +10.6 ps setup and +9.6 ps hold by the flow's extraction. Its whole sign-off run S37 (commit 23f97b8) ends SIGNOFF PASS with 29 checks in two hours: setup +9.1 ps at SS, hold +9.6 ps at FF, no pin over the slew limit, static drop 2.19% of 2.4%, and `drc`, `lvs`, `routing` and `levels` passed. Flat timing across both levels passes setup and hold at SS and FF in `func` and `shift`; three groups' clock means lie within 10 ps of the top's at both corners, and `u_group0` lies 10.3 ps early at FF, which is listed in `signoff/pending`. runs/layout.rst, sections 3.17 and 3.18, runs/signoff_data_share.rst, sections 7 and 8, and runs/flat_timing.rst, section 6, give the detail.
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
 level's die, core and utilization at the freeze). Open items stand in
@@ -28,29 +28,29 @@ SRAM views are estimates, because those views are typical only.
 
 | Target | Required | Bank group | Top (`data_share`) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.5 ps (S35, on run AG) | +10.6 ps by the flow's extraction (run AY); sign-off S37_SETUP |
-| Hold at SS and FF | slack >= 0 | +24.7 ps SS, +8.5 ps FF (S35) | +9.6 ps by the flow's extraction (run AY); S37_HOLD |
+| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.5 ps (S35, on run AG) | +10.6 ps by the flow's extraction (run AY); +9.1 ps at SS in `func` (S37) |
+| Hold at SS and FF | slack >= 0 | +24.7 ps SS, +8.5 ps FF (S35) | +9.6 ps by the flow's extraction (run AY); +20.4 ps SS, +9.6 ps FF in `func`; `slack` passes 42 of 42 items in both modes (S37) |
 | Flat timing across the hierarchy | slack >= 0 | | setup +2.3 ps at SS, hold +16.9 / +8.6 ps at SS / FF in `func`, +825.7 / +24.7 / +8.6 ps in `shift` (`make flat-timing` on run AY, runs/flat_timing.rst) |
 | Clock insertion and skew | groups within 10 ps of the top's register mean at SS and FF | 192 ps, 20.5 ps skew (flat timing of the group alone, run AG) | top registers 489.6 ps mean at SS; groups -0.4 to +5.7 ps from it at SS, **-10.3** to -1.9 ps at FF (`u_group0` misses by 0.3 ps, listed; run AY) |
-| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S29) | in the constraints; `sdc` passes (S34) |
-| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S29) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes on run AM's placement (S30) |
-| Unloaded latency | <= 12 cycles | 8 cycles (S29) | 8 cycles (S34 bench) |
-| Sustained atomics | >= 6 per cycle | 6.39 (S29) | 6.39 (S34 bench) |
+| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S35) | in the constraints; `sdc` passes (S37) |
+| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S29) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes (S37) |
+| Unloaded latency | <= 12 cycles | 8 cycles (S35) | 8 cycles (S37 bench) |
+| Sustained atomics | >= 6 per cycle | 6.39 (S35) | 6.39 (S37 bench) |
 | SLVT share | <= 35% of instances | 15.3% routed (run AG, `make check-layout`) | 22.8% routed (run AY) |
 | Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S35, `goals` passes) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run AY) |
 | Utilization | 62% start (partition) | 61.6% at floorplan, 65.6% routed (run AG) | 52.0% routed, core sized by its wires (run AY) |
 | Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run AM, `make check-layout`) |
-| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.27% at 34.9 mW (S35) | S37_IR |
-| Power density | measured at the first full pass | 2.06 W/mm2 of die at 34.9 mW (S14) | about 1.23 W/mm2 of die: 63.1 mW of its own and 4 x 34.9 mW in the groups (S21, S14), under the 1.3 W/mm2 above which the first 2.2% share was tight |
+| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.27% at 34.9 mW (S35) | 2.19% VDD, 2.18% VSS, at `u_group2` (S37, on run AY) |
+| Power density | measured at the first full pass | 2.06 W/mm2 of die at 34.9 mW (S14) | about 1.22 W/mm2 of die: 61.8 mW of its own and 4 x 34.9 mW in the groups (S37, 201.6 mW in all) |
 | Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,898 placed (S35); about 60% of the estimate with `BANKS` = 8, the most allowed | 57,068 synthesized, 118,515 routed (run AY), besides 124,113 decap and 1.25 million fill cells; above the estimate, from the staging registers and response buffers |
-| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run AM) |
-| Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run AM) |
-| Equivalence | routed netlist equal to the RTL | proved (S29) | proved with the clock gate copies merged (run AM, 28 s); `equiv` passes (S34) |
+| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run AY) |
+| Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run AY) |
+| Equivalence | routed netlist equal to the RTL | proved (S35) | proved with the clock gate copies merged (run AY, 21 s); `equiv` passes (S37) |
 | Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.42%, global route +2.15% (runs/correlation.rst) | placement -0.35%, global route -0.57% (run AQ, `make correlate-data_share`) |
 | Coverage | 90% lines and branches | 100%, 100% (S35) | 100% lines, 100% branches (run M2; long foreign ring packets reach the ring decoder's position hold) |
 | Mutants | checked by sign-off | 100% caught, 95% of control mutants (S35) | 29 of 30 and 18 of 20 caught (M2); of the three survivors, 107 is proved equal to the RTL at the top's ports after reset (`make equiv-mutants`), 101 (no answer in 1,800 s) and 11 remain argued equal by simulation (runs/signoff_data_share.rst, section 6) |
-| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S35) | 0 router markers (run AY); S37_DRC |
-| Sign-off | SIGNOFF PASS | **PASS** (S35) | S37_VERDICT |
+| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S35) | 0 router markers (run AY); `drc`, `lvs` and `routing` pass (S37) |
+| Sign-off | SIGNOFF PASS | **PASS** (S35) | **PASS** (S37, on run AY) |
 
 ## Layout
 
