@@ -82,8 +82,8 @@ AX  data_share   54fd9f7  route        +10.6   0          +9.6   0         0    
 AY  data_share   23f97b8  route        +10.6   0          +9.6   0         0     52.0%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
-For runs AR to AV the overflow is read from the first global route's
-summary (GRT-9010), where every edge over its adjusted capacity still had
+For runs AR to AY the overflow is read from the first global route's
+summary, where every edge over its adjusted capacity still had
 free tracks. A commit marked with * had further changes in the working tree, which the
 layout record describes under the run and which were committed with the
 next run's commit. Run AD's hold slack, total negative slack and router count

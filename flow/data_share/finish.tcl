@@ -352,7 +352,7 @@ if {$level(group_balance)} {
 
 # Placed before detailed routing (runs AR to AT), the decap cells were taken
 # for fill by the routed repair above, whose rounds then failed on the fill
-# of the implant layers (DPL-0050, DPL-0002). Signals route on M2 and up
+# of the implant layers and on one-site gaps. Signals route on M2 and up
 # here, and the decap cells stand clear of every cell's pins, so they come
 # after the last routed change.
 source $flow(dir)/$flow(level)/decap.tcl
