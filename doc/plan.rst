@@ -257,7 +257,10 @@ M8 and M9 straps are 10.8 um apart for each rail (layout record, section
 
 The clock root is at the south end of the corridor. The top's tree drives
 the four group clock pins, balanced against the groups' own insertion
-delay, and the top's registers. Every clock buffer and inverter is LVT.
+delay, and the top's registers. Each group clock pin hangs on a delay
+chain of its own from its nearest tap's spine, trimmed by buffer size on
+the routed wires, so that each group's register mean lies within 10 ps of
+the top registers' mean. Every clock buffer and inverter is LVT.
 Clock gates sit on every bank, every port queue and each port's response
 buffer.
 
