@@ -1,0 +1,661 @@
+.. ===========================================================================
+.. flow.rst
+.. Layout flow, its files, targets and checks
+.. ===========================================================================
+
+=======================
+Global Data Share: Flow
+=======================
+
+1. Design
+=========
+
+The flow takes each level of the global data share from RTL to a routed,
+extracted and streamed layout on ASAP7 at 900 ps. The bank group is
+synthesized and laid out first. Its abstract and timing views then stand
+for it in the synthesis and layout of the top, where it is placed four
+times. Every layout stage is an OpenROAD Tcl script run by the layout
+command of the tools' make include, and the stages of both levels share
+one library of scripts.
+
+The files fall into the three groups of the following table. A block
+that starts from this flow keeps the first two groups and copies and
+rewrites the third.
+
+================= ============================================================== ====================
+Group             Files                                                          Next block
+================= ============================================================== ====================
+flow library      ``flow/flow.mk``, ``flow/measures.mk``, ``flow/flat.mk``,      kept
+                  ``flow/lib.tcl``, ``flow/scan.tcl``, ``flow/stages/*.tcl``,
+                  the check, timing and picture scripts of ``flow/``
+technology set-up ``flow/tech/build.tcl``, ``rc_fitted.tcl``, ``correlate.tcl``, kept
+                  ``fit_rc.tcl``, ``rc_check.tcl``
+per-block files   ``flow/LEVEL/setup.tcl``, ``floorplan.tcl``, ``clock.tcl``,    copied and rewritten
+                  ``eco.tcl`` and the optional ``nets.tcl``, ``finish.tcl``,
+                  ``decap.tcl`` and ``extract.tcl``, with
+                  ``constraints/LEVEL/func.sdc`` and ``shift.sdc``
+================= ============================================================== ====================
+
+Section 5.3 lists the places where the library still names this block,
+which a next block must edit as well.
+
+2. Technology Set-up
+====================
+
+``make tech`` runs ``flow/tech/build.tcl``, which reads the installed ASAP7
+platform under ``$FLOW_HOME`` and writes three files to ``build/tech/``.
+``tech.tcl`` holds the ``tech(...)`` settings, ``tech.mk`` the slow LVT
+libraries and the macro views for synthesis, and ``rc.tcl`` the wire table
+of the estimates before extraction. ``rc.tcl`` is the committed
+``flow/tech/rc_fitted.tcl`` with the resistance of M8 and M9 added, which
+the platform leaves out.
+
+The ``tech(...)`` settings are kit-wide. Every layout and check script
+reads them through ``flow/lib.tcl`` or by sourcing ``tech.tcl``. They are
+given in the following table.
+
+============================== =======================================================
+Setting                        Content
+============================== =======================================================
+``tech_lef``, ``cell_lefs``    technology LEF, LVT and SLVT cell LEFs
+``macros``, ``macro_lefs``,    ``fakeram_256x64`` and ``fakeregfile_128x64``
+``macro_libs``
+``libs,CORNER,VT``             NLDM libraries of the five families, at ``slow``,
+                               ``fast`` and ``typical``, in LVT and SLVT
+``dont_use``                   every xp33 cell, and ``DFFHQx4`` and ``DFFLQx4``, which
+                               have no scan twin
+``dont_use_synthesis``         ``dont_use`` with the scan flops and clock gates,
+                               which only scan insertion and the RTL place
+``slvt_cells``                 every SLVT cell, barred outside setup repair
+``slvt_limit_pct``             35, the SLVT share of instances at every level
+``clock_buffers``,             LVT ``BUFx*``, ``INVx*`` and ``CKINVDCx*`` cells, xp33
+``clock_inverters``            aside
+``clock_root_buffer``          ``BUFx16f_ASAP7_75t_L``
+``hold_buffer``, ``tie_high``, LVT ``BUFx2``, ``TIEHIx1`` and ``TIELOx1``
+``tie_low``
+``tap_cell``                   ``TAPCELL_ASAP7_75t_L``, also the end cap
+``fill_cells``                 ``FILLER`` and ``FILLERxp5`` in LVT and SLVT, for the
+                               implant layers, and no decap
+``scan_flop``                  ``SDFHx1_ASAP7_75t_L``
+``site``, ``tracks``           ``asap7sc7p5t`` and the platform's track script
+``rcx_rules``                  the platform's extraction rules
+``rc``                         ``build/tech/rc.tcl``
+============================== =======================================================
+
+No per-block file sets them, but a level may add to ``tech(dont_use)``
+in its own ``setup.tcl``. The top bars the DC clock gates (``ICGx*DC``) there, whose enable setup at SS is
+75 to 85 ps against 41 to 47 ps for the others. The macro list is written
+in ``build.tcl``, so a block with other macros must add them there.
+
+The SDC files source ``/opt/signoff/sdc.tcl``, which comes with the
+sign-off command and gives ``at_mean_arrival``. Port budgets count from
+the mean clock arrival at the registers once ``::clock_tree_built`` is
+set, which the flow does in every session behind the tree.
+
+3. Stages and Databases
+=======================
+
+3.1 Stages
+----------
+
+Each level runs the stages of the following table. Files are under
+``build/LEVEL/`` and stage scripts under ``flow/`` unless a path is given
+in full, and every database that a stage saves is written as ``.odb``,
+``.def`` and ``.v`` of one name.
+
+========= ============================= ================================ ==================================
+Stage     Script                        Reads                            Writes
+========= ============================= ================================ ==================================
+synthesis ``tools/synth.tcl``           RTL, ``func.sdc``, the set-up,   ``synth/netlist.v``
+                                        at the top the group's slow view
+floorplan ``stages/floorplan.tcl``      ``synth/netlist.v`` at SS        ``floorplan``
+place     ``stages/place.tcl``          ``floorplan.odb`` at SS          ``place``, trial route report
+                                                                         and congestion map
+cts       ``stages/cts.tcl``            ``place.odb`` at SS and FF       ``cts``
+route     ``stages/route.tcl``          ``cts.odb`` at SS and FF, clocks ``global_route``, ``route``
+                                        propagated
+abstract  ``stages/abstract.tcl``       ``route.odb``, ``abstract.sdc``, ``abstract/LEVEL.lef``,
+                                        one corner a session             ``abstract/LEVEL_CORNER.lib``
+views     ``stages/views.tcl``          ``route.odb``, one corner a      ``build/handoff/LEVEL/``, with
+                                        session                          ``LEVEL.v``, ``LEVEL_CORNER.spef``
+stream    platform's ``def2stream.py``, ``route.def``, the cells'        ``LEVEL.gds``
+          ``flow/merge_gds.py``         layouts
+========= ============================= ================================ ==================================
+
+The floorplan stage swaps every ``DFFHQN`` flop for the ``SDFH`` of the
+same drive and threshold voltage, stitches the chains in netlist order
+and sources the level's ``floorplan.tcl``. The place stage places with
+timing, stitches the chains again by band and places again
+incrementally. It then repairs design rules, and setup with SLVT free,
+saves, and runs a trial route of a copy. The cts stage sources the
+level's ``clock.tcl`` and stitches the chains a third time, by clock
+leaf. It reads the SDC again with propagated clocks and repairs setup
+with SLVT free and then hold.
+
+The route stage takes these steps in turn:
+
+* routing layers, and the level's ``nets.tcl`` where it exists
+* global routing, its congestion map and the ``global_route`` report
+* the level's ``eco.tcl`` inside an incremental global route, and the
+  ``global_route_repaired`` report
+* ``global_route.odb`` saved, and the stage stopped if setup slack is
+  under ``level(route_slack_floor)``
+* detailed routing, and the level's ``finish.tcl`` where it exists
+* fill, supply connection and a placement check
+* ``route.odb`` saved, then timing-grade extraction and the ``route``
+  report
+
+The global-route database is therefore saved even when the gate stops
+the stage, and ``make check-route-LEVEL CHECK_STAGE=global_route`` reads
+it. A stopped stage leaves the ``route.odb`` of its last good run in
+place, and a check that names no database as a prerequisite will read
+that one. Extraction comes after the save, because it drops the router's
+patches.
+
+Each stage writes ``reports/STAGE.rpt`` with instances, SLVT share,
+cell, macro and core area, utilization, setup WNS and TNS and hold WNS.
+Beside it stand the worst endpoints (``STAGE.ends.rpt``), the worst paths
+with slews and loads (``STAGE.paths.rpt``) and the failing endpoints
+(``STAGE.failing.tsv``). The other reports are ``cts.skew.rpt``,
+``cts.hold.rpt``, ``place.congestion.map``, ``route.congestion.map``,
+``route.hold.rpt`` and ``route.drc.rpt``, which the end-of-flow check
+reads. Each stage's log is ``logs/STAGE.log``.
+
+The group's views are written from ``abstract.sdc``, which is
+``func.sdc`` without ``set_driving_cell``, since the driving cell would
+count into every arc of the timing model. The LEF is written at the slow
+corner. The top is streamed with the group's cell left empty, and
+``flow/merge_gds.py`` then fills that cell from the group's stream. The
+SRAM and the register file have no layout and stay empty cells in both
+streams.
+
+3.2 Content stamps
+------------------
+
+A stage reruns when the content of its inputs changes, not their dates.
+Its rule always runs a stamp recipe, which hashes the input files and
+rewrites ``STAGE.hash`` only when the hash differs, and the database
+depends on that stamp. A ``touch`` reruns nothing, and an edit of a
+comment alone reruns the stage. The files that each stamp holds are given
+in the following table (paths under ``build/``).
+
+============================ ===============================================================
+Stamp                        Content hashed
+============================ ===============================================================
+``tech/tech.hash``           ``build.tcl``, ``rc_fitted.tcl`` and the path in ``$FLOW_HOME``
+``LEVEL/synth.hash``         the RTL (both levels' at the top), ``func.sdc``,
+                             ``tools/synth.tcl``, ``tech.tcl`` and ``rc.tcl``, and at the
+                             top the group's slow view
+``LEVEL/STAGE.hash``         the upstream database or netlist, the level's stage files,
+                             ``flow/lib.tcl``, ``flow/scan.tcl``, the hooks file,
+                             ``tech.tcl``, ``rc.tcl``, ``flow/stages/STAGE.tcl``, the
+                             level's ``setup.tcl`` and ``func.sdc``, and at the top the
+                             group's LEF and its three Liberty views
+``bank_group/abstract.hash`` ``route.odb``, ``abstract.sdc``, ``abstract.tcl``, the
+                             library files above and the name of the stage read
+============================ ===============================================================
+
+The level's stage files are ``floorplan.tcl`` for the floorplan stage,
+none for placement, ``clock.tcl`` for the tree, and for routing
+``eco.tcl`` with whichever of ``nets.tcl``, ``decap.tcl``,
+``extract.tcl`` and ``finish.tcl`` exist. An edit of ``flow/lib.tcl``,
+the hooks file or the set-up therefore lays out both levels again, and a
+group layout that changes its slow view synthesizes the top again.
+``shift.sdc``, the check scripts and the flat timing scripts are in no
+stamp.
+
+The streams, the top's views, the hand-off views and the bump list follow
+dates, not stamps. ``make fit-rc`` rewrites ``flow/tech/rc_fitted.tcl`` in
+the source tree, which changes the set-up and with it every stage of both
+levels.
+
+4. Make Targets
+===============
+
+The targets of the flow and what each rebuilds are given in the following
+table. A check that names a database as a prerequisite can start the
+stages behind it, and the others read what is there.
+
+========================== ==================================================================
+Target                     Rebuilds or runs
+========================== ==================================================================
+``all``, ``route``         both levels through the route stage, with synthesis and the
+                           group's views as the top needs them
+``STAGE-LEVEL``            one stage of one level, for example ``route-bank_group``
+                           (``floorplan``, ``place``, ``cts`` or ``route``)
+``floorplan``, ``place``,  that stage of both levels
+``cts``
+``tech``, ``synth``        the set-up, both netlists
+``abstract``               the group's LEF and Liberty views from ``ABSTRACT_STAGE``
+                           (``route`` unless set)
+``gds``                    both streams
+``bumps``                  ``signoff/data_share.bumps.toml``, a committed file, from the
+                           top's floorplan
+``views``, ``views-LEVEL`` ``build/handoff/LEVEL/``, with the stream, LEF, Liberty and
+                           SPEF at three corners, routed netlist and SDC of both modes
+``pictures``               ``place.png`` and ``route.png`` of each level, and
+                           ``runs/pictures/LEVEL_STAGE.png`` for a record
+``check-floorplan``        the placed databases of both levels, then the check
+``check-route``,           the ``CHECK_STAGE`` database (``route`` unless set), then the
+``check-route-LEVEL``      check
+``check-layout``,          the check alone, on ``CHECK_STAGE`` or ``LAYOUT_DIR_LEVEL``
+``check-layout-LEVEL``
+``check-layout-faults``    faulty copies of the routed group and the placed top
+``flat-timing``            flat timing from the hand-off views (``FLAT_MODE``,
+                           ``FLAT_SET``), and ``flat-trial-inputs`` copies a trial set
+``flat-timing-faults``     the flat timing sessions on faulty inputs
+``correlate-LEVEL``        the wire correlation on the routed database that is there
+``fit-rc``                 the wire fit on the routed group, into ``flow/tech/rc_fitted.tcl``
+``slew-compare-LEVEL``     the flow's slews against a sign-off run's SPEF (``SLEW_SPEF``)
+``ir-probe``               the top's route stage where out of date, then the drop of each
+                           grid variant
+``verif``                  equivalence, scan shift, reset and their faults on the last
+                           netlist of each level
+``equiv-mutants``          the proofs of the surviving mutants and their controls
+``ci``                     ``scripts/ci.sh`` (section 7)
+``signoff``                route, streams, views and bumps, the sign-off command on both
+                           levels, then the project's own checks
+========================== ==================================================================
+
+The Makefile also declares ``lock``, ``rtl-lint``, ``signoff-early`` and
+``clean-level``, but no rule defines them, and ``make`` does nothing for
+them. CI calls the sign-off command's lock and early checks directly.
+
+5. Per-block Files
+==================
+
+5.1 Files
+---------
+
+The files of ``flow/LEVEL/`` and what each must do are given in the
+following table.
+
+================= ============================ ===========================================================
+File              Sourced by                   Must do
+================= ============================ ===========================================================
+``setup.tcl``     every stage, the floorplan,  set the ``level(...)`` settings of section 5.2, and define
+                  layout and end-of-flow       ``level_stitch {bands {order scan_order}}``, which cuts the
+                  checks, the correlation and  scan flops into the level's chains with ``scan_stitch``
+                  the slew comparison
+``floorplan.tcl`` the floorplan stage          outline, macros, taps, pins, supply grid, routing layers
+                                               and port buffers, on the linked and scan-swapped netlist
+``clock.tcl``     the cts stage                build the tree and leave every new cell placed and joined
+                                               to the supplies
+``eco.tcl``       the route stage, inside an   repair on global routes and leave a legal placement
+                  incremental global route
+``nets.tcl``      the route stage, before      layer ranges of nets (optional)
+                  global routing
+``finish.tcl``    the route stage, after       repairs on the routed layout, each change routed again
+                  detailed routing             (optional)
+``decap.tcl``     the top's ``finish.tcl``     decap cells in the open areas (optional)
+``extract.tcl``   the top's ``finish.tcl``, in open extraction of a routed DEF to SPEF (optional)
+                  a session of its own
+================= ============================ ===========================================================
+
+``bumps.py`` and ``ir_probe.tcl`` are the top's own and stand apart from
+the stages. Each level's constraints are ``constraints/LEVEL/func.sdc``,
+which every stage reads, and ``shift.sdc``, which flat timing and
+sign-off read. Both are arranged by clock and interface.
+
+5.2 Settings
+------------
+
+The settings that the flow library and its checks read are given in the
+following table with each level's value. A level must set every setting
+that has a value in both columns.
+
+===================== ================================ ========== =======================
+Setting               Read by                          bank_group data_share
+===================== ================================ ========== =======================
+``utilization``       floorplan check, group floorplan 0.62       not set
+``core_margin``       floorplans, floorplan and layout 1.08 um    1.08 um
+                      checks
+``macro_halo``        floorplans, floorplan check      1.5 um     1.5 um
+``density``           place stage, floorplan check     0.68       0.40
+``place_options``     place stage                      none       ``-routability_driven``
+``chains``            place and cts stages, floorplan  16         7 (``clk``)
+                      check
+``setup_margin``      place and cts stages             10 ps      10 ps
+``hold_margin``       cts stage                        6 ps       10 ps
+``signal_layers``     place and route stages, wire     M2-M6      M2-M7
+                      correlation, floorplan check
+``clock_layers``      as ``signal_layers``             M4-M6      M4-M7
+``layer_adjustment``  place and route stages           0.25       0.25
+``route_slack_floor`` route stage                      -10 ps     -10 ps
+===================== ================================ ========== =======================
+
+The top's chain count leaves out chain 7, which its ``level_stitch``
+stitches apart on ``rr_clk``, and the floorplan check adds it back. The
+group's floorplan also reads ``pin_channel``, ``stack_gap``,
+``min_strip`` and ``pin_layers``. The top's other settings are read only
+by its own files, as the following table gives.
+
+================= =======================================================================
+Top file          Settings
+================= =======================================================================
+``floorplan.tcl`` ``band_wires``, ``corridor_wires``, ``north_wires``, ``track_use``,
+                  ``group_channel``, ``file_setback``, ``file_clearance``,
+                  ``file_strap_pitch``, ``top_strap_pitch``, ``pin_layers``,
+                  ``side_layers``, ``port_region_depth``, ``port_buffer_strip``,
+                  ``foot_keepout``
+``clock.tcl``     ``gate_registers``, ``gate_share``, ``gate_kept``, ``trunk_buffer``,
+                  ``trunk_layers``, ``tap_delay_buffer``, ``tap_delay_step``,
+                  ``file_read_lift``, ``group_balance``
+``nets.tcl``      ``long_net_span``, ``late_net_span``, ``late_net_slack``,
+                  ``long_net_layers``
+``eco.tcl``       ``eco_setup_margin``, ``slew_margin``
+``finish.tcl``    ``notch_pin_gap``, ``slew_limit``, ``slew_sizing``, ``cut_resistance``,
+                  ``repeater_span``, ``repeater_cell``, ``slew_rounds``,
+                  ``group_balance``, ``group_trim_cells``, ``group_tolerance``
+``decap.tcl``     ``decap_cells``, ``decap_cell_gap``, ``decap_macro_gap``
+================= =======================================================================
+
+5.3 Shared files that name this block
+-------------------------------------
+
+The library is not yet free of this block. A next block must edit the
+following files as well as its own:
+
+* ``flow/flow.mk``, which names both levels, the group's RTL and view
+  folder, the macro LEFs of the streams and each level's stream rule
+* ``flow/flat.mk``, which names the group and its four instances
+* ``flow/check_floorplan.tcl``, whose targets (chains, top layer,
+  starting utilization) and pin sides are written by level name
+* ``flow/check_layout.tcl``, whose limits are written by level name,
+  among them the top's channel widths
+* ``flow/measures.mk``, whose faults are made from the group and the top
+* ``flow/tech/build.tcl``, which lists the two macros
+* ``verif/verif.mk``, whose chains, clocks and boxes are given by level
+
+The floorplans also carry kit values of their own (row height 0.270 um,
+site width 0.054 um, the track offsets and pitches of M3 to M6), which
+the set-up does not provide.
+
+6. Repairs and Finishing
+========================
+
+6.1 Bank group
+--------------
+
+The group has one repair file, ``eco.tcl``. It runs in the route stage on
+the global routes of the tree database, inside an incremental global
+route. It repairs setup with 10 ps in hand and SLVT free, then hold with
+5 ps in hand and SLVT barred, and legalizes the placement. The group's
+route stage then routes in detail, places fill and extracts.
+
+No scripted stage of the group works on the routed database, so whatever
+detailed routing leaves (negative slack, slews over the limit, router
+markers) is mended only by a change before routing and a new route. The
+committed group has nothing left (layout run T, sign-off run S35), but a
+block that copies the group's files gets no repair on its routed layout.
+This stands as an open point.
+
+6.2 Top
+-------
+
+The top repairs in three files. The steps, the database and parasitics
+that each works on, and what each repairs are given in the following
+table.
+
+==================== ========================= ====================================================
+Step (file)          Works on                  Repairs
+==================== ========================= ====================================================
+long nets            tree database, placement  holds nets over 80 um, and nets over 40 um whose
+(``nets.tcl``)       estimate                  driver has under 100 ps of setup slack, to M4-M7
+repairs on global    global routes and their   slew and capacitance, then setup with 20 ps in hand,
+routes (``eco.tcl``) estimate                  both with SLVT free, then hold with 5 ps, then the
+                                               long nets' range again
+dispatcher pins      routed database           moves the 18 dispatcher pins 0.1 um off the notch
+(``finish.tcl``)                               and routes their nets again
+routed repair        extracted routed wires    three rounds of setup and hold with 2 ps in hand,
+                                               each routed and kept only where it gains
+scan enable tree     extracted routed wires,   slew and capacitance in two rounds with 10% of each
+                     ``scan_en`` free          limit in hand, then ``scan_en`` held again
+slew repeaters       the open extractor's SPEF loads over 90% of 320 ps in up to three rounds, by a
+                     of the routed DEF         repeater on nets over 100 um, a larger buffer, or a
+                                               buffer after the driver
+group clock trim     extracted routed wires    resizes each group's delay chain towards the top
+                                               registers' mean at SS, to within 3 ps
+decap                the finished layout       decap cells in free runs of sites 1.08 um from cells
+(``decap.tcl``)                                and 10.8 um from macros
+==================== ========================= ====================================================
+
+The slew and trim steps lock every cell that they do not change,
+legalize, remove the wires of the nets that they touched and route those
+again through an incremental global route and a detailed route. Decap comes
+last, because the routed repair took decap cells placed before it for
+fill, and its rounds then failed (runs AR to AT). The timing rounds rest
+on the flow's own extraction, and only the slew step reads the open
+extractor that sign-off uses.
+
+6.3 A next block's files
+------------------------
+
+A next block starts from the group's ``eco.tcl`` and adds the top's
+steps only where a run of its own has shown the need. These rules hold
+for the files:
+
+* ``eco.tcl`` runs between ``global_route -start_incremental`` and
+  ``-end_incremental``, must end with ``detailed_placement``, and must
+  bar SLVT again with ``flow_bar_slvt`` after freeing it.
+* Its margins belong in ``setup.tcl`` under the routing settings, as the
+  top's ``eco_setup_margin`` does. The hold margin of 5 ps is still
+  written in both levels' files.
+* ``finish.tcl`` finds ``bottom`` and ``top``, the signal layer range,
+  set by the route stage. Every ``detailed_route`` it calls must write
+  ``reports/route.drc.rpt``, which the end-of-flow check reads.
+* A change after the last detailed route must add no signal pin, as the
+  decap cells add none.
+* The top's ``eco.tcl`` calls ``level_long_nets`` of ``nets.tcl``, so
+  the two files are copied together.
+* The repair prices that the top's ``eco.tcl`` sets stay in force in
+  ``finish.tcl``.
+
+A new optional file is hashed from the next ``make`` on, since the stamp
+finds it by name.
+
+7. Checks
+=========
+
+The project's own checks are given in the following table, with the
+place where each runs and the target that shows it failing on a faulty
+input. ``make ci`` runs ``scripts/ci.sh`` on every landing, and signoff
+stands for ``make signoff``, which runs them after the sign-off command
+on both levels.
+
+================== =========================== =========== =================================================
+Check              Target                      Runs in     Seen to fail on a faulty input
+================== =========================== =========== =================================================
+floorplan and scan ``check-floorplan``         CI, signoff by itself, on copies of the group's placed DEF
+                                                           with a macro rotated and with a pin moved north
+end-of-flow        ``check-route-LEVEL``       CI, signoff no target, by hand on run I's global route
+                                                           without the group's views (layout record,
+                                                           section 3.7)
+layout measures    ``check-layout-LEVEL``      CI, signoff ``check-layout-faults`` (CI), on SLVT share, a
+                                                           small core, a narrow corridor and a wide channel
+equivalence        ``equiv-LEVEL``             CI, signoff ``verif-faults`` (a gate of another function),
+                                                           ``verif-copy-faults`` (a gate copy with a foreign
+                                                           enable)
+scan shift         ``scan-sim``                CI, signoff ``verif-faults`` (chain links swapped, a scan
+                                                           input tied)
+four-state reset   ``reset-sim``               CI, signoff ``verif-faults`` (a control flop without reset)
+flat timing        ``flat-timing``, also       signoff     ``flat-timing-faults``, by hand, on a cut SPEF, a
+                   ``FLAT_MODE=shift``                     group module left out, a 300 ps clock and a group
+                                                           25 ps late
+wire correlation   ``correlate-LEVEL``         signoff     no target, three inputs by hand (correlation
+                                                           record, section 7)
+slew comparison    ``slew-compare-data_share`` signoff     none, since it reports and judges nothing
+mutant proofs      ``equiv-mutants``           by hand     ``equiv-mutant-fault`` (mutant 20 and mutant 101
+                                                           inverted)
+stage gates        every stage                 CI, signoff none, though an SLVT share over 35% and setup
+                                                           under ``route_slack_floor`` stop a stage
+================== =========================== =========== =================================================
+
+The end-of-flow check holds each routed level to a timing view for every
+macro master, no unconstrained endpoint, legal macros, every supply pin
+connected, every net routed, no router marker, no constraint name that
+matches nothing, and no negative slack at SS (setup) or FF (hold) that
+``signoff/pending`` does not list as ``LEVEL:slack``. CI passes a failing
+step as listed where ``signoff/pending`` holds a row under the step's
+name.
+
+Flat timing excuses negative slack under the ``flat_timing`` row, but its
+summary judges the group clock means without reading that list. ``make
+flat-timing`` in ``func`` therefore exits 1 on layout run AY while
+``u_group0`` lies 10.3 ps early at FF, and ``make signoff`` stops at that
+line, before the shift-mode flat timing and the slew comparison. This was
+read from the scripts and not run.
+
+The sign-off command's own lock, design, coverage, bench and mutant checks
+and its early checks on the placed layouts run in CI as well. Its whole
+runs are left to ``make signoff``, since the top's takes about two hours.
+
+8. Tools
+========
+
+Every file that names the synthesis, layout, simulation or equivalence
+tool, or holds their commands, options or messages, stands in ``tools/``.
+Tools, sections 1 and 2, gives the version of each tool and the step that
+each runs. The layout scripts keep to OpenROAD's commands. OpenROAD
+itself draws the pictures, runs the floorplan check and makes the open
+extraction of the top's slew step. OpenSTA runs flat timing, and KLayout
+writes the streams.
+
+Where the layout tool's own commands serve a step, they stand in the
+hooks file of ``tools/``, behind the procedures in the following table,
+which ``flow/lib.tcl`` sources. A tool without those commands must supply
+the procedures.
+
+============================= ===========================================================
+Procedure                     Step
+============================= ===========================================================
+``flow_extract``              timing-grade extraction of the routed wires
+``flow_check_routability``    trial route of a copy of the placed design, with its report
+``flow_failing_paths``        failing endpoints as a table
+``flow_net_layers``,          layer range of named nets, and its removal
+``flow_net_layers_reset``
+``flow_repair_prices``        area paid for slack, and spaced tracks for late long nets
+``flow_repair_routed``        rounds of repair on extracted routed wires, each routed and
+                              kept only where it gains
+``flow_repair_routed_limits`` the same for slew and capacitance alone
+============================= ===========================================================
+
+9. Traps
+========
+
+9.1 Floorplan
+-------------
+
+The traps of the floorplans are listed below, each with the run that
+showed it.
+
+* Abutted stacked SRAMs left an M4 spacing marker at every joint, since
+  the upper macro's lowest pin lay 48 nm from the lower one's blockage.
+  Stacked macros keep a gap of 2.16 um (group run A).
+* The group's ports met logic directly at 302 request inputs, and later at
+  its 12 chain outputs. Every port is buffered in the floorplan, and each
+  chain output leaves through a buffer that stitching keeps (sign-off runs
+  S4 and S7).
+* Row pieces under 14 um get no tap. They are dropped, which leaves the
+  channel between ``u_group1`` and ``u_group2`` plain (run E).
+* The first cut counts left out the ordering unit's traffic and most
+  responses, and global routing overflowed the corridor's foot and then
+  the band. Both are now sized from counted wires (runs V and X).
+* Dispatcher pins drawn against the notch left 36 end-of-line violations,
+  since the router takes the notch for an obstruction (run AA). Drawn
+  0.1 um further in at the floorplan, they changed the placement, and the
+  top missed the gate by 89.5 ps (run AB), so ``finish.tcl`` moves them.
+* Register files against the notch's edge gave a static drop of 5.07% on
+  VDD (sign-off run S21). They now stand between two bump columns under M5
+  straps, with M8 and M9 at 10.8 um (run AM, sign-off run S32).
+
+9.2 Placement and clock tree
+----------------------------
+
+The traps of placement and the clock trees are listed below.
+
+* Placed at a density of 0.62, the top's cells packed under the groups'
+  pin edges and in the corridor, and the trial route foretold 342,798
+  violations. The top places at 0.40 with routability on (run D).
+* The stock tree at the top grew to twelve levels, and its upper nets
+  came out of global routing at two to four times their estimate. The top
+  builds its own trunk on M6 and M7 (runs F to I).
+* Clock gate enables missed, because gates stood far from their
+  registers, the trees behind large gates were deep and repair chose DC
+  gates. Gates of over 32 registers are copied, and DC gates are barred
+  (runs I, P and Q).
+* The reset from one synchronizer crossed the die and missed at the tree.
+  Each region takes a register copy of its own (run U).
+* Repair hung functional loads behind a scan output buffer, which the
+  next stitching moved, and the equivalence proof failed. The buffer is
+  held from repairs (run R).
+* Chains stitched by place hung neighbours on different clock leaves,
+  which cost hold buffers. They are stitched again behind the tree, leaf
+  by leaf (group runs B and C).
+* Group clock pins moved up the tree took load off a shared leaf and
+  made the top registers on it up to 13 ps early. Each pin hangs on a
+  delay chain of its own (runs AO and AT).
+
+9.3 Routing and finishing
+-------------------------
+
+The traps of routing and finishing are listed below.
+
+* Repairs on global routes passed the long nets' layer range on to the
+  short pieces behind their buffers, and detailed routing left 364,815
+  violations. The range is set again after the repairs (run Z).
+* Holding every net over 40 um to M4 and up crowded the pins with via
+  stacks (484,680 violations). Nets of 40 to 80 um are held only when
+  late (runs AK and AL).
+* The incremental global route after the repairs took 15 to 22 ps that
+  the repair had not seen, so the top's repair keeps 20 ps in hand (runs
+  AJ to AM).
+* ``func.sdc`` holds ``scan_en`` at 0, so no repair saw the slews on its
+  tree, and sign-off read 25 pins over the limit. The finishing step
+  repairs that tree with the enable free (sign-off run S18, run AE).
+* The flow's extraction reads long M7 nets up to 1.5 times faster than
+  the open extractor that sign-off uses. The slew step reads the open
+  extractor's SPEF (sign-off runs S34 and S36, run AY).
+* Decap cells placed before detailed routing were taken for fill by the
+  routed repair, whose rounds failed. Decap comes last (runs AR to AT).
+* One- and two-site fill alone took 2.6 million instances, which slowed
+  every later reading of the layout. Decap in the open areas brought it
+  to 1.25 million (runs AM and AU).
+* The shift SDC timed ``rst_n`` as a plain input and failed removal. Its
+  release is taken as asynchronous in both modes (sign-off run S18).
+
+9.4 Checks
+----------
+
+The traps of the checks are listed below.
+
+* The end-of-flow check read the top without the group's views and
+  listed 664 unconstrained endpoints. The rule passes the views, and a
+  macro master without a timing view fails (run I).
+* A second reading of the SDC in one session keeps the port delays of
+  the first beside it, which lowered an extracted WNS from 21.6 to 15.6 ps
+  in the correlation. The correlation reads it once, and the cts stage
+  still reads it twice (correlation record, section 6).
+
+10. Open Points
+===============
+
+The following points of the flow are open.
+
+* The bank group has no scripted stage on the routed database that fixes
+  the last violations (section 6.1).
+* The top's timing rounds on the routed layout rest on the flow's
+  extraction, and only its slew step reads the open extractor.
+* The group clock trim aims at SS alone, and ``u_group0`` lies 10.3 ps
+  early at FF on run AY, as the pending list gives.
+* The end-of-flow check and the wire correlation have no target that
+  shows them failing on a faulty input.
+* ``make signoff`` stops at flat timing while the pending row stands
+  (section 7).
+* The flow library still names this block in the files of section 5.3,
+  and the floorplans carry kit values.
+* ``lock``, ``rtl-lint``, ``signoff-early`` and ``clean-level`` have no
+  rule.
+* The first global route of every top run with the group clock chains
+  reports about 5,200 overflowing edges beside ``u_group0``, all with
+  free tracks. The cause was not found (layout record, section 4).
