@@ -64,7 +64,7 @@ SRAM views are estimates, because those views are typical only.
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the specification's limits, the supply bump list and the pending list |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | plan, interface reference, review table, integration notes |
+| `doc/` | plan, interface reference, review table, integration notes, the flow (`flow.rst`) and hand-off notes (`handoff.rst`) |
 | `runs/` | table of runs, run records and layout pictures |
 | `tests/cases/` | unit tests and the inputs that the project's own checks are seen to fail on |
 
