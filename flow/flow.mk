@@ -32,10 +32,15 @@ endef
 $(TECH_DIR)/tech.hash: flow/tech/build.tcl flow/tech/rc_fitted.tcl FORCE
 	$(call stamp,flow/tech/build.tcl flow/tech/rc_fitted.tcl,$(FLOW_HOME))
 
-$(TECH_DIR)/tech.tcl: $(TECH_DIR)/tech.hash
-	tclsh flow/tech/build.tcl $(TECH_DIR)
+# The set-up is also handed off as plain files, for the blocks that start
+# from this flow: the cell lists, the corners and the wire table.
+TECH_HANDOFF       := $(BUILD)/handoff/tech
+TECH_HANDOFF_FILES := $(addprefix $(TECH_HANDOFF)/,cells.txt corners.txt wires.txt)
 
-tech: $(TECH_DIR)/tech.tcl
+$(TECH_DIR)/tech.tcl $(TECH_HANDOFF_FILES) &: $(TECH_DIR)/tech.hash
+	tclsh flow/tech/build.tcl $(TECH_DIR) $(TECH_HANDOFF)
+
+tech: $(TECH_DIR)/tech.tcl $(TECH_HANDOFF_FILES)
 
 TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 
