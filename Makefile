@@ -59,6 +59,8 @@ include flow/flat.mk
 
 include flow/measures.mk
 
+include flow/cells.mk
+
 # -----------------------------------------------------------------------------
 # Pictures for the records
 # -----------------------------------------------------------------------------
@@ -81,6 +83,6 @@ runs/pictures/%.png: FORCE
 signoff: route gds abstract views bumps
 	signoff run signoff/bank_group.toml
 	signoff run signoff/data_share.toml
-	$(MAKE) check-route check-layout check-floorplan verif flat-timing correlate-bank_group correlate-data_share
+	$(MAKE) check-route check-layout check-cells check-floorplan verif flat-timing correlate-bank_group correlate-data_share
 	$(MAKE) flat-timing FLAT_MODE=shift
 	$(MAKE) slew-compare-data_share
