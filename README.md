@@ -64,7 +64,7 @@ SRAM views are estimates, because those views are typical only.
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the specification's limits, the supply bump list and the pending list |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | plan, interface reference, review table, integration notes, the flow (`flow.rst`) and hand-off notes (`handoff.rst`) |
+| `doc/` | plan, interface reference, review table, integration notes, the flow (`flow.rst`), hand-off notes (`handoff.rst`) and the technology hand-off (`handoff_tech.rst`) |
 | `runs/` | table of runs, run records and layout pictures |
 | `tests/cases/` | unit tests and the inputs that the project's own checks are seen to fail on |
 
@@ -77,19 +77,23 @@ for the record pictures, and the sign-off command `signoff`, which is the
 project's sign-off. Where the sign-off command does not measure a target,
 the project's own scripts do: the scan-shift and four-state reset
 simulations, the floorplan, end-of-flow and layout measures checks (SLVT
-share, utilization, channel widths), flat timing across the hierarchy, and
-the wire correlation. Each of them is seen to fail on a faulty input
-(`make verif-faults`, `make verif-copy-faults`, `make check-layout-faults`,
+share, utilization, channel widths), the cell-list check of the final
+netlists (xp33 cells, clock-tree threshold voltage, SLVT share), flat timing
+across the hierarchy, and the wire correlation. Each of them is seen to fail
+on a faulty input (`make verif-faults`, `make verif-copy-faults`,
+`make check-layout-faults`, `make check-cells-faults`,
 `make flat-timing-faults`).
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, coverage, bench and mutants of both levels, the flow at full size through detailed routing, the end-of-flow, layout and floorplan checks, early sign-off, equivalence of the routed netlists, scan-shift and reset simulations |
+| `make tech` | the technology set-up, and its hand-off of cell lists, corners and wire table in `build/handoff/tech/` |
 | `make route` | synthesis to detailed routing of both levels |
 | `make model` | the Murphi models (outside CI) |
 | `make sim`, `make sim-four-state` | every bench run in Verilator, or in the four-state simulator |
 | `make verif` | equivalence proofs, scan-shift and four-state reset simulations of the last netlists |
 | `make check-floorplan`, `make check-route`, `make check-layout` | the floorplan and scan targets, the end-of-flow checks and the layout measures |
+| `make check-cells` | the set-up's cell lists held on each level's hand-off netlist (`CELLS_STAGE=route` reads the routed stage's) |
 | `make flat-timing` | the whole chip timed flat from both levels' routed netlists and parasitics |
 | `make correlate-LEVEL`, `make fit-rc` | the pre-route wire correlation and its fit |
 | `make slew-compare-LEVEL` | the flow's slews against a sign-off run's parasitics, pin by pin (`SLEW_SPEF`) |
