@@ -6,6 +6,11 @@
 # Layout command; scripts are OpenROAD Tcl. Eight threads a run.
 PNR := laypnr -exit -no_init -threads 8
 
+# The layout tool heads every file it writes with a line that names itself
+# and its build. The committed hand-off views carry the project's generator
+# line in its place.
+VIEW_TOOL_HEADER := generated-by:
+
 # The layout tool's own commands, which the layout scripts reach through
 # the procedures of this file
 export FLOW_HOOKS := tools/hooks.tcl
