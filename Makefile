@@ -79,10 +79,17 @@ runs/pictures/%.png: FORCE
 # -----------------------------------------------------------------------------
 
 # Rebuilds both levels to GDS, runs the sign-off command on each, then the
-# project's own checks. Its failures are the next work.
+# project's own checks. Every step runs, so that one failure does not hide
+# the next, and the target fails at the end if any step failed.
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+
 signoff: route gds abstract views bumps
-	signoff run signoff/bank_group.toml
-	signoff run signoff/data_share.toml
-	$(MAKE) check-route check-layout check-cells check-floorplan verif flat-timing correlate-bank_group correlate-data_share
-	$(MAKE) flat-timing FLAT_MODE=shift
-	$(MAKE) slew-compare-data_share
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/bank_group.toml || echo "signoff run signoff/bank_group.toml" >> $(SIGNOFF_FAILED)
+	signoff run signoff/data_share.toml || echo "signoff run signoff/data_share.toml" >> $(SIGNOFF_FAILED)
+	@for step in check-route check-layout check-cells check-floorplan check-views verif flat-timing \
+	    "flat-timing FLAT_MODE=shift" correlate-bank_group correlate-data_share slew-compare-data_share; do \
+	    $(MAKE) $$step || echo "make $$step" >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "every step of make signoff passed"

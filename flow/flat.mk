@@ -93,11 +93,13 @@ $(FLAT_OUT)/alone_%.log: FORCE
 	$(FLAT_RESOURCES) $(FLAT_STA) flow/flat_timing.tcl > $@ 2>&1 || true
 
 # The group's netlist and parasitics are timed flat, while its views stand in
-# for it in the top's own runs, so both must come from one layout.
+# for it in the top's own runs, so both must come from one layout. The
+# hand-off's copy differs in its first line, which names the generator.
 $(FLAT_OUT)/views.log: FORCE
 	@mkdir -p $(@D)
 	@stale=""; for corner in $(FLAT_CORNERS); do \
-	    cmp -s $(HANDOFF)/bank_group/bank_group_$$corner.lib $(BLOCK_VIEWS)/bank_group_$$corner.lib || stale="$$stale $$corner"; \
+	    handoff=$(HANDOFF)/bank_group/bank_group_$$corner.lib; view=$(BLOCK_VIEWS)/bank_group_$$corner.lib; \
+	    [ -f $$handoff ] && [ -f $$view ] && cmp -s <(tail -n +2 $$handoff) <(tail -n +2 $$view) || stale="$$stale $$corner"; \
 	done; \
 	if [ -z "$$stale" ]; then echo "PASS  views                    the group's hand-off views are those in $(BLOCK_VIEWS)"; \
 	else echo "FAIL  views                    the group's hand-off views differ from $(BLOCK_VIEWS) at:$$stale"; fi > $@
