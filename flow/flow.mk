@@ -287,7 +287,8 @@ $(HANDOFF)/$(1)/manifest.toml: $(call handoff_small,$(1)) $(call handoff_large,$
 
 views-$(1): $(HANDOFF)/$(1)/manifest.toml
 
-views-update-$(1): views-$(1)
+# Every manifest is written before any copy, which would leave the tree dirty
+views-update-$(1): views
 	rm -rf views/$(1)
 	mkdir -p views/$(1)
 	cp $(call handoff_small,$(1)) $(HANDOFF)/$(1)/manifest.toml views/$(1)/
