@@ -52,6 +52,9 @@ signoff_step() {
 
 step lock signoff lock
 
+# The sign-off command's rebuilt check stays out of these runs. It compares
+# the committed views with the hand-off, which CI does not build, and fails
+# without it, so make signoff builds the views and runs it.
 (
     signoff run signoff/bank_group.toml --only lock,design,coverage,bench,mutants -j 3 \
         --out build/signoff/ci_bank_group > "$LOGS/function_bank_group.log" 2>&1

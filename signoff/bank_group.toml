@@ -70,3 +70,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# -----------------------------------------------------------------------------
+# Committed hand-off views
+# -----------------------------------------------------------------------------
+
+# make views builds them and make views-update commits them under views/. The
+# manifest is left out, since it names the commit that wrote it.
+[[rebuilt]]
+committed = "views/bank_group/*.lef"
+built     = "build/handoff/bank_group/*.lef"
+
+[[rebuilt]]
+committed = "views/bank_group/*.lib"
+built     = "build/handoff/bank_group/*.lib"
+
+[[rebuilt]]
+committed = "views/bank_group/*.sdc"
+built     = "build/handoff/bank_group/*.sdc"

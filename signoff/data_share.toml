@@ -97,3 +97,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*", "scan_part_in*", "scan_part_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# -----------------------------------------------------------------------------
+# Committed hand-off views
+# -----------------------------------------------------------------------------
+
+# make views builds them and make views-update commits them under views/. The
+# manifest is left out, since it names the commit that wrote it.
+[[rebuilt]]
+committed = "views/data_share/*.lef"
+built     = "build/handoff/data_share/*.lef"
+
+[[rebuilt]]
+committed = "views/data_share/*.lib"
+built     = "build/handoff/data_share/*.lib"
+
+[[rebuilt]]
+committed = "views/data_share/*.sdc"
+built     = "build/handoff/data_share/*.sdc"
