@@ -86,9 +86,54 @@ static drop             2.4% of the supply inside the top and 0.6% inside a
 6. Views
 ========
 
-``make views`` builds the hand-off views of each level into
-``build/handoff/``: the GDS, the LEF abstract, a Liberty file for each
-corner (slow, typical, fast, each written in a session of its own from
-constraints without a driving cell), the routed netlist, the extracted
-SPEF and the constraints of each mode. Figures that rest on the SRAM
-views are estimates, because those views are typical only.
+``make views`` writes the hand-off of each level into
+``build/handoff/LEVEL/``. Both levels hand off the same set, in which the
+top carries the groups as four instances of the ``bank_group`` cell. Each
+timing view is written in a session of its own from constraints without a
+driving cell. The files of each level are given in the following table.
+
+=========================== ===============================================
+File                        Content
+=========================== ===============================================
+``LEVEL.gds``               stream, the top's with the group's cell merged
+``LEVEL.def``               routed DEF
+``LEVEL.lef``               abstract
+``LEVEL_CORNER.lib``        timing view at ``slow`` (SS), ``typical`` (TT)
+                            and ``fast`` (FF)
+``LEVEL.v``                 routed netlist with the physical cells
+``LEVEL_logic.v``           routed netlist without the physical cells
+``LEVEL_CORNER.spef``       parasitics extracted at each corner
+``LEVEL_MODE.sdc``          constraints of ``func`` and ``shift``
+``manifest.toml``           size and SHA-256 checksum of every other file,
+                            layout run, sign-off run and commit
+=========================== ===============================================
+
+The physical cells are those without a signal pin: fill, tap and, at the
+top, decap cells. Tie cells drive nets, so they stay in both netlists.
+The SDC files source the sign-off command's SDC helper, which the chip's
+own timing must provide.
+
+The manifest names the layout run that made the level, the whole sign-off
+run that the layout passed, and the commit of the project when the views
+were written, with ``dirty = true`` where the working tree had changes
+then. ``route_stamp`` is the content stamp of the route stage, which ties
+the manifest to one layout. The run table gives the layout run's own
+commit.
+
+The LEF, Liberty, SDC and manifest of each level are committed under
+``views/LEVEL/``. Their first line names the make target and script that
+wrote them, in place of the layout tool's header. The other files are
+named in the manifest only. ``make check-views`` holds each hand-off to
+its own manifest and to the committed one, and the committed views to
+their manifest. The sign-off command's ``rebuilt`` check holds the
+committed LEF, Liberty and SDC equal to those just built.
+
+After a new layout of either level, the committed views are made again
+with one command, for example
+``make views-update LAYOUT_RUN_data_share=AZ SIGNOFF_RUN_data_share=S38``.
+A run name left out is taken from the committed manifest while the level's
+route stamp is unchanged, and is otherwise ``unnamed``. The views
+committed now are those of the group's layout of sign-off run S35 (layout
+run AG) and of the top's layout run AY (sign-off run S37). Figures that
+rest on the SRAM views are estimates, because those views are typical
+only.

@@ -61,6 +61,7 @@ SRAM views are estimates, because those views are typical only.
 | `constraints/` | SDC by level and mode |
 | `flow/` | the flow library: technology set-up, stage scripts, per-block set-up, floorplan, clock, repair and finishing files, and the project's own layout checks |
 | `verif/` | equivalence, scan-shift and four-state reset checks of the netlists |
+| `views/` | committed LEF, Liberty, SDC and manifest of each level's hand-off, written by `make views-update` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the specification's limits, the supply bump list and the pending list |
 | `designs/` | design descriptions for sign-off |
@@ -78,10 +79,11 @@ project's sign-off. Where the sign-off command does not measure a target,
 the project's own scripts do: the scan-shift and four-state reset
 simulations, the floorplan, end-of-flow and layout measures checks (SLVT
 share, utilization, channel widths), the cell-list check of the final
-netlists (xp33 cells, clock-tree threshold voltage, SLVT share), flat timing
-across the hierarchy, and the wire correlation. Each of them is seen to fail
-on a faulty input (`make verif-faults`, `make verif-copy-faults`,
-`make check-layout-faults`, `make check-cells-faults`,
+netlists (xp33 cells, clock-tree threshold voltage, SLVT share), the
+hand-off manifest check, flat timing across the hierarchy, and the wire
+correlation. Each of them is seen to fail on a faulty input
+(`make verif-faults`, `make verif-copy-faults`, `make check-layout-faults`,
+`make check-cells-faults`, `make check-views-faults`,
 `make flat-timing-faults`).
 
 | Command | What it does |
@@ -98,7 +100,10 @@ on a faulty input (`make verif-faults`, `make verif-copy-faults`,
 | `make correlate-LEVEL`, `make fit-rc` | the pre-route wire correlation and its fit |
 | `make slew-compare-LEVEL` | the flow's slews against a sign-off run's parasitics, pin by pin (`SLEW_SPEF`) |
 | `make ir-probe` | estimates of the top's static drop under grid variants, from the last sign-off run's instance powers |
-| `make gds`, `make views` | the streams, and the hand-off views of each level in `build/handoff/` |
+| `make gds`, `make views` | the streams, and the hand-off views of each level with their manifest in `build/handoff/` |
+| `make views-update` | the hand-off views of both levels, with their LEF, Liberty, SDC and manifest copied to `views/` for committing (`LAYOUT_RUN_LEVEL`, `SIGNOFF_RUN_LEVEL` name the runs) |
+| `make check-views` | each hand-off held to its own manifest and the committed one, and the committed views to theirs |
+| `make check-views-faults` | the views check on copies of the group's hand-off with one file removed and one changed, each of which must fail |
 | `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks (outside CI) |
 
 CI runs `make ci` on every landing, in about 40 minutes: the sign-off
@@ -108,9 +113,10 @@ detailed routing of both levels with the end-of-flow, layout and floorplan
 checks, the equivalence proofs of the routed netlists, and the scan-shift
 and reset simulations. It leaves to `make signoff` the streams and views,
 the whole sign-off run of each level (about 25 minutes for the group and
-two to three hours for the top), flat timing in both modes, the wire
-correlation and the slew comparison against the top's sign-off
-parasitics. The proofs of the mutant survivors (`make equiv-mutants`) run
+two to three hours for the top), whose `rebuilt` check compares the
+committed views with the hand-off, flat timing in both modes, the wire
+correlation, the slew comparison against the top's sign-off parasitics
+and the views check. The proofs of the mutant survivors (`make equiv-mutants`) run
 in neither.
 
 `build/` is a link to a folder under `/var/cache`, made by hand.
