@@ -63,6 +63,9 @@ def load(path, label, level):
 # with the size and checksum given, and the folder holds nothing else.
 def hold(manifest, folder, label, committed_only=False):
     entries = [entry for entry in manifest["file"] if entry["committed"] or not committed_only]
+    if not entries:
+        report(False, label, "the manifest marks no file as committed")
+        return
     bad = 0
     for entry in entries:
         path = os.path.join(folder, entry["name"])
