@@ -77,7 +77,7 @@ $(FLAT_OUT)/flat_%.log: FORCE
 	@$(call flat_env,flat,$*,$(@D)) FLAT_PENDING=$(FLAT_PENDING) FLAT_TOP=data_share \
 	FLAT_NETLISTS="$(flat_netlists)" FLAT_TOP_SPEF="$(call flat_top_spef,$*)" \
 	FLAT_BLOCK=bank_group FLAT_BLOCK_SPEFS="$(call flat_block_spefs,$*)" FLAT_SDC=constraints/data_share/$(FLAT_MODE).sdc \
-	$(FLAT_RESOURCES) $(FLAT_STA) flow/flat_timing.tcl > $@ 2>&1 || true
+	FLAT_BLOCK_SDC=constraints/bank_group/$(FLAT_MODE).sdc $(FLAT_RESOURCES) $(FLAT_STA) flow/flat_timing.tcl > $@ 2>&1 || true
 
 $(FLAT_OUT)/view_%.log: FORCE
 	@mkdir -p $(@D)
@@ -118,13 +118,14 @@ flat-timing: $(FLAT_LOGS)
 
 # Each faulty input must end its session with exit 1 and a FAIL line of the
 # named check: a cut copy of one group's SPEF, a netlist set without the
-# group's module, and an SDC whose clock is cut to 300 ps. No pending row
+# group's module, an SDC whose clock is cut to 300 ps, and group constraints
+# without their macro derates. No pending row
 # excuses them. A copy of the slow flat log with one group's clock mean
 # moved 25 ps late must fail the summary's group clock check.
 # $(call flat_fault,NAME,CHECK,SETTINGS)
 define flat_fault
 	@$(call flat_env,$(1),slow,$(FLAT_FAULTS)) FLAT_PENDING=/dev/null FLAT_TOP=data_share FLAT_BLOCK=bank_group \
-	FLAT_TOP_SPEF="$(call flat_top_spef,slow)" $(3) \
+	FLAT_BLOCK_SDC=constraints/bank_group/func.sdc FLAT_TOP_SPEF="$(call flat_top_spef,slow)" $(3) \
 	$(FLAT_STA) flow/flat_timing.tcl > $(FLAT_FAULTS)/$(1).log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ] && grep -qE '^FAIL +$(2) ' $(FLAT_FAULTS)/$(1).log; then \
 	    echo "PASS  fault $(1) fails on $(2) as it must"; \
@@ -142,6 +143,9 @@ flat-timing-faults:
 	FLAT_BLOCK_SPEFS="$(call flat_block_spefs,slow)")
 	$(call flat_fault,short_clock,setup_slow,FLAT_NETLISTS="$(flat_netlists)" FLAT_SDC=$(FLAT_FAULTS)/func_300ps.sdc \
 	FLAT_BLOCK_SPEFS="$(call flat_block_spefs,slow)")
+	grep -v '^set_timing_derate' constraints/bank_group/func.sdc > $(FLAT_FAULTS)/group_no_derate.sdc
+	$(call flat_fault,no_derate,block_derates,FLAT_NETLISTS="$(flat_netlists)" FLAT_SDC=constraints/data_share/func.sdc \
+	FLAT_BLOCK_SDC=$(FLAT_FAULTS)/group_no_derate.sdc FLAT_BLOCK_SPEFS="$(call flat_block_spefs,slow)")
 	sed -E 's/^(figure flat  slow    skew_to_top\.clk\.u_group1 +)[-0-9.]+/\125.0/' $(FLAT_OUT)/flat_slow.log > $(FLAT_FAULTS)/late_group.log
 	grep -q 'skew_to_top.clk.u_group1 *25.0' $(FLAT_FAULTS)/late_group.log
 	@if tclsh flow/flat_compare.tcl $(FLAT_FAULTS)/late_group.txt $(FLAT_FAULTS)/late_group.log > /dev/null \

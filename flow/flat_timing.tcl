@@ -50,6 +50,18 @@ check_annotation $read_errors [expr {$top_spef ne ""}]
 if {$failures} finish
 
 read_constraints $sdc
+
+# The top's constraints derate only its own register files. The group's
+# SRAMs are timed here too, so the group's derates of its macros apply
+# as well, taken from the group's constraints of the same mode.
+if {$block ne ""} {
+    set channel [open $env(FLAT_BLOCK_SDC)]
+    set derates [lsearch -all -inline -regexp [split [read $channel] \n] {^set_timing_derate .*get_lib_cells}]
+    close $channel
+    foreach line $derates { eval $line }
+    result block_derates [expr {[llength $derates] > 0}] \
+        "[llength $derates] macro derates of [file tail $env(FLAT_BLOCK_SDC)]"
+}
 puts "read in [expr {[clock seconds] - $start}] s"
 
 # -----------------------------------------------------------------------------
