@@ -24,6 +24,10 @@ define synthesize
 	gatesyn --run-record $(4)/run.json tools/synth.tcl > $(7) 2>&1
 endef
 
+# Worst setup slack in ps that synthesis reported for a level, by ideal
+# clocks and wires by fan-out
+synth_wns = $(shell awk '$$1 == "worst" && $$2 == "slack" { print $$3 }' $(BUILD)/$(1)/synth/results.rpt 2>/dev/null)
+
 # Proofs and gate-level simulation
 include tools/equiv.mk tools/gatesim.mk
 
