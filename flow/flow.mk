@@ -358,35 +358,62 @@ check-floorplan: $(BUILD)/bank_group/place.odb $(BUILD)/data_share/place.odb
 # Wire correlation
 # -----------------------------------------------------------------------------
 
-# Each routed level is timed with the estimates of the stages before routing
-# and with extraction. The fit reads the routed bank group and rewrites the
-# table that the technology set-up copies into rc.tcl. Neither rebuilds a
-# stage: both read the routed database that is there.
+# The fit and the correlation read each level's routed database and time it
+# against sign-off's parasitics of that layout. Neither rebuilds a stage. The
+# fit rewrites the table that the technology set-up copies into rc.tcl, so
+# every layout stage runs again after it.
 CORRELATION       ?= $(BUILD)/correlation
 CORRELATE_RC      ?= $(TECH_DIR)/rc.tcl
 CORRELATE_THREADS ?= 4
+SIGNOFF_OUT       ?= $(BUILD)/signoff
+FIT_DIR           := $(CORRELATION)/fit
+FIT_LEVELS        := bank_group data_share
 CORRELATE_BLOCKS_bank_group :=
 CORRELATE_BLOCKS_data_share := bank_group
 
+# $(call correlate_env,LEVEL)
+correlate_env = FLOW_LEVEL=$(1) FLOW_BLOCKS=$(CORRELATE_BLOCKS_$(1)) BLOCK_DIR_bank_group=$(BLOCK_VIEWS) \
+	TECH_DIR=$(TECH_DIR) FLOW_DIR=flow LEVEL_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)/func.sdc \
+	CORRELATE_THREADS=$(CORRELATE_THREADS)
+signoff_spef   = $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef
+signoff_timing = $(SIGNOFF_OUT)/$(1)/timing/func/$(2)/sta.tsv
+
+# Each stage's database is timed with the table, then the routed database
+# in every view against both extractions, and the shifts are set against
+# sign-off's own slacks.
 # $(call correlate_rules,LEVEL)
 define correlate_rules
 correlate-$(1): $(TECH_DIR)/tech.tcl
 	@mkdir -p $(CORRELATION)/$(1)
-	@FLOW_LEVEL=$(1) FLOW_BLOCKS=$(CORRELATE_BLOCKS_$(1)) BLOCK_DIR_bank_group=$(BLOCK_VIEWS) \
-	TECH_DIR=$(TECH_DIR) FLOW_DIR=flow LEVEL_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)/func.sdc \
-	CORRELATE_DIR=$(CORRELATION)/$(1) CORRELATE_RC=$(CORRELATE_RC) CORRELATE_THREADS=$(CORRELATE_THREADS) \
+	@for stage in place cts global_route route; do \
+	    $(call correlate_env,$(1)) STAGE_NAME=$$$$stage CORRELATE_DIR=$(CORRELATION)/$(1) CORRELATE_RC=$(CORRELATE_RC) \
+	    $(PNR) flow/tech/stage_slack.tcl > $(CORRELATION)/$(1)/stage_$$$$stage.log 2>&1 \
+	    || { grep -E '^Error' $(CORRELATION)/$(1)/stage_$$$$stage.log; exit 1; }; \
+	done
+	@$(call correlate_env,$(1)) CORRELATE_DIR=$(CORRELATION)/$(1) CORRELATE_RC=$(CORRELATE_RC) \
+	CORRELATE_SPEF=$(call signoff_spef,$(1)) \
 	$(PNR) flow/tech/correlate.tcl > $(CORRELATION)/$(1)/correlate.log 2>&1; status=$$$$?; \
-	grep -E '^(PASS|FAIL|Error)' $(CORRELATION)/$(1)/correlate.log; exit $$$$status
+	grep -E '^(PASS|FAIL|Error)' $(CORRELATION)/$(1)/correlate.log; \
+	tclsh flow/tech/margins.tcl $(CORRELATION)/$(1) $(call signoff_timing,$(1),SS) $(call signoff_timing,$(1),FF) \
+	    "$(call synth_wns,$(1))" > $(CORRELATION)/$(1)/margins.log 2>&1 || { tail -3 $(CORRELATION)/$(1)/margins.log; status=1; }; \
+	exit $$$$status
 endef
 
 $(foreach level,bank_group data_share,$(eval $(call correlate_rules,$(level))))
 
+# Samples of every level, capacitance fitted on all of them, resistance
+# swept on each with that capacitance, and the factors taken where the
+# mean error of all levels changes sign
 fit-rc: $(TECH_DIR)/tech.tcl
-	@mkdir -p $(CORRELATION)/fit
-	FLOW_LEVEL=bank_group FLOW_BLOCKS= TECH_DIR=$(TECH_DIR) FLOW_DIR=flow LEVEL_DIR=$(BUILD)/bank_group \
-	FLOW_SDC=constraints/bank_group/func.sdc FIT_BASE=$(KIT)/setRC.tcl FIT_TABLE=$(CORRELATION)/fit/rc_fitted.tcl \
-	CORRELATE_THREADS=$(CORRELATE_THREADS) $(PNR) flow/tech/fit_rc.tcl > $(CORRELATION)/fit/fit.log 2>&1
-	cp $(CORRELATION)/fit/rc_fitted.tcl flow/tech/rc_fitted.tcl
+	@mkdir -p $(FIT_DIR)
+	$(foreach level,$(FIT_LEVELS),$(call correlate_env,$(level)) FIT_DIR=$(FIT_DIR) FIT_BASE=$(KIT)/setRC.tcl \
+	FIT_SPEF=$(call signoff_spef,$(level)) $(PNR) flow/tech/fit_rc.tcl > $(FIT_DIR)/$(level).sample.log 2>&1 &&) true
+	tclsh flow/tech/fit_table.tcl capacitance $(FIT_DIR) "$(FIT_LEVELS)" > $(FIT_DIR)/capacitance.log 2>&1
+	$(foreach level,$(FIT_LEVELS),$(call correlate_env,$(level)) FIT_DIR=$(FIT_DIR) \
+	$(PNR) flow/tech/fit_sweep.tcl > $(FIT_DIR)/$(level).sweep.log 2>&1 &&) true
+	tclsh flow/tech/fit_table.tcl table $(FIT_DIR) "$(FIT_LEVELS)" $(FIT_DIR)/rc_fitted.tcl > $(FIT_DIR)/fit.log 2>&1
+	cp $(FIT_DIR)/rc_fitted.tcl flow/tech/rc_fitted.tcl
+	@head -4 $(FIT_DIR)/fit.rpt
 
 .PHONY: fit-rc correlate-bank_group correlate-data_share
 
