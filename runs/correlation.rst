@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. correlation.rst
-.. Wire values fitted to extraction, and stage margins
+.. Wire values fitted to sign-off's extraction, and stage margins
 .. ===========================================================================
 
 ===============================================
@@ -11,15 +11,24 @@ Global Data Share: Wire Correlation and Margins
 =========
 
 The stages before detailed routing time the design on estimated wires, and
-sign-off times it on extracted ones. The per-layer resistance and
-capacitance of those estimates are fitted to extraction on the routed bank
-group, and each stage gets a setup margin from the slack shift that the
-bank group shows between that stage and sign-off. The requirement is that
-estimated delay on the 2,000 worst setup endpoints averages within 5% of
-extracted, at both levels.
+sign-off times it on extracted ones. The estimates take their resistance
+and capacitance per um from the wire table, which the technology set-up
+copies into ``rc.tcl``. The requirement is that estimated delay on the
+2,000 worst setup endpoints averages within 5% of extracted delay, at both
+levels.
 
-The bank group was correlated on its routed database of run C in the
-layout runs. The top is not yet routed, so it is not covered (section 6).
+The table of this record is fitted on both levels' released layouts and
+judged on endpoints that the fit never used. The bank group's layout is
+that of its sign-off run S35, and the top's is layout run AY, signed off by
+run S37. The reference is the SPEF that sign-off extracted from each
+layout with the open extractor, the kit's rules and the cut resistances of
+the wire table. Its SS, TT and FF files are the same file. The flow's own
+extraction, which ends the route stage, is compared with it as well.
+
+Sign-off's setup slacks (SS) and hold slacks (FF) come from its own timing
+tables of S35 and S37. The figures below were made by ``make fit-rc`` and
+``make correlate-LEVEL`` with the scripts of commit 2d4713d on those two
+layouts.
 
 2. Method
 =========
@@ -27,282 +36,492 @@ layout runs. The top is not yet routed, so it is not covered (section 6).
 2.1 Views
 ---------
 
-``flow/tech/correlate.tcl`` (``make correlate-bank_group``) opens the
-routed database at the slow corner with the functional SDC, read once as
-the route stage reads it, and times it four times. The estimate that each
-stage uses is given in the following table.
+The routed database of each level is opened at both corners with the
+functional SDC read once, as the route stage reads it, and timed in the
+views of the following table. Sign-off's SPEF is read first, into a design
+with no parasitics.
 
-========== ======================== =========== ==============================
-View       Parasitics               Clocks      Stage that uses it
-========== ======================== =========== ==============================
-place      placement estimate       ideal       placement and its repair
-cts        placement estimate       propagated  clock tree and its repair
-route      global-route estimate    propagated  repair on global routes
-extracted  ``extract_parasitics``   propagated  end of the route stage
-========== ======================== =========== ==============================
+================ ========================== =========== ==========================
+View             Parasitics                 Clocks      Stage that uses it
+================ ========================== =========== ==========================
+place            placement estimate         ideal       placement and its repair
+cts              placement estimate         propagated  clock tree and its repair
+route            global-route estimate      propagated  repair on global routes
+flow             the flow's extraction      propagated  end of the route stage
+sign-off         sign-off's SPEF            propagated  reference
+================ ========================== =========== ==========================
 
-The 2,000 endpoints with the least extracted setup slack (of 12,512) are
-taken. For each, the delay is that of the worst extracted path, from the
-launching clock pin or input port to the endpoint, and each estimate
-times the same start and end. The error is the estimated delay less the
-extracted one, over the extracted one. The check passes when the mean
-error of both the placement and the global-route estimate is within 5%.
-The slack shift is the estimated slack less the extracted slack at the
-endpoint, so that a positive shift is optimism.
+2.2 Endpoints and the held-out half
+-----------------------------------
 
-The report and a table by endpoint are written to
-``build/correlation/LEVEL/correlation.rpt`` and ``endpoints.tsv``. The
-script fails on a level without a routed database, on a design with
-unrouted signal nets, and on a wire table that leaves out the resistance
-or capacitance of a layer from M1 to the level's top routing layer or the
-resistance of a via between them.
+The 2,000 endpoints with the least setup slack under sign-off's SPEF are
+taken at each level (of 12,512 in the group and 46,540 at the top). For
+each, the delay is that of the worst slow path from sign-off's start point
+to the endpoint, counted from the launching clock pin or input port, and
+every view times the same start and end. The error is the view's delay
+less the reference's, over the reference's.
 
-2.2 Fit
+An endpoint is fitted when the CRC-32 of its name is even and held out
+when it is odd. The group holds out 1,023 endpoints and fits 977, and the
+top holds out 1,004 and fits 996. The check passes when the mean error of
+the place, cts and route views on the held-out endpoints is within 5% of
+sign-off at each level.
+
+The nets of held-out paths are left out of the capacitance fit, also
+where a fitted path shares them. The resistance factors are found on the
+fitted paths, which can share nets with held-out paths, so they are not
+wholly independent of the held-out half.
+
+2.3 Fit
 -------
 
-``flow/tech/fit_rc.tcl`` (``make fit-rc``) writes
-``flow/tech/rc_fitted.tcl``, which the technology set-up copies into
-``rc.tcl`` in place of the platform's values. It works on the nets of the
-2,000 worst extracted paths (7,129 data nets) and on the 379 clock nets.
+``make fit-rc`` runs four steps. Each level is sampled with its own
+database and SPEF. The estimated length of each net on each layer is found
+by running the global-route estimate once with every layer at almost no
+capacitance and once with one layer at 1 fF/um, and the placement length
+likewise. The detailed route's length on each layer is read from the wire
+shapes.
 
-Capacitance is fitted by non-negative least squares. The target of each
-net is its extracted load less its pin load. The estimated length of each
-net on each layer is found by running the global-route estimate once with
-every layer at almost no capacitance and once with one layer at 1 fF/um.
-The capacitance per um of each layer is then fitted over all nets at once.
-The placement estimate has one signal class, fitted the same way on its
-own lengths. The placement estimate prices clock nets by the layers of
-their routes, so the clock class has no effect here and is given the
-values of M5. A layer with under 1% of the routed length keeps the
-platform's capacitance, except that M1, whose platform capacitance is a
-patch of 1e-10 over a negative fit, takes the capacitance of M2, which has
-the same width.
+The capacitance per um of each layer is then fitted by non-negative least
+squares over the data nets of the fitted paths of both levels (5,627
+nets), with the net's load under sign-off's SPEF less its pin load as the
+target. Clock nets are left out of this fit. Against sign-off they carry
+6% (group) and 12% to 16% (top) less capacitance per um of detailed route
+than data nets, and the 3,282 clock nets would otherwise lower every layer's
+value for the data paths. The placement estimate's signal capacitance is fitted the
+same way on placement lengths.
 
-Resistance starts from the extraction rules at minimum width, and stays
-there on layers that are not fitted. All fitted layer resistances of the
-global-route estimate are then scaled by one factor,
-and the signal resistance of the placement estimate by another, each
-found by bisection where the mean delay error on the 2,000 paths changes
-sign. Via resistances stay at the platform's values, which are also the
-cut resistances that sign-off uses.
+Resistance starts from the extraction rules at minimum width. Each level
+is timed with the fitted capacitance at 19 resistance factors from 0.47 to
+2.59, on the global-route estimate (every fitted layer scaled) and on the
+placement estimate (the signal class scaled). The factor of each estimate
+is taken where the mean error of the fitted endpoints of both levels
+changes sign. Via resistances stay at the platform's values, which are
+also sign-off's cut resistances.
+
+2.4 Stage margins
+-----------------
+
+``make correlate-LEVEL`` also opens each stage's own database (place, cts,
+global route and route) and times it as that stage timed itself at its
+end, but with the new table. The placement database is timed with ideal
+clocks, and the others behind the tree. The shift is the stage's slack
+less sign-off's own slack at the same endpoint, taken over sign-off's
+2,000 worst endpoints, so that a positive shift is optimism. Hold is taken
+at FF against sign-off's FF hold slacks.
+
+Register paths start and end at pins, and port paths start or end at a
+port of the level. The margin of a stage is the larger of the shift at the
+worst slack and the 95th percentile of the shifts by endpoint, rounded up
+to 5 ps, and 0 where both are negative. Synthesis has no endpoint table,
+so only its worst slack is compared.
 
 3. Fitted Values
 ================
 
-The table below gives the platform's values and the fitted ones. Lengths
-are those of the global-route estimate on the fitted nets.
+The fit used 2,730 data nets of the group and 2,897 of the top. Its
+factors came out at 0.773 on the global-route resistance and 0.679 on the
+placement resistance. The platform's values, the previous table (fitted
+on the group alone against the flow's extraction) and the new table are
+given in the following table. Lengths are summed over every sampled net of
+both levels.
 
-=========== ========== ============ ============ ============ ============
-Layer       Length um  R platform   R fitted     C platform   C fitted
-                       (ohm/um)     (ohm/um)     (fF/um)      (fF/um)
-=========== ========== ============ ============ ============ ============
-M1          0          70.4         31.3         0.0000       0.2030
-M2          8,959      46.2         23.7         0.1845       0.2030
-M3          27,562     36.3         24.9         0.1540       0.1478
-M4          10,474     20.3         14.4         0.1894       0.1602
-M5          25,422     19.3         15.1         0.1716       0.1370
-M6          7,154      11.9         9.5          0.1761       0.1608
-M7          6          12.5         12.5         0.1470       0.1470
-signal                 32.3         27.8         0.1733       0.1739
-clock                  19.3         15.1         0.1716       0.1370
-=========== ========== ============ ============ ============ ============
+======= ======== ======== ========= ========= ========= ========= ========= =========
+Layer   Global   Detailed R         R         R         C         C         C
+        route um route um platform  previous  new       platform  previous  new
+                          (ohm/um)  (ohm/um)  (ohm/um)  (fF/um)   (fF/um)   (fF/um)
+======= ======== ======== ========= ========= ========= ========= ========= =========
+M1      0        0        70.4      31.3      31.3      0.0000    0.2030    0.1622
+M2      24,365   17,598   46.2      23.7      23.0      0.1845    0.2030    0.1622
+M3      57,957   46,524   36.3      24.9      24.2      0.1540    0.1478    0.1334
+M4      43,932   37,872   20.3      14.4      13.9      0.1894    0.1602    0.1646
+M5      56,705   54,040   19.3      15.1      14.7      0.1716    0.1370    0.1401
+M6      20,463   24,558   11.9      9.5       9.2       0.1761    0.1608    0.1675
+M7      10,472   11,590   12.5      12.5      9.7       0.1470    0.1470    0.1587
+signal                    32.3      27.8      14.9      0.1733    0.1739    0.1739
+clock                     51.4      15.1      14.7      0.1445    0.1370    0.1401
+======= ======== ======== ========= ========= ========= ========= ========= =========
 
-The resistance factors came out at 0.797 (global route) and 1.185
-(placement). The global-route factor below 1 matches the capacitance,
-which is also lower per um of global route than the platform's on M4 to
-M6. Both follow from the lengths: over the whole bank group the global
-routes count 462,000 um, and the detailed routes that replace them
-390,000 um. M1 and M7 carry no global route in the bank group, so their values
-are not fitted. The clock row of the platform is that of the earlier
-``rc.tcl``, which took M5's values for clock wires.
+The sampled nets have no length on M1 in either route, since both levels
+route signals from M2 up, so M1 keeps the rules' resistance and takes the
+capacitance of M2, which has the same width. M7 is routed only at the
+top and is now fitted. The clock row takes M5's values, because both
+estimates price clock wires by the layers of their routes.
 
-Summed over the fitted nets, the extracted wire load is 12,121 fF. The
-global-route estimate gives 13,504 fF with the platform's values and
-12,204 fF with the fitted ones, and the placement estimate gives 11,973
-and 11,950 fF.
+The global-route resistance factor below 1 follows from the lengths. The
+global routes of the sampled nets count 214,000 um and their detailed
+routes 192,000 um, most of the excess on M2 to M4. The placement factor is
+a compromise between the levels. Alone, the group's fitted paths wanted
+factors of 0.99 (global route) and 1.25 (placement), and the top's 0.65
+and less than 0.47.
 
-4. Results
+The wire load of the sampled nets under each table is given in the
+following table, in fF. The held-out rows are nets that no fitted value
+saw.
+
+========== ========= ====== ======== ======== ================ ============== ==============
+Level      Nets      Count  Sign-off Flow     Global route,    Global route,  Placement,
+                                              platform         new            new
+========== ========= ====== ======== ======== ================ ============== ==============
+group      fitted    2,730  3,364    3,609    4,002            3,430          3,575
+group      held out  4,239  5,993    6,435    7,157            6,141          6,329
+group      clock     407    1,220    1,404    1,647            1,421
+top        fitted    2,897  2,321    2,500    2,716            2,404          2,439
+top        held out  4,213  7,521    7,979    8,540            7,625          7,384
+top        clock     2,875  9,363    10,346   12,554           10,925
+========== ========= ====== ======== ======== ================ ============== ==============
+
+On held-out nets the global-route estimate with the new table reads 2.5%
+(group) and 1.4% (top) above sign-off, against 19% and 14% with the
+platform's values. Clock nets read 16% and 17% high, which no table value
+can correct (section 5.3).
+
+4. The Flow's Extraction Against Sign-off
+=========================================
+
+Both extractions use the kit's rules. The flow's extraction holds no
+coupling capacitors, while sign-off's SPEF holds 2.6 million at the top,
+which timing takes to ground. The capacitance of each extraction per um of
+detailed route, fitted by layer over every sampled net of both levels, is
+given in the following table.
+
+======= ============ ============ ==========
+Layer   Sign-off     Flow         Flow over
+        (fF/um)      (fF/um)      sign-off
+======= ============ ============ ==========
+M2      0.2190       0.2606       +19%
+M3      0.1110       0.1223       +10%
+M4      0.1679       0.1849       +10%
+M5      0.1494       0.1585       +6%
+M6      0.1791       0.1813       +1%
+M7      0.1563       0.1527       -2%
+======= ============ ============ ==========
+
+In all, the flow's extraction puts 7% more wire load on data nets and 10%
+to 15% more on clock nets than sign-off. The effect on delay at the 2,000
+endpoints, and the slack in one session, are given in the following table
+(``flow`` rows of ``correlation.rpt``).
+
+============ ========== ========= ========= ========= ============ ==============
+Level        Endpoints  Mean      Mean of   Largest   Slack shift  WNS ps,
+                        error %   abs. %    abs. %    mean ps      flow, sign-off
+============ ========== ========= ========= ========= ============ ==============
+group        2,000      +1.45     1.48      5.62      -5.8         20.2, 23.1
+top          2,000      +1.16     1.18      3.69      -5.9         10.6, 15.3
+============ ========== ========= ========= ========= ============ ==============
+
+The flow's extraction is pessimistic by about 1.2% to 1.5% of delay,
+evenly, and never reads a path more than 5.6% off. Both WNS figures are of
+the flow's SDC in the flow's session. Sign-off's own WNS, with its own
+reading of the same SDC, is 18.5 ps (S35) and 9.1 ps (S37).
+
+Sign-off's SPEF leaves 20 drivers of the group and 108 of the top without
+parasitics, and the flow's extraction 20 and 84. At the top, 63 outputs of
+the two register files and 21 other drivers are bare in both, and 24 input
+nets of ``req_data`` are bare in sign-off's SPEF alone.
+
+5. Results
 ==========
 
-4.1 Bank group
+5.1 Bank group
 --------------
 
-The errors before and after the fit are given in the following table. The
-worst 200 column averages the error over the 200 endpoints with the least
-extracted slack.
+The errors on the group's held-out endpoints against sign-off, with the
+previous table and the new one, are given in the following table. The
+worst 200 column averages the 200 held-out endpoints with the least
+sign-off slack.
 
-============== ========== ========== ========== ========== ========== ==========
-Estimate       Table      Mean       Mean of    Worst 200  Shift,     Shift,
-                          error %    abs. %     error %    mean ps    p95 ps
-============== ========== ========== ========== ========== ========== ==========
-placement      platform   +0.42      2.03       +3.34      -1.6       +11.8
-placement      fitted     -0.00      1.96       +2.23      -0.2       +13.9
-global route   platform   +2.15      2.50       +5.04      -9.0       +1.2
-global route   fitted     +0.00      1.44       +0.80      -1.5       +4.6
-============== ========== ========== ========== ========== ========== ==========
+============ ========== ========= ========= ========= ========= ============
+View         Table      Mean      Mean of   Worst     Largest   Shift p95
+                        error %   abs. %    200 %     abs. %    ps
+============ ========== ========= ========= ========= ========= ============
+place        previous   +0.01     2.83      +2.02     16.77     +48.0
+place        new        -1.34     3.10      -0.18     16.33     +55.1
+cts          previous   +0.02     2.73      +1.86     16.77     +22.7
+cts          new        -1.32     3.04      -0.34     16.33     +30.0
+route        previous   +0.38     2.12      +1.10     14.74     +12.6
+route        new        -0.50     2.00      +0.50     18.64     +17.7
+============ ========== ========= ========= ========= ========= ============
 
-Both estimates were already within 5% with the platform's values. The fit
-brings the global-route estimate from 2.15% pessimistic to 0 on average,
-and from 5.04% to 0.80% on the most critical paths. The means are 0 by
-construction, because the fit was made on the same endpoints that it is
-judged on. The top and the later blocks will be the first test on other
-endpoints.
-
-The lines of ``build/correlation/bank_group/correlation.rpt`` with the
-fitted table are:
+Both tables meet the requirement on the group. The previous table was
+fitted on the group, so its means near 0 are partly its own endpoints.
+The new one trades some accuracy on the group's placement estimate for the
+top. Against the flow's extraction the new table reads -2.73% (place),
+-2.71% (cts) and -1.90% (route) on the same endpoints, because that
+extraction is itself 1.45% slow. The lines of the report with the new
+table are:
 
 ::
 
-    stage  estimate      clocks         error %  |error| %  worst 200    shift ps     p95 ps     max ps     min ps
-    place  placement     ideal            +0.03       2.00      +2.58       +17.5      +42.1     +125.8      -36.6
-    cts    placement     propagated       -0.00       1.96      +2.23        -0.2      +13.9      +71.2      -36.6
-    route  global route  propagated       +0.00       1.44      +0.80        -1.5       +4.6      +44.4      -26.0
-    PASS  both estimates average within 5% of extraction
+    view   against  half  estimate        clocks      ends  error %  |err| % worst 200  max |%|
+    place  signoff  held  placement       ideal       1023    -1.34     3.10     -0.18    16.33
+    cts    signoff  held  placement       propagated  1023    -1.32     3.04     -0.34    16.33
+    route  signoff  held  global route    propagated  1023    -0.50     2.00     +0.50    18.64
+    PASS  every view before routing averages within 5% of sign-off on held-out endpoints
 
-The largest errors in percent are on short paths to ``scan_out`` and
-``rsp_data`` ports (5 to 60 ps). The largest optimism at global route is on
-four paths of about 650 ps into the banks, such as
-``banks[3].u_bank.stage_compare[57]``, which the estimate puts 41 ps short
-of extraction.
+The worst single endpoints, with the net that makes most of each error,
+are given in the following table.
 
-4.2 Top
+============================================== ===== ======= ============ ====== ===== ===== =======
+Endpoint                                       View  Error % Net          Fanout um    Layer Net ps
+============================================== ===== ======= ============ ====== ===== ===== =======
+``scan_out[3]``                                cts   -22.86  ``_02612_``  10     56    M5    -12.8
+``ports[5].u_queue.second_data[13]`` D         cts   -16.33  ``net977``   2      28    M5    -17.6
+``ports[5].u_queue.second_data[13]`` D         route -18.64  ``net977``   2      28    M5    -20.2
+``scan_out[14]``                               route -14.72  ``_01487_``  2      84    M5    -7.7
+``ports[4].u_queue.head_data[24]`` D           route -12.83  ``net820``   2      33    M5    -18.7
+============================================== ===== ======= ============ ====== ===== ===== =======
+
+The nets behind the queue endpoints of ports 4 and 5 are driven by the
+request data's input buffers (``HB1xp67``, the weakest drive), 28 to 33 um
+long. Sign-off puts 6.6 fF on the 28 um of ``net977``, 25 um of it on M5,
+which is 0.24 fF/um and 70% above the fitted M5 value, most likely from
+coupling to the wires beside it. The global route had the net on M3. With
+so weak a driver, the extra load counts in full. The classes of these
+queues average -5.6% to -6.9% at global route (section 5.3).
+
+5.2 Top
 -------
 
-The top has no routed database yet. ``make correlate-data_share`` fails at
-once with ``data_share has no routed database``.
+The errors on the top's held-out endpoints against sign-off are given in
+the following table.
 
-5. Stage Margins
-================
+============ ========== ========= ========= ========= ========= ============
+View         Table      Mean      Mean of   Worst     Largest   Shift p95
+                        error %   abs. %    200 %     abs. %    ps
+============ ========== ========= ========= ========= ========= ============
+place        previous   +1.43     2.89      +1.79     25.17     +88.7
+place        new        +0.55     2.48      +0.66     26.05     +90.5
+cts          previous   +1.58     3.02      +2.08     25.17     +6.5
+cts          new        +0.70     2.47      +0.98     26.05     +15.5
+route        previous   +1.17     1.85      +1.14     14.94     +13.0
+route        new        +0.46     1.28      +0.53     15.52     +15.3
+============ ========== ========= ========= ========= ========= ============
 
-5.1 Slack shift by stage
-------------------------
-
-The slack of each stage of run C against sign-off (18.8 ps, functional
-mode at SS) is given in the following table. The stages of run C used the
-platform's values, and each stage times its own netlist, so the shifts
-also hold the repairs between stages.
-
-========================== ====================== =========== ========= ==========
-Stage                      Parasitics             Clocks      WNS ps    Shift ps
-========================== ====================== =========== ========= ==========
-synthesis                  by fanout              ideal       -40.6     -59.4
-placement                  placement estimate     ideal       +59.4     +40.6
-clock tree                 placement estimate     propagated  +2.2      -16.6
-global route, unrepaired   global-route estimate  propagated  -52.5     -71.3
-global route, repaired     global-route estimate  propagated  +15.9     -2.9
-detailed route             extraction             propagated  +22.1     +3.3
-sign-off                   sign-off extraction    propagated  +18.8     0
-========================== ====================== =========== ========= ==========
-
-The shift on one netlist is given in the next table. It compares the
-slack of each view of the routed database, with the fitted table, to
-sign-off's slack at the same endpoint. Sign-off lists no slack at output
-ports, so the 608 output ports among the 2,000 endpoints are left out,
-and 1,392 remain.
-
-========================== =========== =========== ===========
-View                       Mean ps     p95 ps      Max ps
-========================== =========== =========== ===========
-place                      +6.4        +32.0       +128.2
-cts                        -5.7        +9.4        +53.3
-route                      -6.1        +6.5        +26.4
-extracted                  -4.1        +3.6        +4.6
-========================== =========== =========== ===========
-
-5.2 Margins
------------
-
-Each margin is the larger of two shifts of its stage: the shift at the
-worst slack, and the 95th percentile of the shifts by endpoint. It is
-rounded up to 5 ps, and is 0 where both are negative. A stage that shows its margin of setup
-slack can then be expected to reach sign-off with no negative slack on
-this block. The margins, and the setting of the flow that each would
-take, are given in the following table.
-
-============== =========== =========== ========== ==================================
-Stage          Shift at    p95 shift   Margin     Flow setting today
-               WNS ps      ps          ps
-============== =========== =========== ========== ==================================
-synthesis      -59.4                   0          none
-placement      +40.6       +32.0       45         ``level(setup_margin)``, 10
-clock tree     -16.6       +9.4        10         ``level(setup_margin)``, 10
-route          -2.9        +6.5        10         ``-setup_margin 0`` in ``eco.tcl``
-============== =========== =========== ========== ==================================
-
-The flow does not yet use these values. Placement and the clock tree
-share one setting, so the placement margin needs a setting of its own, and
-the repair on global routes takes its margin from ``eco.tcl``. Behind
-detailed routing the flow's extraction reads at most 4.6 ps better than
-sign-off at any of the 1,392 endpoints, so a repair on the routed design
-would need a margin of 5 ps.
-
-The placement margin is the largest because the place stage times with
-ideal clocks. The tree then costs up to 128 ps at single endpoints, most
-of all at the queues' head registers, which the request inputs feed, and
-at the enables of the clock gates.
-
-5.3 The routed top
-------------------
-
-``make correlate-data_share`` was run on the first routed top (layout run
-AC, commit 5cf2b87) with the fitted table, on the 2,000 worst of its 46,540
-endpoints. It passed:
+The new table lowers the mean error at every view and the mean absolute
+error from 1.85% to 1.28% at global route. Against the flow's extraction
+it reads -0.59% (place), -0.45% (cts) and -0.69% (route). The lines of the
+report are:
 
 ::
 
-    stage  estimate      clocks         error %  |error| %  worst 200    shift ps
-    place  placement     ideal            +1.02       4.34      +2.52       +60.2
-    cts    placement     propagated       +1.14       4.46      +2.66       -13.2
-    route  global route  propagated       -0.48       1.74      +0.15        +2.4
+    view   against  half  estimate        clocks      ends  error %  |err| % worst 200  max |%|
+    place  signoff  held  placement       ideal       1004    +0.55     2.48     +0.66    26.05
+    cts    signoff  held  placement       propagated  1004    +0.70     2.47     +0.98    26.05
+    route  signoff  held  global route    propagated  1004    +0.46     1.28     +0.53    15.52
+    PASS  every view before routing averages within 5% of sign-off on held-out endpoints
 
-The largest errors of both estimates fall on the response buffers of the
-far ports (``ports[1]`` and ``ports[7]``), which read 17 to 28% short of
-extraction, on the 300 to 400 um wires from the groups. The fit was not
-made again on the top, so M7 keeps the base table's capacitance.
+As a second test, a table fitted on the group's half alone (factors 0.962
+and 1.732, M7 at the platform's values) was judged on all 2,000 of the
+top's endpoints, none of which it saw. It read +1.70% (place), +1.82%
+(cts) and +1.00% (route), with 1.58% absolute at global route, so a fit on
+one level carries to the other within the requirement.
 
-On layout run AE (commit a9cc902), whose finishing step repairs the scan
-enable tree, the check passed again with the same endpoints and the same
-averages, but for the worst 200 at global route (+0.14% against +0.15%).
+The worst single endpoints are given in the following table.
 
-On layout run AQ (commit 7ac0d20), the top with its register files moved
-(layout record, sections 3.14 and 3.16), the check passed on the 2,000
-worst of 46,540 endpoints, with an extracted WNS of 5.9 ps in its own
-session. The placement estimate averaged -0.35% (2.57% absolute) and the
-global-route estimate -0.57% (1.41% absolute); their slack shifts were
-+58.5 ps and +0.4 ps. The largest errors at global route were -15.3% on
-port 7's response words and -14.3% on the clock gate enables of
-``u_staging_group2``'s port 1.
+==================================================== ===== ======= ============ ====== ===== ===== =======
+Endpoint                                             View  Error % Net          Fanout um    Layer Net ps
+==================================================== ===== ======= ============ ====== ===== ===== =======
+``ports[0].u_response_merge.entries[2].word[62]`` D  cts   -26.05  ``net56348`` 1      92    M2    -44.1
+``scan_part_out[33]``                                cts   -21.41  ``net56418`` 1      55    M5    -49.5
+``u_staging_group2.ports[1].u_clock_gate`` ENA       cts   -16.75  ``net75251`` 1      141   M6    -27.4
+``ports[0].u_response_merge.entries[2].word[62]`` D  route -15.52  ``net56348`` 1      92    M2    -25.8
+``scan_part_out[33]``                                route +11.87  ``net56418`` 1      55    M5    +18.9
+``u_staging_group2.ports[1].u_clock_gate`` ENA       route -10.29  ``net75251`` 1      141   M6    -13.5
+==================================================== ===== ======= ============ ====== ===== ===== =======
 
-6. Open Items
+``net56348`` joins two repeaters on port 0's response path. The global
+route put 65 um of it on M4, and the router laid 57 um on M2, whose resistance is
+1.7 times M4's and whose sign-off capacitance is the highest per um.
+``net75251`` feeds the clock gate enable of ``u_staging_group2``'s port 1
+across 141 um. The placement estimate prices it with one resistance for
+all layers, fitted mostly on short nets, and reads it 27 ps fast. At
+global route, with its layers known, the error halves.
+
+5.3 Endpoint classes
+--------------------
+
+Endpoints are grouped by pin and by up to three levels of hierarchy above
+the register, with the port or bank index kept. No class of three or more
+endpoints reaches 15% in any view at either level. The classes nearest to
+it are given in the following table (all 2,000 endpoints, new table).
+
+=============================================== ===== ====== ======== ======== ======== ========
+Class                                           Level Ends   Place %  Cts %    Route %  Flow %
+=============================================== ===== ====== ======== ======== ======== ========
+``ports[0].u_response_merge.entries[*]`` D      top   7      -14.48   -14.48   -6.95    +1.36
+``ports[2].u_response_merge.entries[*]`` D      top   4      -13.94   -13.94   +7.35    +1.80
+``ports[1].u_response_merge.entries[*]`` D      top   5      -12.32   -12.32   -7.17    +0.90
+``u_staging_group2.ports[*].u_clock_gate`` ENA  top   3      -11.80   -11.80   -4.54    +2.69
+``ports[0].u_queue`` D                          group 151    -8.44    -8.44    -5.58    +1.55
+``ports[5].u_queue`` D                          group 55     -8.42    -8.42    -6.93    +2.89
+=============================================== ===== ====== ======== ======== ======== ========
+
+The response words of the far ports and the staging clock gate enables
+read fast in the placement estimate because their nets are single-fanout
+wires of 90 to 140 um, whose delay grows with the square of length, and
+the placement estimate has one resistance per um for all of them. At
+global route they come within 7.4%. No per-class value was set. No class
+average reaches 15%, and neither estimate can take one: ``set_wire_rc``
+has only a signal and a clock class, and the global-route estimate prices
+every wire by its layers. The same holds for the clock nets, which read
+16% to 17% heavy at global route with the data-fitted table (section 3).
+Their error moves clock latency, on both the launch and the capture side,
+and is covered by the stage margins of section 6.
+
+6. Stage Margins
+================
+
+6.1 Setup
+---------
+
+The shift of each stage's own database, timed with the new table, against
+sign-off's setup slack at SS is given in the following table. Sign-off's
+WNS is 18.5 ps on the group (S35) and 9.1 ps on the top (S37). Synthesis
+reported -56.8 ps and -251.8 ps, by ideal clocks and fanout wires before
+any repair.
+
+============= ======== ========= ========= ========= ========= ========= =========
+Stage         Level    WNS ps    Shift at  p95,      p95,      Margin,   Margin,
+                                 WNS ps    register  port      register  port
+============= ======== ========= ========= ========= ========= ========= =========
+synthesis     group    -56.8     -75.4                         0         0
+placement     group    +61.1     +42.5     +65.8     +103.5    70        105
+clock tree    group    +2.1      -16.5     +25.0     +31.2     30        35
+global route  group    +18.6     +0.1      +20.8     +17.1     25        20
+route         group    +20.2     +1.7      -4.6      +3.2      0         5
+synthesis     top      -251.8    -260.9                        0         0
+placement     top      +55.1     +46.0     +144.5    +288.4    145       290
+clock tree    top      +6.3      -2.8      +75.7     +88.2     80        90
+global route  top      +4.3      -4.8      +35.6     +5.7      40        10
+route         top      +10.6     +1.5      -1.3      +6.3      0         10
+============= ======== ========= ========= ========= ========= ========= =========
+
+The shift of a stage holds the repairs of the stages after it as well as
+the wires. On one netlist, the routed database's views against sign-off's
+slack give the wire and clock estimate alone. Their 95th percentiles are
++55.1 ps (place), +29.9 ps (cts), +18.3 ps (route) and +2.3 ps (flow) on
+the group, and +96.1, +15.8, +13.3 and +3.5 ps on the top.
+
+The placement shift is mostly the clock tree, which placement does not
+see. The port paths show it most. Before the tree the input budgets count
+from the ideal clock edge, and after it from the mean clock arrival (494
+ps at sign-off's reference register in S37). The top's request inputs and
+the register files' write data lose up to 370 ps from placement to
+sign-off, and the clock tree stage already reads them within about 100 ps
+of sign-off. A setup margin cannot carry that, so port paths are left out
+of the placement proposal.
+
+6.2 Hold
+--------
+
+The shift of hold slack at FF against sign-off's FF hold slack is given in
+the following table. Sign-off's hold WNS is 8.5 ps (S35) and 9.6 ps (S37).
+
+============= ======== ========= ========= ========= ========= =========
+Stage         Level    WNS ps    Shift at  p95,      p95,      Margin
+                                 WNS ps    register  port
+============= ======== ========= ========= ========= ========= =========
+clock tree    group    +4.9      -3.7      +1.2      +2.8      5
+global route  group    +8.1      -0.4      +0.8      +2.0      5
+route         group    +8.6      +0.1      +0.7      +0.9      5
+clock tree    top      +3.2      -6.4      +23.2     +10.3     25
+global route  top      -1.5      -11.1     +2.8      +8.0      10
+route         top      +9.6      -0.0      +0.8      +0.2      5
+============= ======== ========= ========= ========= ========= =========
+
+At the top the placement estimate behind the tree reads hold 23 ps better
+than sign-off at the 95th percentile of register paths.
+
+6.3 Slew
+--------
+
+The top's last routed step reads the open extractor's parasitics, which
+are sign-off's, and repairs every slew over ``level(slew_sizing)`` = 0.9 of
+the 320 ps limit, so that 32 ps (10%) is kept in hand. The setting comes
+from sign-off's reading of run AM, up to 1.51 times the flow's extraction
+on nets with 130 to 200 um of M7. The repair on global routes keeps
+``level(slew_margin)`` = 0%. The group has no slew setting of its own.
+These are taken as they stand.
+
+6.4 Proposed margins
+--------------------
+
+The margins proposed for each stage, with today's settings, are given in
+the following table. Each is the larger of the register and port margins
+of sections 6.1 and 6.2 at that level, except at placement, where port
+paths are left out (section 6.1).
+
+============================ ========== ========== ========================================
+Stage and check              Group ps   Top ps     Setting today
+============================ ========== ========== ========================================
+synthesis, setup             0          0          none
+placement, setup             70         145        ``level(setup_margin)`` 10, both levels
+clock tree, setup            35         90         ``level(setup_margin)`` 10, both levels
+clock tree, hold             5          25         ``level(hold_margin)`` 6 group, 10 top
+global route, setup          25         40         ``eco.tcl`` 10 group, ``level(eco_setup_margin)`` 20 top
+global route, hold           5          10         ``eco.tcl`` 5, both levels
+detailed route, setup        5          10         top ``finish.tcl`` 2, group none
+detailed route, hold         5          5          top ``finish.tcl`` 2, group none
+slew, last routed step       none       10%        ``level(slew_sizing)`` 0.9, top
+slew, global route           0%         0%         ``level(slew_margin)`` 0, top
+============================ ========== ========== ========================================
+
+Placement and the clock tree share ``level(setup_margin)``, so a separate
+placement margin needs a setting of its own. The placement and clock tree
+figures are large because they hold the tree and the later repairs. Taken
+whole they would buy area that the later stages do not need, so they are
+upper bounds, to be set against the stages' area. None of these values is
+in the flow yet.
+
+7. Adoption
+===========
+
+The new table changes ``rc.tcl``, which is an input of synthesis and of
+every layout stage, so the first build after the merge runs both levels
+again from synthesis. The figures of sections 5 and 6 are on the layouts
+of S35 and run AY, which were made with the previous table. After the
+rebuild, ``make fit-rc`` and ``make correlate-bank_group`` and
+``make correlate-data_share`` are to be run again on the new layouts with
+their sign-off SPEFs under ``build/signoff/LEVEL``.
+
+8. Open Items
 =============
 
 The following items are open.
 
-* The fit was made on the bank group alone. M7 and M1 carry no global
-  route in the group, and their values are the platform's and M2's. The
-  top routes signals on M7 and averages within 5% with them (section 5.3),
-  but the fit has not been made again on the top.
-* Neither level has been run again with the fitted table. The stage
-  figures of section 5.1 are from run C, with the platform's values.
-* Hold, the fast corner and the shift mode are not correlated.
-* In one session, a second reading of the SDC lowered the extracted WNS
-  from 21.6 to 15.6 ps, because the port delays of the first reading,
-  taken before the tree, stay beside those of the second. The clock tree
-  stage reads the SDC twice in this way, so its report may read port
-  paths pessimistically. This was not checked in that stage's own run.
+* Neither level has been rebuilt with the new table, and no stage has
+  used its figures.
+* The resistance factors are found on fitted paths that can share nets
+  with held-out paths (section 2.2).
+* The new table reads the group's placement estimate at -1.34%, with
+  3.10% absolute, against +0.01% and 2.83% for the previous table, which
+  was fitted on the group.
+* Clock nets read 16% to 17% heavy at global route, and the flow's
+  extraction 10% to 15% heavier than sign-off on them. Clock latency at
+  the clock tree and global route stages is therefore pessimistic.
+* Only setup at SS and hold at FF of the functional mode are correlated.
+  TT and the shift mode are not.
+* Slacks in the flow's session and sign-off's own differ by +4.5 ps
+  (group) and +6.1 ps (top) at the WNS on the same parasitics, from the
+  two readings of the port budgets.
+* Sign-off's SPEF gives 24 of the top's ``req_data`` input nets no
+  parasitics, which the flow's extraction annotates.
 
-7. Checks on Bad Input
+9. Checks on Bad Input
 ======================
 
-The correlation was run on three faulty inputs, and each stopped with an
-error and a non-zero exit, as given in the following table.
+The scripts were run on faulty inputs, and each stopped with an error and
+a non-zero exit, as given in the following table.
 
-================================= ==================================================
-Input                             Message
-================================= ==================================================
-table without M4                  ``rc table ... leaves out M4 -resistance,
-                                  M4 -capacitance``
-clock tree database as routed     ``42229 of 42229 signal nets have no detailed
-                                  route``
-top, not routed                   ``data_share has no routed database``
-================================= ==================================================
+============================================= ===============================================================
+Input                                         Message
+============================================= ===============================================================
+table without M4                              ``rc table ... leaves out M4 -resistance, M4 -capacitance``
+table with three times each capacitance       ``FAIL  mean delay error over 5% on held-out endpoints``
+                                              (group, +34.5% to +35.9%)
+the top's SPEF as the group's                 ``... SS.spef is not of bank_group``
+a sign-off slack of ``zero18548``             ``unparsed slack line in .../sta.tsv``
+sweep errors of one sign                      ``the route error keeps one sign over the sweep``
+no worst slack from synthesis                 ``usage: margins.tcl DIR SIGNOFF_SETUP SIGNOFF_HOLD SYNTH_WNS``
+============================================= ===============================================================
