@@ -477,9 +477,11 @@ in the flow yet.
 7. Adoption
 ===========
 
-The new table changes ``rc.tcl``, which is an input of synthesis and of
-every layout stage, so the first build after the merge runs both levels
-again from synthesis. The figures of sections 5 and 6 are on the layouts
+The committed flow still builds with the previous table. ``make fit-rc``
+writes the new one over it in ``flow/tech/rc_fitted.tcl``. The new table
+changes ``rc.tcl``, which is an input of synthesis and of every layout
+stage, so the first build with it runs both levels again from synthesis,
+and it is taken into the flow together with that rebuild. The figures of sections 5 and 6 are on the layouts
 of S35 and run AY, which were made with the previous table. After the
 rebuild, ``make fit-rc`` and ``make correlate-bank_group`` and
 ``make correlate-data_share`` are to be run again on the new layouts with

@@ -46,7 +46,7 @@ SRAM views are estimates, because those views are typical only.
 | Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run AY) |
 | Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run AY) |
 | Equivalence | routed netlist equal to the RTL | proved (S35) | proved with the clock gate copies merged (run AY, 21 s); `equiv` passes (S37) |
-| Pre-route RC correlation | within 5% on 2,000 endpoints | placement -1.34%, global route -0.50% on the held-out half against sign-off's SPEF of S35, table fitted on both levels (Wire Correlation and Margins, section 5) | placement +0.55%, global route +0.46% on the held-out half against S37's SPEF of run AY; neither level rebuilt with that table yet |
+| Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.01%, global route +0.38% on the held-out half against sign-off's SPEF of S35 with the table in the flow; a table fitted on both levels reads -1.34% and -0.50% (Wire Correlation and Margins, section 5) | placement +1.43%, global route +1.17% on the held-out half against S37's SPEF of run AY with the table in the flow; +0.55% and +0.46% with the table fitted on both levels, which no layout uses yet |
 | Coverage | 90% lines and branches | 100%, 100% (S35) | 100% lines, 100% branches (run M2; long foreign ring packets reach the ring decoder's position hold) |
 | Mutants | checked by sign-off | 100% caught, 95% of control mutants (S35) | 29 of 30 and 18 of 20 caught (M2); of the three survivors, 107 is proved equal to the RTL at the top's ports after reset (`make equiv-mutants`), 101 (no answer in 1,800 s) and 11 remain argued equal by simulation (runs/signoff_data_share.rst, section 6) |
 | DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S35) | 0 router markers (run AY); `drc`, `lvs` and `routing` pass (S37) |
