@@ -49,6 +49,11 @@ FLAT_GROUP_NETLIST_group := $(FLAT_GROUP_NETLIST_chip)
 FLAT_GROUP_SPEF_group    := $(FLAT_GROUP_SPEF_chip)
 FLAT_SESSIONS_group      := alone
 
+# The chip set reads the hand-off, which its make rules bring up to the
+# routed layouts first, so that no session times an older layout.
+FLAT_INPUTS_chip := $(FLAT_TOP_NETLIST_chip) $(FLAT_GROUP_NETLIST_chip) \
+	$(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(FLAT_TOP_SPEF_chip) $(FLAT_GROUP_SPEF_chip)))
+
 flat_netlists    = $(FLAT_TOP_NETLIST_$(FLAT_SET)) $(FLAT_GROUP_NETLIST_$(FLAT_SET))
 flat_top_spef    = $(subst CORNER,$(1),$(FLAT_TOP_SPEF_$(FLAT_SET)))
 flat_group_spef  = $(subst CORNER,$(1),$(FLAT_GROUP_SPEF_$(FLAT_SET)))
@@ -108,6 +113,8 @@ FLAT_LOGS := $(foreach session,$(FLAT_SESSIONS_$(FLAT_SET)),$(foreach corner,$(F
 ifneq ($(FLAT_SET),group)
 FLAT_LOGS += $(FLAT_OUT)/views.log
 endif
+
+$(FLAT_LOGS): $(FLAT_INPUTS_$(FLAT_SET))
 
 flat-timing: $(FLAT_LOGS)
 	@FLAT_GROUP_SPREAD=$(if $(filter func,$(FLAT_MODE)),10) tclsh flow/flat_compare.tcl $(FLAT_OUT)/summary.txt $^
