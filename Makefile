@@ -7,7 +7,7 @@ SHELL := /bin/bash
 BUILD ?= build
 LEVELS := bank_group data_share
 
-.PHONY: all rtl-lint sim model ci signoff signoff-early views lock clean-level
+.PHONY: all sim model ci signoff views
 
 all: route
 
@@ -16,7 +16,6 @@ include tools/tools.mk
 include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
--include signoff/signoff.mk
 include verif/verif.mk
 
 # -----------------------------------------------------------------------------
@@ -46,14 +45,30 @@ check-route-%: $(BUILD)/%/$(CHECK_STAGE).odb
 	@mkdir -p $(BUILD)/checks
 	@FLOW_LEVEL=$* FLOW_DIR=flow TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(BUILD)/$* FLOW_SDC=$(or $(CHECK_SDC),constraints/$*/func.sdc) \
 	FLOW_BLOCKS="$(FLOW_BLOCKS_$*)" BLOCK_DIR_bank_group=$(BLOCK_VIEWS) \
-	CHECK_STAGE=$(CHECK_STAGE) $(PNR) flow/check_route.tcl > $(BUILD)/checks/$*.route.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL) ' $(BUILD)/checks/$*.route.log; \
-	unmatched=$$(grep -cE 'STA-[0-9]+.* not found' $(BUILD)/checks/$*.route.log); \
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR) flow/check_route.tcl > $(call check_route_log,$*) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(call check_route_log,$*); \
+	unmatched=$$(grep -cE 'STA-[0-9]+.* not found' $(call check_route_log,$*)); \
 	if [ "$$unmatched" -gt 0 ]; then echo "FAIL sdc_names             $$unmatched constraint names match nothing"; status=1; \
 	else echo "PASS sdc_names             every constraint name matches"; fi; \
 	exit $$status
 
 check-route: $(addprefix check-route-,$(LEVELS))
+
+check_route_log = $(or $(CHECK_LOG),$(BUILD)/checks/$(1).route.log)
+
+# The check must fail on group constraints that name a port the group does
+# not have.
+ROUTE_FAULTS := $(BUILD)/checks/faults
+
+check-route-faults:
+	@mkdir -p $(ROUTE_FAULTS)
+	{ cat constraints/bank_group/func.sdc; echo 'set_input_delay 0 -clock clk [get_ports no_such_port]'; } \
+	    > $(ROUTE_FAULTS)/unmatched_port.sdc
+	@if $(MAKE) --no-print-directory check-route-bank_group CHECK_SDC=$(ROUTE_FAULTS)/unmatched_port.sdc \
+	        CHECK_LOG=$(ROUTE_FAULTS)/unmatched_port.log > $(ROUTE_FAULTS)/unmatched_port.txt 2>&1 \
+	    || ! grep -q '^FAIL sdc_names' $(ROUTE_FAULTS)/unmatched_port.txt; then \
+	    echo "FAIL  fault unmatched_port gave no FAIL sdc_names line, see $(ROUTE_FAULTS)/unmatched_port.txt"; exit 1; \
+	else echo "PASS  fault unmatched_port fails on sdc_names as it must"; fi
 
 include flow/flat.mk
 

@@ -6,7 +6,7 @@
 include = ["signoff/data_share.limits.toml", "signoff/data_share.bumps.toml"]
 design  = "designs/data_share.json"
 
-# The top holds 119,000 cells and 2.6 million fill cells besides its groups
+# The top holds 118,500 cells, 124,000 decap and 1.25 million fill cells besides its groups
 patience = 4
 
 [files]

@@ -82,7 +82,7 @@ share, utilization, channel widths), the cell-list check of the final
 netlists (xp33 cells, clock-tree threshold voltage, SLVT share), the
 hand-off manifest check, flat timing across the hierarchy, and the wire
 correlation. Each of them is seen to fail on a faulty input
-(`make verif-faults`, `make verif-copy-faults`, `make check-layout-faults`,
+(`make verif-faults`, `make verif-copy-faults`, `make check-route-faults`, `make check-layout-faults`,
 `make check-cells-faults`, `make check-views-faults`,
 `make flat-timing-faults`).
 
