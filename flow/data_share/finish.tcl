@@ -236,37 +236,74 @@ puts "finish: $repeaters slew repeaters in all"
 # -----------------------------------------------------------------------------
 
 # The tree stage aims each group clock pin at the top registers' mean by the
-# placement estimate, in steps of one delay buffer. Flat timing of run AU
-# then read the groups' register means +14.6, +16.3, -1.2 and -9.7 ps from
-# the top's at SS. Here, on the extracted routed wires, the cells
-# of each group's delay chain take other buffer sizes, one change at a
-# time, while that brings the group closer to the top registers' mean, down
-# to level(group_tolerance) ps. A size change leaves the wires as they are,
-# so each trial is timed on the routed parasitics.
-proc level_group_insertion {} {
-    set path [file join $::env(BLOCK_DIR_bank_group) bank_group_slow.lib]
+# placement estimate, in steps of one delay buffer. Here, on the extracted
+# routed wires, the cells of each group's delay chain take other buffer
+# sizes, one change at a time, while that lowers the larger of the group's
+# offsets at SS and FF, down to level(group_tolerance) ps. A size change leaves
+# the wires as they are, so each trial is timed on the routed parasitics.
+#
+# At SS the offset takes the group view's latest register path at the pin's
+# slew against the top registers' late mean, and at FF its earliest path
+# against their early mean. Flat timing of layout run AY read the groups'
+# register means 6.4 ps (5.9 to 6.7) before the first and 0.5 ps (0.2 to
+# 1.0) before the second, so each is corrected by that much. Aimed at SS
+# alone (run AY), u_group0's chain of six buffers came out 10.3 ps early at
+# FF.
+set level(group_view_bias) {slow -6.4 fast -0.5}
+
+proc level_view_path {corner type} {
+    set path [file join $::env(BLOCK_DIR_bank_group) bank_group_$corner.lib]
     set channel [open $path]
     set text [read $channel]
     close $channel
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
-        error "finish: no max_clock_tree_path in $path"
+    set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $type]
+    if {![regexp $pattern $text -> template values]} { error "finish: no $type in $path" }
+    set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template]
+    if {![regexp $pattern $text -> index]} { error "finish: no template $template in $path" }
+    list [split $index ,] [split $values ,]
+}
+
+# Linear in the slew, and along the last step beyond the table
+proc level_lookup {table slew} {
+    lassign $table index values
+    set last [expr {[llength $index] - 2}]
+    for {set step 0} {$step < $last && $slew > [lindex $index $step+1]} {incr step} {}
+    set x0 [lindex $index $step]
+    set x1 [lindex $index $step+1]
+    set y0 [lindex $values $step]
+    set y1 [lindex $values $step+1]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc level_top_means {pins} {
+    set late 0.0
+    set early 0.0
+    foreach pin $pins {
+        set late  [expr {$late + [get_property $pin arrival_max_rise]}]
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
     }
-    return $value
+    list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]
 }
 
-proc level_top_mean {pins} {
-    set total 0.0
-    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-    return [expr {$total / [llength $pins]}]
+proc level_group_offsets {index pins} {
+    global level group_views
+    lassign [level_top_means $pins] late early
+    set pin [get_pins u_group$index/clk]
+    set slow [level_lookup [dict get $group_views slow] [get_property $pin slew_max_rise]]
+    set fast [level_lookup [dict get $group_views fast] [get_property $pin slew_min_rise]]
+    list [expr {[get_property $pin arrival_max_rise] + $slow - $late + [dict get $level(group_view_bias) slow]}] \
+         [expr {[get_property $pin arrival_min_rise] + $fast - $early + [dict get $level(group_view_bias) fast]}]
 }
 
-proc level_group_offset {index insertion pins} {
-    expr {[get_property [get_pins u_group$index/clk] arrival_max_rise] + $insertion - [level_top_mean $pins]}
+proc level_group_spread {offsets} {
+    tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]
 }
 
 if {$level(group_balance)} {
     flow_extract $tech(rcx_rules)
-    set insertion [level_group_insertion]
+    set group_views [dict create \
+        slow [level_view_path slow max_clock_tree_path] \
+        fast [level_view_path fast min_clock_tree_path]]
     set register_pins [all_registers -clock [get_clocks clk] -clock_pins]
     set trims {}
     foreach index {0 1 2 3} {
@@ -291,20 +328,21 @@ if {$level(group_balance)} {
             if {$index_of ne ""} { lappend cells $inst }
         }
         foreach inst $cells { $inst setDoNotTouch 0 }
-        set offset [level_group_offset $index $insertion $register_pins]
-        set before $offset
+        set offsets [level_group_offsets $index $register_pins]
+        set before $offsets
         set changed {}
-        while {abs($offset) > $level(group_tolerance)} {
+        while {[level_group_spread $offsets] > $level(group_tolerance)} {
             set best ""
             foreach inst $cells {
                 set original [[$inst getMaster] getName]
                 foreach name $level(group_trim_cells) {
                     if {$name eq $original} continue
                     $inst swapMaster [[ord::get_db] findMaster $name]
-                    set trial [level_group_offset $index $insertion $register_pins]
-                    if {abs($trial) < abs($offset) && ($best eq "" || abs($trial) < abs($best_offset))} {
+                    set trial [level_group_offsets $index $register_pins]
+                    set spread [level_group_spread $trial]
+                    if {$spread < [level_group_spread $offsets] && ($best eq "" || $spread < [level_group_spread $best_offsets])} {
                         set best [list $inst $name]
-                        set best_offset $trial
+                        set best_offsets $trial
                     }
                 }
                 $inst swapMaster [[ord::get_db] findMaster $original]
@@ -313,11 +351,11 @@ if {$level(group_balance)} {
             lassign $best inst name
             $inst swapMaster [[ord::get_db] findMaster $name]
             if {[lsearch -exact $changed $inst] < 0} { lappend changed $inst }
-            set offset $best_offset
+            set offsets $best_offsets
         }
         foreach inst $cells { $inst setDoNotTouch 1 }
-        puts [format "finish: u_group%d from %+.1f to %+.1f ps of the top registers' mean, %d of %d chain cells resized" \
-              $index $before $offset [llength $changed] [llength $cells]]
+        puts [format "finish: u_group%d from %+.1f / %+.1f to %+.1f / %+.1f ps of the top registers' mean at SS / FF, %d of %d chain cells resized" \
+              $index {*}$before {*}$offsets [llength $changed] [llength $cells]]
         set trims [concat $trims $changed]
     }
 
