@@ -18,7 +18,8 @@ same top is then timed through the group's timing views, and the group
 alone, so that the three can be compared. The check fails on a missing
 file, a failed link, a driver short of parasitics or a negative slack
 that the pending list does not name, and ``make flat-timing-faults`` shows
-it failing on a cut SPEF, a group module left out and a 300 ps clock.
+it failing on a cut SPEF, a group module left out, a 300 ps clock and
+group constraints without their macro derates.
 
 2. Run of the first routed top
 ==============================
@@ -188,7 +189,42 @@ SS         489.6   -0.1    +3.5    +5.7    -0.4
 FF         314.1   -10.3   -2.4    -1.9    -7.9
 ========== ======= ======= ======= ======= =======
 
-7. Weaknesses
+7. Run on the top with the trim at both corners
+===============================================
+
+The check was run on layout run BA (commit 2354c3c), in ``func`` and
+``shift``. Two changes to the check came first. The flat session now
+applies the group's SRAM derates as well (10% on ``fakeram_256x64``),
+which the top's constraints, written for the top's own register files,
+had left out, and it fails (``block_derates``) where it finds none. The
+sessions now depend on the hand-off netlists and parasitics of both
+levels, since a first run on run BA had timed the hand-off left from run
+AY. The slacks (ps) are given in the following table.
+
+====== ====== ============ ======= ======= ==========
+Mode   Corner Figure       Flat    Views   Difference
+====== ====== ============ ======= ======= ==========
+func   SS     setup WNS    +3.1    +4.5    -1.4
+func   SS     hold WNS     +16.9   +16.9   0.0
+func   FF     hold WNS     +8.6    +9.8    -1.2
+shift  SS     setup WNS    +825.7
+shift  SS     hold WNS     +24.7
+shift  FF     hold WNS     +8.6
+====== ====== ============ ======= ======= ==========
+
+The groups' register means against the top's in ``func`` are given in the
+following table (ps). All four lie within 7.3 ps at both corners, and
+``group_clocks`` passes at SS and FF, so the item is taken off the pending
+list.
+
+========== ======= ======= ======= ======= =======
+Corner     top     group0  group1  group2  group3
+========== ======= ======= ======= ======= =======
+SS         489.6   +7.3    +3.5    -1.2    -3.7
+FF         314.1   -6.1    -2.4    -3.3    -6.8
+========== ======= ======= ======= ======= =======
+
+8. Weaknesses
 =============
 
 The port budgets count from the mean clock arrival of all registers, which

@@ -80,9 +80,10 @@ AV  data_share   98f1bb1  route        +12.2   0          +8.0   0         0    
 AW  data_share   7e39056  route        +10.6   0          +9.6   0         0     52.0%
 AX  data_share   54fd9f7  route        +10.6   0          +9.6   0         0     52.0%
 AY  data_share   23f97b8  route        +10.6   0          +9.6   0         0     52.0%
+BA  data_share   2354c3c  route        +10.3   0          +9.6   0         0     52.0%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
-For runs AR to AY the overflow is read from the first global route's
+For runs AR to BA the overflow is read from the first global route's
 summary, where every edge over its adjusted capacity still had
 free tracks. A commit marked with * had further changes in the working tree, which the
 layout record describes under the run and which were committed with the
@@ -104,7 +105,9 @@ top's registers (layout record, section 3.15), and was made on the files of
 e43c692 before its setting was split out; run AP is the committed flow with
 that balancing off, and gave run AM's DEF byte for byte. Run AQ is run AM with
 the buffers behind near-limit slews sized up in the finishing step
-(section 3.16), and is the layout that the committed flow builds.
+(section 3.16). Run AY (section 3.18) followed it, and run BA, the
+layout that the committed flow builds, trims the group clock chains at SS
+and FF together (section 3.19). The name AZ was left unused.
 
 Runs F to M and P to R stopped at the flow's gate before detailed routing,
 as their setup slack after global-route repair was under -10 ps, and run S
@@ -207,6 +210,11 @@ S37 data_share   23f97b8  whole run on layout run AY,    PASS: 29 checks pass in
                               -j 14, recorded            them ``electrical``, ``routing`` (7,155
                                                          s) and ``levels``; setup +9.1 ps at SS,
                                                          hold +9.6 ps at FF
+S38 bank_group   05b5fbf  whole run in a fresh clone     PASS: 29 checks pass in 874 s; the
+                              with an empty build        routed DEFs of both levels equal those
+                              folder, ``make signoff``   of S35 and run AY byte for byte; the
+                                                         top's run was stopped at its start,
+                                                         since run BA had replaced run AY
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are
