@@ -151,14 +151,15 @@ KIT_LEFS     := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_
                 $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef
 KIT_CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(BUILD)/bank_group/bank_group.gds: $(BUILD)/bank_group/route.odb
+$(BUILD)/bank_group/bank_group.gds: $(BUILD)/bank_group/route.odb flow/merge_gds.py
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	    $(KIT)/KLayout/asap7.lyt > $(BUILD)/bank_group/stream.lyt
 	GDS_ALLOW_EMPTY='fakeram_.*' QT_QPA_PLATFORM=offscreen klayout -zz \
 	    -rd design_name=bank_group -rd in_def=$(BUILD)/bank_group/route.def \
 	    -rd in_files="$(KIT_CELL_GDS)" -rd seal_file= -rd layer_map= \
-	    -rd tech_file=$(BUILD)/bank_group/stream.lyt -rd out_file=$@ \
+	    -rd tech_file=$(BUILD)/bank_group/stream.lyt -rd out_file=$(BUILD)/bank_group/stream_dated.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/bank_group/logs/stream.log 2>&1
+	python3 flow/merge_gds.py $(BUILD)/bank_group/stream_dated.gds $@ >> $(BUILD)/bank_group/logs/stream.log 2>&1
 
 gds: $(BUILD)/bank_group/bank_group.gds
 

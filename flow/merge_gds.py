@@ -3,11 +3,14 @@
 # Hardened blocks' streams merged into a level's stream
 # =============================================================================
 
-"""Usage: python3 flow/merge_gds.py LEVEL.gds OUT.gds BLOCK.gds ...
+"""Usage: python3 flow/merge_gds.py LEVEL.gds OUT.gds [BLOCK.gds ...]
 
 The level is streamed with each block's cell left empty. Each block's stream
 then replaces that cell, and the standard cells that both hold, so that the
-block stands as instances of one cell with its own layout.
+block stands as instances of one cell with its own layout. The output holds
+no time stamps, so that a stream made again from the same layout has the
+same checksum in the hand-off manifest. Without blocks, the level's stream
+is only written again.
 """
 
 import sys
@@ -16,7 +19,7 @@ import klayout.db as db
 
 
 def main():
-    if len(sys.argv) < 4:
+    if len(sys.argv) < 3:
         raise SystemExit(__doc__)
     level_file, out_file, block_files = sys.argv[1], sys.argv[2], sys.argv[3:]
     layout = db.Layout()
@@ -40,7 +43,9 @@ def main():
     orphans = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
     if orphans:
         raise SystemExit(f"cells outside {top.name}: {' '.join(orphans)}")
-    layout.write(out_file)
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(out_file, save)
 
 
 if __name__ == "__main__":
