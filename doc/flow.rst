@@ -26,10 +26,13 @@ rewrites the third.
 Group             Files                                                          Next block
 ================= ============================================================== ====================
 flow library      ``flow/flow.mk``, ``flow/measures.mk``, ``flow/flat.mk``,      kept
-                  ``flow/lib.tcl``, ``flow/scan.tcl``, ``flow/stages/*.tcl``,
-                  the check, timing and picture scripts of ``flow/``
-technology set-up ``flow/tech/build.tcl``, ``rc_fitted.tcl``, ``correlate.tcl``, kept
-                  ``fit_rc.tcl``, ``rc_check.tcl``
+                  ``flow/cells.mk``, ``flow/lib.tcl``, ``flow/scan.tcl``,
+                  ``flow/stages/*.tcl``, the check, timing, hand-off and
+                  picture scripts of ``flow/``
+technology set-up ``flow/tech/build.tcl`` and ``rc_fitted.tcl``, with the fit    kept
+                  and correlation scripts ``fit_rc.tcl``, ``fit_sweep.tcl``,
+                  ``fit_table.tcl``, ``correlate.tcl``, ``stage_slack.tcl``,
+                  ``margins.tcl``, ``rc_check.tcl`` and ``rc_timing.tcl``
 per-block files   ``flow/LEVEL/setup.tcl``, ``floorplan.tcl``, ``clock.tcl``,    copied and rewritten
                   ``eco.tcl`` and the optional ``nets.tcl``, ``finish.tcl``,
                   ``decap.tcl`` and ``extract.tcl``, with
@@ -48,7 +51,22 @@ platform under ``$FLOW_HOME`` and writes three files to ``build/tech/``.
 libraries and the macro views for synthesis, and ``rc.tcl`` the wire table
 of the estimates before extraction. ``rc.tcl`` is the committed
 ``flow/tech/rc_fitted.tcl`` with the resistance of M8 and M9 added, which
-the platform leaves out.
+the platform leaves out. The committed table is still the one fitted on
+the routed bank group of layout run C against the flow's own extraction.
+The table fitted on both levels against sign-off's parasitics is not in
+the flow yet (section 10).
+
+The same command writes the set-up's hand-off for the blocks that follow
+into ``build/handoff/tech/``: ``cells.txt``, ``corners.txt`` and
+``wires.txt``. These files are written from ``tech.tcl`` and ``rc.tcl`` as
+read back, and Technology Hand-off, sections 1 to 3, gives their content.
+Adding them left ``tech.tcl`` and ``rc.tcl`` unchanged byte for byte
+(commit dbfa60c), so no stage stamp moved.
+
+Both files hold absolute paths. ``tech(rc)`` names ``rc.tcl`` by its full
+path in the build folder, and the first line of ``rc.tcl`` names the
+fitted table by its full path in the checkout. Every stage stamp hashes
+both files, which section 9.5 comes back to.
 
 The ``tech(...)`` settings are kit-wide. Every layout and check script
 reads them through ``flow/lib.tcl`` or by sourcing ``tech.tcl``. They are
@@ -116,8 +134,9 @@ route     ``stages/route.tcl``          ``cts.odb`` at SS and FF, clocks ``globa
                                         propagated
 abstract  ``stages/abstract.tcl``       ``route.odb``, ``abstract.sdc``, ``abstract/LEVEL.lef``,
                                         one corner a session             ``abstract/LEVEL_CORNER.lib``
-views     ``stages/views.tcl``          ``route.odb``, one corner a      ``build/handoff/LEVEL/``, with
-                                        session                          ``LEVEL.v``, ``LEVEL_CORNER.spef``
+views     ``stages/views.tcl``,         ``route.odb``, one corner a      ``build/handoff/LEVEL/``
+          ``flow/netlist.tcl``,         session, the level's abstract,   (section 3.3)
+          ``flow/handoff.py``           Liberty views and constraints
 stream    platform's ``def2stream.py``, ``route.def``, the cells'        ``LEVEL.gds``
           ``flow/merge_gds.py``         layouts
 ========= ============================= ================================ ==================================
@@ -166,8 +185,10 @@ The group's views are written from ``abstract.sdc``, which is
 count into every arc of the timing model. The LEF is written at the slow
 corner. The top is streamed with the group's cell left empty, and
 ``flow/merge_gds.py`` then fills that cell from the group's stream. The
-SRAM and the register file have no layout and stay empty cells in both
-streams.
+group's own stream passes through the same script with no block. The
+script writes both streams without time stamps (commit af6f544), so a
+stream made again from the same layout keeps its checksum. The SRAM and
+the register file have no layout and stay empty cells in both streams.
 
 3.2 Content stamps
 ------------------
@@ -205,9 +226,38 @@ group layout that changes its slow view synthesizes the top again.
 stamp.
 
 The streams, the top's views, the hand-off views and the bump list follow
-dates, not stamps. ``make fit-rc`` rewrites ``flow/tech/rc_fitted.tcl`` in
-the source tree, which changes the set-up and with it every stage of both
-levels.
+dates, not stamps. Flat timing's sessions depend on the hand-off netlists
+and parasitics of both levels (commit 91f3d5d), whose rules follow the
+routed databases. ``make fit-rc`` copies its table over
+``flow/tech/rc_fitted.tcl`` in the source tree, which changes the set-up
+and with it every stage of both levels.
+
+3.3 Hand-off views
+------------------
+
+``make views`` writes each level's hand-off into ``build/handoff/LEVEL/``.
+Integration Notes, section 6, gives the files. The routed netlist without
+physical cells (``LEVEL_logic.v``) is written by ``flow/netlist.tcl``,
+which leaves out every master without a signal pin. ``flow/handoff.py``
+copies the LEF, Liberty and SDC files with a first line that names the
+make target and script, in place of the layout tool's header, and writes
+``manifest.toml``. The manifest gives the size and SHA-256 checksum of
+every file, the layout run, the sign-off run, the commit and whether the
+working tree was dirty, and the route stage's content stamp.
+
+``make views-update`` writes both manifests first and then copies the
+LEF, Liberty, SDC and manifest of each level into ``views/LEVEL/`` for
+committing (commit 50734ef). A second copy made before the first manifest
+would find the first copy as a dirty tree. Run names are given as
+``LAYOUT_RUN_LEVEL`` and ``SIGNOFF_RUN_LEVEL``. A name left out is taken
+from the committed manifest while the route stamp is unchanged, and is
+otherwise ``unnamed``. A rebuild that changes no file keeps the commit of
+the manifest before it.
+
+The views committed now are those of the group's layout run AG (sign-off
+run S35) and of the top's layout run BA, committed at commit a08a910. The
+top's manifest names no sign-off run, since the whole run on run BA is not
+yet recorded.
 
 4. Make Targets
 ===============
@@ -225,27 +275,42 @@ Target                     Rebuilds or runs
                            (``floorplan``, ``place``, ``cts`` or ``route``)
 ``floorplan``, ``place``,  that stage of both levels
 ``cts``
-``tech``, ``synth``        the set-up, both netlists
+``tech``                   the set-up, and its hand-off in ``build/handoff/tech/``
+``synth``                  both netlists
 ``abstract``               the group's LEF and Liberty views from ``ABSTRACT_STAGE``
                            (``route`` unless set)
 ``gds``                    both streams
 ``bumps``                  ``signoff/data_share.bumps.toml``, a committed file, from the
                            top's floorplan
-``views``, ``views-LEVEL`` ``build/handoff/LEVEL/``, with the stream, LEF, Liberty and
-                           SPEF at three corners, routed netlist and SDC of both modes
+``views``, ``views-LEVEL`` ``build/handoff/LEVEL/`` with its manifest (section 3.3)
+``views-update``,          the views of both levels, then their LEF, Liberty, SDC and
+``views-update-LEVEL``     manifest copied to ``views/LEVEL/``
 ``pictures``               ``place.png`` and ``route.png`` of each level, and
                            ``runs/pictures/LEVEL_STAGE.png`` for a record
 ``check-floorplan``        the placed databases of both levels, then the check
 ``check-route``,           the ``CHECK_STAGE`` database (``route`` unless set), then the
-``check-route-LEVEL``      check
+``check-route-LEVEL``      check, with ``CHECK_SDC`` and ``CHECK_LOG`` to override the
+                           constraints and the log
+``check-route-faults``     the group's check on constraints that name a missing port
 ``check-layout``,          the check alone, on ``CHECK_STAGE`` or ``LAYOUT_DIR_LEVEL``
 ``check-layout-LEVEL``
 ``check-layout-faults``    faulty copies of the routed group and the placed top
-``flat-timing``            flat timing from the hand-off views (``FLAT_MODE``,
-                           ``FLAT_SET``), and ``flat-trial-inputs`` copies a trial set
+``check-cells``,           the cell lists of ``cells.txt`` held on the hand-off netlist
+``check-cells-LEVEL``      (``CELLS_STAGE`` reads a stage's netlist), no stage rebuilt
+``check-cells-faults``     three faulty copies of the group's netlist
+``check-views``            each hand-off against its own and the committed manifest,
+                           and the committed views against theirs
+``check-views-faults``     copies of the group's hand-off with a file removed and a
+                           file changed
+``flat-timing``            the hand-off netlists and parasitics of both levels where
+                           out of date, then flat timing (``FLAT_MODE``, ``FLAT_SET``),
+                           and ``flat-trial-inputs`` copies a trial set
 ``flat-timing-faults``     the flat timing sessions on faulty inputs
-``correlate-LEVEL``        the wire correlation on the routed database that is there
-``fit-rc``                 the wire fit on the routed group, into ``flow/tech/rc_fitted.tcl``
+``correlate-LEVEL``        each stage's database timed with the table, the routed
+                           database against sign-off's SPEF and the flow's extraction,
+                           and the stage margins, on what is in the build folder
+``fit-rc``                 the wire fit on both levels' routed databases against
+                           sign-off's SPEF, copied over ``flow/tech/rc_fitted.tcl``
 ``slew-compare-LEVEL``     the flow's slews against a sign-off run's SPEF (``SLEW_SPEF``)
 ``ir-probe``               the top's route stage where out of date, then the drop of each
                            grid variant
@@ -253,13 +318,25 @@ Target                     Rebuilds or runs
                            netlist of each level
 ``equiv-mutants``          the proofs of the surviving mutants and their controls
 ``ci``                     ``scripts/ci.sh`` (section 7)
-``signoff``                route, streams, views and bumps, the sign-off command on both
-                           levels, then the project's own checks
+``signoff``                route, streams, group views, hand-off views and bumps, the
+                           sign-off command on both levels, then the project's own checks
 ========================== ==================================================================
 
-The Makefile also declares ``lock``, ``rtl-lint``, ``signoff-early`` and
-``clean-level``, but no rule defines them, and ``make`` does nothing for
-them. CI calls the sign-off command's lock and early checks directly.
+``make signoff`` runs every one of its steps and lists those that failed
+in ``build/signoff_failed.txt``, then fails at the end if any did (commit
+57989d5). Its prerequisites are still built first, so a failure in
+routing, streaming or writing the views stops it before any check. The
+targets ``lock``, ``rtl-lint``, ``signoff-early`` and ``clean-level``,
+which had no rule, were dropped at the same commit. CI calls the sign-off
+command's lock and early checks directly.
+
+``correlate-LEVEL`` and ``fit-rc`` name no routed database and no
+sign-off output as a prerequisite. They read whatever stands in
+``build/LEVEL/`` and ``build/signoff/LEVEL/``. The SPEF must name the
+level and leave no more than 0.5% of the drivers bare, but nothing checks
+that it was extracted from the layout read beside it. Run after a new
+layout and before its sign-off run, they can pair the new layout with the
+previous layout's parasitics. This was read from the scripts and not run.
 
 5. Per-block Files
 ==================
@@ -346,7 +423,8 @@ Top file          Settings
 ``eco.tcl``       ``eco_setup_margin``, ``slew_margin``
 ``finish.tcl``    ``notch_pin_gap``, ``slew_limit``, ``slew_sizing``, ``cut_resistance``,
                   ``repeater_span``, ``repeater_cell``, ``slew_rounds``,
-                  ``group_balance``, ``group_trim_cells``, ``group_tolerance``
+                  ``group_balance``, ``group_trim_cells``, ``group_tolerance``, and
+                  ``group_view_bias``, which the file sets itself
 ``decap.tcl``     ``decap_cells``, ``decap_cell_gap``, ``decap_macro_gap``
 ================= =======================================================================
 
@@ -359,6 +437,9 @@ following files as well as its own:
 * ``flow/flow.mk``, which names both levels, the group's RTL and view
   folder, the macro LEFs of the streams and each level's stream rule
 * ``flow/flat.mk``, which names the group and its four instances
+* ``flow/cells.mk``, whose rules and faults name both levels
+* the Makefile's ``check-route-faults``, written on the group's
+  constraints
 * ``flow/check_floorplan.tcl``, whose targets (chains, top layer,
   starting utilization) and pin sides are written by level name
 * ``flow/check_layout.tcl``, whose limits are written by level name,
@@ -414,8 +495,9 @@ scan enable tree     extracted routed wires,   slew and capacitance in two round
 slew repeaters       the open extractor's SPEF loads over 90% of 320 ps in up to three rounds, by a
                      of the routed DEF         repeater on nets over 100 um, a larger buffer, or a
                                                buffer after the driver
-group clock trim     extracted routed wires    resizes each group's delay chain towards the top
-                                               registers' mean at SS, to within 3 ps
+group clock trim     extracted routed wires,   resizes each group's delay chain while that lowers
+                     the group's slow and fast the larger of its offsets from the top registers'
+                     views                     mean at SS and at FF, to within 3 ps where it can
 decap                the finished layout       decap cells in free runs of sites 1.08 um from cells
 (``decap.tcl``)                                and 10.8 um from macros
 ==================== ========================= ====================================================
@@ -427,6 +509,14 @@ last, because the routed repair took decap cells placed before it for
 fill, and its rounds then failed (runs AR to AT). The timing rounds rest
 on the flow's own extraction, and only the slew step reads the open
 extractor that sign-off uses.
+
+The trim takes each group's latest register path from the slow view and
+its earliest from the fast view, both at the slew at the group's clock
+pin, and sets them against the top registers' late and early means. Each
+offset is corrected by what flat timing of layout run AY read beyond the
+estimate, 6.4 ps at SS and 0.5 ps at FF (``level(group_view_bias)``).
+These corrections are constants of one layout, and a new group layout or
+new views call for a new measurement (Layout Runs, section 3.19).
 
 6.3 A next block's files
 ------------------------
@@ -461,29 +551,39 @@ The project's own checks are given in the following table, with the
 place where each runs and the target that shows it failing on a faulty
 input. ``make ci`` runs ``scripts/ci.sh`` on every landing, and signoff
 stands for ``make signoff``, which runs them after the sign-off command
-on both levels.
+on both levels. Of the fault targets, CI runs ``check-layout-faults``,
+``verif-faults`` and ``verif-copy-faults``, and the others are run by
+hand.
 
 ================== =========================== =========== =================================================
 Check              Target                      Runs in     Seen to fail on a faulty input
 ================== =========================== =========== =================================================
 floorplan and scan ``check-floorplan``         CI, signoff by itself, on copies of the group's placed DEF
                                                            with a macro rotated and with a pin moved north
-end-of-flow        ``check-route-LEVEL``       CI, signoff no target, by hand on run I's global route
-                                                           without the group's views (layout record,
-                                                           section 3.7)
+end-of-flow        ``check-route-LEVEL``       CI, signoff ``check-route-faults``, on the group's
+                                                           constraints with an input delay on a port that
+                                                           the group does not have (commit 57989d5)
 layout measures    ``check-layout-LEVEL``      CI, signoff ``check-layout-faults`` (CI), on SLVT share, a
                                                            small core, a narrow corridor and a wide channel
+cell lists         ``check-cells-LEVEL``       signoff     ``check-cells-faults``, on copies of the group's
+                                                           netlist with an xp33 inverter, an SLVT clock
+                                                           buffer and SLVT at 36.0%
+hand-off views     ``check-views``             signoff     ``check-views-faults``, on copies of the group's
+                                                           hand-off with one file removed and one changed
+committed views    the sign-off command's      signoff     none
+                   ``rebuilt`` check
 equivalence        ``equiv-LEVEL``             CI, signoff ``verif-faults`` (a gate of another function),
                                                            ``verif-copy-faults`` (a gate copy with a foreign
                                                            enable)
 scan shift         ``scan-sim``                CI, signoff ``verif-faults`` (chain links swapped, a scan
                                                            input tied)
 four-state reset   ``reset-sim``               CI, signoff ``verif-faults`` (a control flop without reset)
-flat timing        ``flat-timing``, also       signoff     ``flat-timing-faults``, by hand, on a cut SPEF, a
-                   ``FLAT_MODE=shift``                     group module left out, a 300 ps clock and a group
-                                                           25 ps late
-wire correlation   ``correlate-LEVEL``         signoff     no target, three inputs by hand (correlation
-                                                           record, section 7)
+flat timing        ``flat-timing``, also       signoff     ``flat-timing-faults``, on a cut SPEF, a group
+                   ``FLAT_MODE=shift``                     module left out, a 300 ps clock, group
+                                                           constraints without their macro derates and a
+                                                           group 25 ps late
+wire correlation   ``correlate-LEVEL``         signoff     no target, six inputs by hand (Wire Correlation
+                                                           and Margins, section 9)
 slew comparison    ``slew-compare-data_share`` signoff     none, since it reports and judges nothing
 mutant proofs      ``equiv-mutants``           by hand     ``equiv-mutant-fault`` (mutant 20 and mutant 101
                                                            inverted)
@@ -497,14 +597,27 @@ connected, every net routed, no router marker, no constraint name that
 matches nothing, and no negative slack at SS (setup) or FF (hold) that
 ``signoff/pending`` does not list as ``LEVEL:slack``. CI passes a failing
 step as listed where ``signoff/pending`` holds a row under the step's
-name.
+name. The pending list holds no row since layout run BA. Its fault target
+covers the constraint names alone, and the other measures of the check
+have none.
 
-Flat timing excuses negative slack under the ``flat_timing`` row, but its
-summary judges the group clock means without reading that list. ``make
-flat-timing`` in ``func`` therefore exits 1 on layout run AY while
-``u_group0`` lies 10.3 ps early at FF, and ``make signoff`` stops at that
-line, before the shift-mode flat timing and the slew comparison. This was
-read from the scripts and not run.
+Flat timing reads the hand-off netlists and parasitics of both levels and
+the group's SRAM derates from the group's constraints of the same mode,
+which the top's constraints leave out (commit 116e080). The session fails
+(``block_derates``) where it finds none. Its summary still judges the group
+clock means without reading the pending list. On layout run BA the
+``group_clocks`` check passes at SS and FF, with every group within
+7.3 ps of the top registers' mean (Flat Timing Record, section 7).
+
+The cell-list check holds each hand-off netlist to ``cells.txt``, as
+Technology Hand-off, section 5, describes. It names no netlist as a
+prerequisite, so it never starts a stage, and a missing netlist fails.
+The views check and the sign-off command's ``rebuilt`` check need the
+hand-off, which CI does not build, so both run in ``make signoff`` alone.
+No run record yet gives the output of ``check-views``,
+``check-route-faults`` or ``check-views-faults``, and the cell-list
+check's recorded results are on the hand-off of layout run AY
+(Technology Hand-off, section 6), not of run BA.
 
 The sign-off command's own lock, design, coverage, bench and mutant checks
 and its early checks on the placed layouts run in CI as well. Its whole
@@ -519,7 +632,8 @@ Tools, sections 1 and 2, gives the version of each tool and the step that
 each runs. The layout scripts keep to OpenROAD's commands. OpenROAD
 itself draws the pictures, runs the floorplan check and makes the open
 extraction of the top's slew step. OpenSTA runs flat timing, and KLayout
-writes the streams.
+writes the streams. Python runs the stream merge, the hand-off manifest,
+the views check and the cell-list check.
 
 Where the layout tool's own commands serve a step, they stand in the
 hooks file of ``tools/``, behind the procedures in the following table,
@@ -634,28 +748,85 @@ The traps of the checks are listed below.
   macro master without a timing view fails (run I).
 * A second reading of the SDC in one session keeps the port delays of
   the first beside it, which lowered an extracted WNS from 21.6 to 15.6 ps
-  in the correlation. The correlation reads it once, and the cts stage
-  still reads it twice (correlation record, section 6).
+  in the first correlation (Wire Correlation and Margins, section 6, as
+  it stood before commit 198bdee). The correlation reads it once, and the
+  cts stage still reads it twice.
+
+9.5 Set-up, hand-off and flat timing
+------------------------------------
+
+The traps of the set-up, the hand-off and flat timing are listed below.
+
+* ``build/tech/tech.tcl`` and ``rc.tcl`` hold absolute paths of the
+  build folder and the checkout (section 2), and every stage stamp hashes
+  both. A build folder used from a checkout in another folder therefore
+  keeps its stages only until the set-up is built again, and then every
+  stage's content stamp changes and every stage runs again. This was seen
+  when the checkout of layout run BA built its set-up again after
+  ``flow/tech/build.tcl`` changed.
+* ``make flat-timing`` timed whatever hand-off stood in the build folder,
+  since its sessions named the hand-off files without depending on them.
+  A first flat run on layout run BA timed run AY's hand-off. The sessions
+  now depend on the hand-off rules, which follow the routed databases
+  (commit 91f3d5d).
+* The flat session applied the top's register file derates alone, so the
+  groups' ``fakeram_256x64`` were timed flat without the 10% that the
+  group's own runs give them. It now takes the group's macro derates and
+  fails without them (commit 116e080).
+* The streams carried the dates of their library and cell records, so two
+  streams of the group's unchanged layout differed and the manifest's
+  stream checksums could not be reproduced. Both streams are written
+  without time stamps since commit af6f544.
 
 10. Open Points
 ===============
 
 The following points of the flow are open.
 
+* The committed flow still builds with the wire table fitted on the
+  group of layout run C against the flow's extraction. The table fitted
+  on both levels against sign-off's parasitics (Wire Correlation and
+  Margins, section 3) is not committed, since it changes ``rc.tcl`` and
+  with it synthesis and every layout stage of both levels. It is to be
+  taken in with that rebuild, after which the fit and both correlations
+  are to be run again (Wire Correlation and Margins, section 7).
+* The stage margins measured against sign-off runs S35 and S37
+  (Wire Correlation and Margins, section 6.4) are proposals. No stage
+  uses them, and the flow keeps the settings of section 5.2.
+* Many numbers in the flow scripts still have no written reason. In the
+  group's files they are the core margin, macro halo, pin channel,
+  minimum strip, placement density, setup margin, layer adjustment and
+  slack floor of ``setup.tcl``, the cluster size, maximum skew and
+  clustering buffer of ``clock.tcl``, the setup margin of 10 ps and hold
+  margin of 5 ps of ``eco.tcl``, and the tap distance, tracks and grid of
+  ``floorplan.tcl``. At the top they are about 20 settings of
+  ``setup.tcl`` and values in ``eco.tcl``, ``finish.tcl``, ``clock.tcl``
+  and ``floorplan.tcl``, and in the set-up they are values in
+  ``build.tcl``, ``correlate.tcl`` and ``fit_rc.tcl``, besides
+  ``flow/lib.tcl``. Every layout stage hashes the scripts that it reads,
+  so a comment alone lays a level out again. The reasons are to be
+  written with the next rebuild of both levels.
+* ``flow/data_share/ir_probe.tcl`` solves the grid with VDD at 0.7 V and
+  gives each drop as a share of 0.7 V, while the SS corner runs at
+  0.63 V. The same drop in mV is about 11% larger as a share of the SS
+  supply.
+* The whole sign-off runs of both levels at the commit of layout run BA
+  are not yet recorded. The top's last recorded whole run is S37, on run
+  AY, and the top's committed manifest names no sign-off run.
 * The bank group has no scripted stage on the routed database that fixes
   the last violations (section 6.1).
 * The top's timing rounds on the routed layout rest on the flow's
   extraction, and only its slew step reads the open extractor.
-* The group clock trim aims at SS alone, and ``u_group0`` lies 10.3 ps
-  early at FF on run AY, as the pending list gives.
-* The end-of-flow check and the wire correlation have no target that
-  shows them failing on a faulty input.
-* ``make signoff`` stops at flat timing while the pending row stands
-  (section 7).
+* The group clock trim's corrections of 6.4 ps at SS and 0.5 ps at FF
+  were measured by flat timing of run AY and are constants in the
+  finishing script (section 6.2).
+* The wire correlation has no target that shows it failing on a faulty
+  input, and the end-of-flow check's fault target covers constraint names
+  alone (section 7).
+* ``correlate-LEVEL`` and ``fit-rc`` read whatever layout and sign-off
+  output stand in the build folder (section 4).
 * The flow library still names this block in the files of section 5.3,
   and the floorplans carry kit values.
-* ``lock``, ``rtl-lint``, ``signoff-early`` and ``clean-level`` have no
-  rule.
 * The first global route of every top run with the group clock chains
   reports about 5,200 overflowing edges beside ``u_group0``, all with
-  free tracks. The cause was not found (layout record, section 4).
+  free tracks. The cause was not found (Layout Runs, section 4).
