@@ -809,9 +809,11 @@ The following points of the flow are open.
 * ``flow/data_share/ir_probe.tcl`` solves the grid with VDD at 0.7 V and
   gives each drop as a share of 0.7 V, while the SS corner runs at
   0.63 V. The same drop in mV is about 11% larger as a share of the SS
-  supply.
-* The whole sign-off runs of both levels at the commit of layout run BA
-  are not yet recorded. The top's last recorded whole run is S37, on run
+  supply. Sign-off's figures take the same base (15.3 mV read as 2.19% in
+  run S32, Top Level: Sign-off Runs, section 5), and the plan does not
+  say which supply the 2.4% share is taken against.
+* The whole sign-off runs of both levels made with layout run BA are not
+  yet recorded. The top's last recorded whole run is S37, on run
   AY, and the top's committed manifest names no sign-off run.
 * The bank group has no scripted stage on the routed database that fixes
   the last violations (section 6.1).
