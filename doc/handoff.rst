@@ -15,26 +15,34 @@ through this flow on ASAP7, at 900 ps in two levels. The blocks that
 follow keep its flow library and technology set-up and write their own
 per-block files (Flow, section 1). This note lists what they inherit,
 the figures behind it with the run that gave each, the limits of each
-result and what is still open. Sections whose content is still being
-produced say so.
+result and what is still open.
 
 The items that a next block inherits are given in the following table.
 Layout runs are named by their letters and runs of the sign-off command
 by S or M and a number, as in the run table.
 
-=================== =================================== ===================================
+=================== =================================== =========================================
 Item                Where                               Made from
-=================== =================================== ===================================
+=================== =================================== =========================================
 technology set-up   ``flow/tech/build.tcl``, written to the installed ASAP7 platform
                     ``build/tech/``
-cell lists          ``tech(...)`` lists of ``tech.tcl`` the platform's libraries, by name
-wire table          ``flow/tech/rc_fitted.tcl``         routed bank group, layout run C
-stage margins       correlation record, section 5       layout run C, sign-off run S4
-correlation results correlation record, section 4       layout run C (group), runs AC, AE
-                                                        and AQ (top)
-views               ``build/handoff/LEVEL/``            layout run T (group, built again as
-                                                        AG) and layout run AY (top)
-=================== =================================== ===================================
+cell lists, corners ``build/handoff/tech/``, written by ``tech.tcl`` and ``rc.tcl`` as written
+and wires           ``make tech``
+wire table in the   ``flow/tech/rc_fitted.tcl``         routed bank group of layout run C,
+flow                                                    against the flow's extraction
+wire table fitted   written by ``make fit-rc``, not     the group's layout of S35 (run AG) and
+on both levels      committed                           layout run AY, against sign-off's SPEF
+                                                        of S35 and S37
+stage margins       Wire Correlation and Margins,       the same layouts, against sign-off's
+                    section 6, proposed only            slacks of S35 and S37
+views               ``views/LEVEL/`` and                layout run AG (S35) for the group,
+                    ``build/handoff/LEVEL/``            layout run BA for the top
+=================== =================================== =========================================
+
+The whole sign-off runs of both levels made with layout run BA are not
+yet recorded. Figures that rest on a whole run are therefore those of
+S35 for the group and of S37, on layout run AY, for the top, and each
+figure below names its run.
 
 2. Technology Set-up and Cell Lists
 ===================================
@@ -44,192 +52,298 @@ The set-up reads the installed ASAP7 platform and writes ``tech.tcl``,
 uses the 7.5-track LVT and SLVT cells (LEF release 220121a) with their
 NLDM libraries at SS, FF and TT, and the platform's ``fakeram_256x64``
 and ``fakeregfile_128x64`` macros. The cell lists that it derives are
-given in the following table.
+given in the following table, with the sizes that ``make tech`` writes
+from the installed kit (Technology Hand-off, section 2).
 
-=================== ================================================ =======================
-List                Content                                          Limit
-=================== ================================================ =======================
-barred in layout    every xp33 cell, ``DFFHQx4`` and ``DFFLQx4``     found by name at set-up
-barred in synthesis the layout list with the scan flops and clock    found by name at set-up
+=================== ================================================ ===== =======================
+List                Content                                          Size  Limit
+=================== ================================================ ===== =======================
+barred in layout    every xp33 cell, ``DFFHQx4`` and ``DFFLQx4``     62    none placed
+barred in synthesis the layout list with the scan flops and clock    64    none placed
                     gates
-SLVT                every SLVT cell, free in setup repair only       35% of instances
-clock cells         LVT ``BUFx*``, ``INVx*`` and ``CKINVDCx*``, xp33 LVT only
+SLVT                every SLVT cell, free in setup repair only       202   35% of instances
+clock cells         LVT ``BUFx*``, ``INVx*`` and ``CKINVDCx*``, xp33 31    LVT only
                     aside, root ``BUFx16f``
-fill                ``FILLER`` and ``FILLERxp5`` in LVT and SLVT     no decap
-barred at the top   ``ICGx*DC``, added in the top's ``setup.tcl``    per block
-=================== ================================================ =======================
+fill                ``FILLER`` and ``FILLERxp5`` in LVT and SLVT     4     no decap
+barred at the top   ``ICGx*DC``, added in the top's ``setup.tcl``          per block
+=================== ================================================ ===== =======================
 
 The lists are found from the library names each time the set-up runs,
 and the set-up stops when it finds fewer than 20 xp33 cells, which would
-mean that the names have changed. No count of each list was recorded.
+mean that the names have changed. The clock cells are 12 buffers and 19
+inverters.
 
-The cell-list hand-off files are not yet written.
+``make tech`` also writes the set-up's hand-off into
+``build/handoff/tech/``. ``cells.txt`` holds the lists above, the xp33
+cells by function, the physical-only cells and the cells placed by role.
+``corners.txt`` gives each corner's conditions and libraries, and
+``wires.txt`` the per-layer resistance and capacitance of ``rc.tcl``,
+which is the table in the flow (section 3). Each file's first line names
+the generator and the kit with its release tags. The files are derived
+and not committed.
+
+``make check-cells`` holds each level's hand-off netlist to ``cells.txt``
+(Technology Hand-off, section 5). Its results on the top's hand-off of
+layout run AY and on the group's of the same build, whose figures match
+run AG's, are given in the following table (Technology Hand-off, section
+6). The check has not been recorded on the top's hand-off of run BA.
+
+============== =============== ====== =========== ================= ====
+Level          Standard cells  SLVT   SLVT share  Clock-tree cells  xp33
+============== =============== ====== =========== ================= ====
+``bank_group`` 41,898          6,413  15.306%     390, all LVT      0
+``data_share`` 118,515         27,020 22.799%     1,936, all LVT    0
+============== =============== ====== =========== ================= ====
+
+``make check-cells-faults`` fails each of three faulty copies of the
+group's netlist on its own measure alone: an xp33 inverter, an SLVT
+clock-tree buffer and an SLVT share of 36.002%.
 
 3. Wire Table and Correlation
 =============================
 
-The wire table of the estimates before extraction is fitted to the flow's
-extraction on the routed bank group of layout run C. It was fitted on the
-7,129 data nets of the 2,000 worst setup paths and on 379 clock nets
-(correlation record, section 3). The requirement is that estimated delay
-on the 2,000 worst setup endpoints averages within 5% of extracted delay.
-The mean errors of the estimates that the tree and global-route stages
-use are given in the following table.
+The estimates before extraction take their resistance and capacitance per
+um from the wire table. The requirement is that estimated delay on the
+2,000 worst setup endpoints averages within 5% of extracted delay, at
+both levels.
 
-============== === ======== ========= ============ ===============
-Level          Run Table    Placement Global route Endpoints
-============== === ======== ========= ============ ===============
-``bank_group`` C   platform +0.42%    +2.15%       2,000 of 12,512
-``bank_group`` C   fitted   -0.00%    +0.00%       the fit's own
-``data_share`` AC  fitted   +1.14%    -0.48%       2,000 of 46,540
-``data_share`` AQ  fitted   -0.35%    -0.57%       2,000 of 46,540
-============== === ======== ========= ============ ===============
+Two tables stand. The flow builds with the previous table, fitted on the
+routed bank group of layout run C against the flow's own extraction. A
+new table was fitted on both levels against the SPEF that sign-off
+extracted, on the group's layout of S35 (layout run AG) and the top's
+layout run AY (S37). Endpoints with an odd CRC-32 of their name were held
+out of the fit and judged alone (Wire Correlation and Margins, section
+2). The new table is not in the committed flow. It changes ``rc.tcl``,
+which synthesis and every layout stage hash, so it is to be taken in with
+a rebuild of both levels, after which the fit and the correlation of both
+levels are to be run again (Wire Correlation and Margins, section 7).
+Every layout and figure of this note was made with the previous table.
+
+The mean delay errors of the views before routing on the held-out
+endpoints, against sign-off's SPEF, are given in the following table.
+
+============== ========= ======== ========= ========== ============
+Level          Held out  Table    Placement Clock tree Global route
+============== ========= ======== ========= ========== ============
+``bank_group`` 1,023     previous +0.01%    +0.02%     +0.38%
+``bank_group`` 1,023     new      -1.34%    -1.32%     -0.50%
+``data_share`` 1,004     previous +1.43%    +1.58%     +1.17%
+``data_share`` 1,004     new      +0.55%    +0.70%     +0.46%
+============== ========= ======== ========= ========== ============
+
+Both tables meet the requirement at both levels. A table fitted on the
+group's half alone read the top's 2,000 endpoints within +1.82%, so a
+fit on one level carries to the other. The flow's own extraction reads
+delay 1.45% (group) and 1.16% (top) above sign-off's on the 2,000
+endpoints, and never more than 5.6% off on one path. It puts 7% more
+wire load on data nets and 10% to 15% more on clock nets (Wire
+Correlation and Margins, section 4).
 
 The results have these limits:
 
-* The fit was judged on the endpoints that it was made on, so the
-  group's means after the fit are 0 by construction.
-* M1 and M7 carry no global route in the group and were not fitted. M7
-  keeps the platform's capacitance, although the top's long nets run
-  on it.
-* The fit has not been made again on the top. The top's correlation was
-  last run on layout run AQ, not on the committed run AY.
-* Hold, the fast corner and the shift mode are not correlated.
-* The correlation compares the estimates with the flow's own
-  extraction. The open extractor that sign-off uses reads the slews of
-  long M7 nets up to 1.51 times those of the flow's extraction (layout
-  record, section 3.17), and the table does not cover that difference.
-
-A new fit judged on endpoints held out of it is not yet written.
+* The previous table was fitted on the group's own endpoints, so its
+  group means near 0 are partly by construction. The new table reads the
+  group's placement estimate at -1.34% (3.10% absolute) against +0.01%
+  (2.83%).
+* The new table's resistance factors were found on fitted paths, which
+  can share nets with held-out paths.
+* Clock nets read 16% to 17% heavy at global route with the new table.
+  The estimates have one signal and one clock class, so no table value
+  corrects that, and clock latency before routing is pessimistic.
+* Only setup at SS and hold at FF of the functional mode are correlated.
+* Although the flow's extraction is slow on average, sign-off reads the
+  slews of long M7 nets up to 1.51 times those of the flow's extraction
+  (Layout Runs, section 3.17).
+* Sign-off's SPEF gives 24 of the top's ``req_data`` input nets no
+  parasitics.
 
 4. Stage Margins
 ================
 
-Each stage's setup margin was derived from the slack shift between that
-stage and sign-off on the bank group (layout run C against sign-off run
-S4, correlation record, section 5). A margin is the larger of the shift
-at the worst slack and the 95th percentile of the shifts by endpoint,
-rounded up to 5 ps. The derived margins and the settings that the flow
-uses now are given in the following table.
+Each stage's own database of the two layouts was timed as the stage
+timed itself at its end, but with the new table. Its slack was set
+against sign-off's own slack at the same endpoint over sign-off's 2,000
+worst endpoints, setup at SS and hold at FF, so that a positive shift is
+optimism. The margin of a stage is the larger of the shift at the worst
+slack and the 95th percentile of the shifts by endpoint, rounded up to
+5 ps, and 0 where both are negative. The setup shifts are given in the
+following table (Wire Correlation and Margins, section 6.1), against S35
+for the group and S37 for the top.
 
-============ ============ ========= ====== =================================
-Stage        Shift at WNS p95 shift Margin Flow setting now
-============ ============ ========= ====== =================================
-placement    +40.6 ps     +32.0 ps  45 ps  ``level(setup_margin)``, 10 ps
-clock tree   -16.6 ps     +9.4 ps   10 ps  ``level(setup_margin)``, 10 ps
-global route -2.9 ps      +6.5 ps   10 ps  group ``eco.tcl`` 10 ps, top
-                                           ``level(eco_setup_margin)`` 20 ps
-routed       +3.3 ps      +3.6 ps   5 ps   top ``finish.tcl`` 2 ps, none in
-                                           the group
-============ ============ ========= ====== =================================
+============= ========= ========= ========= ========= ========= =========
+Stage         Level     WNS ps    Shift at  p95,      p95,      Margin,
+                                  WNS ps    register  port      reg/port
+============= ========= ========= ========= ========= ========= =========
+placement     group     +61.1     +42.5     +65.8     +103.5    70 / 105
+clock tree    group     +2.1      -16.5     +25.0     +31.2     30 / 35
+global route  group     +18.6     +0.1      +20.8     +17.1     25 / 20
+route         group     +20.2     +1.7      -4.6      +3.2      0 / 5
+placement     top       +55.1     +46.0     +144.5    +288.4    145 / 290
+clock tree    top       +6.3      -2.8      +75.7     +88.2     80 / 90
+global route  top       +4.3      -4.8      +35.6     +5.7      40 / 10
+route         top       +10.6     +1.5      -1.3      +6.3      0 / 10
+============= ========= ========= ========= ========= ========= =========
 
-The margins were derived on one block, from stages that ran with the
-platform's wire values, for setup at SS alone. The placement margin is
-the largest because the place stage times with ideal clocks, and the
-flow keeps 10 ps there. The correlation record gives the group's repair
-on global routes as 0 ps, but its ``eco.tcl`` has kept 10 ps since
-commit e0fcd85.
+The margins proposed for each stage, with the settings that the flow uses
+today, are given in the following table (Wire Correlation and Margins,
+section 6.4). Each is the larger of the register and port margins, except
+at placement, where port paths are left out. Their budgets count from the
+ideal clock edge before the tree and from the mean clock arrival after
+it, which no setup margin can carry.
 
-Measured stage margins are not yet written.
+============================ ========== ========== ========================================
+Stage and check              Group ps   Top ps     Setting today
+============================ ========== ========== ========================================
+synthesis, setup             0          0          none
+placement, setup             70         145        ``level(setup_margin)`` 10, both levels
+clock tree, setup            35         90         ``level(setup_margin)`` 10, both levels
+clock tree, hold             5          25         ``level(hold_margin)`` 6 group, 10 top
+global route, setup          25         40         ``eco.tcl`` 10 group,
+                                                   ``level(eco_setup_margin)`` 20 top
+global route, hold           5          10         ``eco.tcl`` 5, both levels
+detailed route, setup        5          10         top ``finish.tcl`` 2, group none
+detailed route, hold         5          5          top ``finish.tcl`` 2, group none
+slew, last routed step       none       10%        ``level(slew_sizing)`` 0.9, top
+slew, global route           0%         0%         ``level(slew_margin)`` 0, top
+============================ ========== ========== ========================================
+
+No stage uses these margins yet. The placement and clock tree figures
+hold the tree and the later repairs as well as the wires, so they are
+upper bounds, to be set against the area that they would buy. Placement
+and the clock tree share ``level(setup_margin)``, so a separate placement
+margin needs a setting of its own. The margins were measured on layouts
+made with the previous table and are to be measured again after the
+rebuild with the new one.
 
 5. Views
 ========
 
-``make views`` writes each level's hand-off views into
-``build/handoff/LEVEL/``, as the following table gives. The group's views
-come from its build of layout run AG, which equals run T, and the top's
-from layout run AY.
+``make views`` writes each level's hand-off into
+``build/handoff/LEVEL/`` with a manifest, and ``make views-update``
+copies the LEF, Liberty, SDC and manifest into ``views/LEVEL/`` for
+committing (Integration Notes, section 6, and Flow, section 3.3). The
+files are given in the following table.
 
 ======================================= ==========================================================
 File                                    Content
 ======================================= ==========================================================
-``LEVEL.gds``                           stream, SRAM and register file as empty cells
+``LEVEL.gds``                           stream without time stamps, SRAM and register file as
+                                        empty cells
+``LEVEL.def``                           routed DEF
 ``LEVEL.lef``                           abstract, written at the slow corner
 ``LEVEL_CORNER.lib``                    timing view at ``slow``, ``typical`` and ``fast``, one
                                         session a corner, from ``func.sdc`` without a driving cell
-``LEVEL.v``                             routed netlist
+``LEVEL.v``, ``LEVEL_logic.v``          routed netlist with and without the physical cells
 ``LEVEL_CORNER.spef``                   parasitics of the routed wires at each corner
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` constraints of both modes
+``manifest.toml``                       size and SHA-256 of every file, layout and sign-off run,
+                                        commit, and the route stage's content stamp
 ======================================= ==========================================================
+
+The views committed now are given in the following table, from their
+manifests, which were last committed at commit a08a910.
+
+============== ========== ============ =================
+Level          Layout run Sign-off run Commit of writing
+============== ========== ============ =================
+``bank_group`` AG         S35          af6f544
+``data_share`` BA         not named    af6f544
+============== ========== ============ =================
+
+``make check-views`` holds each hand-off to its own manifest and to the
+committed one, and the committed views to theirs. The sign-off command's
+``rebuilt`` check holds the committed LEF, Liberty and SDC equal to those
+just built. Neither check has a recorded run on the committed views. The
+``rebuilt`` check was added after S38, so the first whole runs to hold it
+are those made with run BA, which are not yet recorded.
 
 The views have these limits:
 
 * The SRAM and register file views are typical only. Each level's SDC
   derates them by 10% early and late, and every figure that rests on them
   is an estimate.
-* The top's SDC derates the register file alone. Flat timing applies it
-  to the whole chip, so the groups' SRAMs are timed flat without their
-  derate. This was read from the constraints, and its effect on the flat
-  figures was not measured.
+* Flat timing applies the group's SRAM derates as well as the top's
+  register file derates since commit 116e080, and the flat figures of run
+  BA include them. Their effect alone was not measured.
 * The SRAM and the register file have no layout, and both streams hold
   them as empty cells.
 * The slow and fast SPEF come from one extraction, and only the cells
-  differ between corners (flat timing record, section 7).
-* The SPEF come from the layout tool's extraction, which reads the slews
-  of long M7 nets faster than sign-off's open extractor (layout record,
-  section 3.17).
-* The group's fast view gives an insertion of 117.9 ps, against the
-  group's own FF register mean of 111.6 ps (layout record, section 4).
+  differ between corners (Flat Timing Record, section 8).
+* The SPEF come from the layout tool's extraction, which reads long M7
+  nets' slews faster than sign-off's open extractor (section 3).
+* The top's group clock trim corrects its estimates by 6.4 ps at SS and
+  0.5 ps at FF, measured by flat timing of run AY. A new group layout or
+  new group views call for a new measurement (Layout Runs, section 3.19).
 * Flat timing counts the port budgets from the mean clock arrival of all
-  registers, which lies about 9 ps from the top's own.
-
-The hand-off views manifest is not yet written.
+  registers, which lies about 9 ps from the top's own (Flat Timing
+  Record, section 8).
 
 6. Figures
 ==========
 
 The figures of both levels are given in the following table, each with
-the run that gave it. The group's scan chains were shifted by ``make
+the run that gave it. The top's layout figures are those of run BA where
+its record gives them. The group's scan chains were shifted by ``make
 verif``. Figures that rest on the SRAM views are estimates.
 
 ============================== ================================== ================================================
 Figure                         bank_group                         data_share
 ============================== ================================== ================================================
-setup at SS, 5% OCV            +18.5 ps (S35)                     +9.1 ps (S37), +10.6 ps by the flow's
-                                                                  extraction (AY)
-hold at SS / FF                +24.7 / +8.5 ps (S35)              +20.4 / +9.6 ps (S37)
-flat setup at SS, ``func``                                        +2.3 ps (AY)
-flat hold at SS / FF, ``func``                                    +16.9 / +8.6 ps (AY)
-flat setup / hold, ``shift``                                      +825.7 / +24.7 / +8.6 ps (AY)
-clock insertion                192 ps, 20.5 ps skew, timed        top registers' mean 489.6 ps at SS,
-                               alone (AG)                         groups -0.4 to +5.7 ps from it at SS
-                                                                  and -10.3 to -1.9 ps at FF (AY)
+setup at SS, 5% OCV            +18.5 ps (S35)                     +9.1 ps (S37, on AY), +10.3 ps by the flow's
+                                                                  extraction (BA)
+hold at SS / FF                +24.7 / +8.5 ps (S35)              +20.4 / +9.6 ps (S37, on AY), +9.6 ps by the
+                                                                  flow's extraction (BA)
+flat setup at SS, ``func``                                        +3.1 ps (BA)
+flat hold at SS / FF, ``func``                                    +16.9 / +8.6 ps (BA)
+flat setup at SS, hold at SS                                      +825.7 / +24.7 / +8.6 ps (BA)
+and FF, ``shift``
+clock insertion                192 ps, 20.5 ps skew, timed        top registers' mean 489.6 ps at SS and
+                               alone (AG)                         314.1 ps at FF, groups -3.7 to +7.3 ps from
+                                                                  it at SS and -6.8 to -2.4 ps at FF (BA)
 die                            132.1 x 128.5 um, 16,975 um2       509.9 x 409.1 um less a 253.9 x
-                               (S35)                              172.8 um notch, 164,726 um2 (AY)
-utilization                    61.6% floorplan, 65.6% routed (AG) 52.0% routed (AY)
+                               (S35)                              172.8 um notch, 164,726 um2 (AY, BA)
+utilization                    61.6% floorplan, 65.6% routed (AG) 52.0% routed (BA)
 channels                                                          band 105.6 um, corridor 100.6 um, north
                                                                   band 44.3 um, channel 10.8 um (AM)
-SLVT share                     15.3% routed (AG)                  22.8% routed (AY)
+SLVT share                     15.3% routed (AG)                  22.8% routed (BA)
 cells                          33,581 synthesized, 41,898         57,068 synthesized, 118,515 routed,
-                               placed (S35)                       124,113 decap, 1.25 million fill (AY)
+                               placed (S35)                       124,112 decap (BA), 1.25 million fill (AY)
 static drop                    0.27% of 0.6% at 34.9 mW (S35)     2.19% VDD, 2.18% VSS of 2.4% at
-                                                                  ``u_group2`` (S37)
+                                                                  ``u_group2`` (S37, on AY)
 power                          34.9 mW (S35), 2.06 W/mm2 of       61.8 mW own, 201.6 mW with the groups,
-                               die (S14)                          about 1.22 W/mm2 (S37)
+                               die (S14)                          about 1.22 W/mm2 (S37, on AY)
 scan                           16 chains of 353 flops             7 ``clk`` chains of 2,843 to 2,844,
                                                                   1 ``rr_clk`` chain of 133 (AY)
-router markers                 0 (S35)                            0 (AY), ``drc``, ``lvs``, ``routing`` pass (S37)
+router markers                 0 (S35)                            0 (BA), ``drc``, ``lvs``, ``routing`` pass
+                                                                  (S37, on AY)
 equivalence                    proved (S35)                       proved, gate copies merged (AY)
-sign-off                       PASS (S35)                         PASS (S37, on AY)
+sign-off                       PASS (S35), and PASS from a fresh  PASS (S37, on AY), the whole run on BA not
+                               clone at commit 05b5fbf (S38)      yet recorded
 ============================== ================================== ================================================
 
 The top's mutant check caught 29 of 30 mutants and 18 of 20 control
 mutants (run M2), with 100% of lines and branches covered. Of its three
 survivors, mutant 107 is proved equal to the RTL at the top's ports
 after reset, and mutants 101 and 11 are argued equal by simulation only
-(the top's sign-off record, section 6).
+(Top Level: Sign-off Runs, section 6).
 
 7. Open Items
 =============
 
-Both levels pass their whole sign-off runs, and one project target is
-open. The open items are these:
+Both levels passed their last recorded whole sign-off runs (S35, and S37
+on layout run AY). The committed flow builds the top of run BA, on which
+flat timing puts every group within 7.3 ps of the top registers' mean at
+SS and FF, and the pending list holds no row. The open items are these:
 
-* ``u_group0``'s register mean lies 10.3 ps before the top registers' at
-  FF on layout run AY, against the 10 ps target, and it is the one row of
-  the pending list. All four groups lie within 5.7 ps at SS, the corner
-  that the routed trim aims at.
+* The whole sign-off runs of both levels made with run BA are not yet
+  recorded, and the top's committed manifest names no sign-off run.
+* The wire table fitted on both levels and the proposed stage margins
+  are not in the flow (sections 3 and 4).
+* The group clock trim's corrections of 6.4 ps at SS and 0.5 ps at FF
+  are constants measured on run AY (section 5).
 * The top's static drop is 2.19% on VDD against its 2.4% share (S37).
+  Both sign-off and the drop probes give it as a share of 0.7 V, while
+  the SS corner runs at 0.63 V (Flow, section 10).
 * The top's closure rests on one placement. The far ports' requests to
   the corridor stage and ``u_group2``'s scan outputs run 420 to 580 um, and
   a new placement can miss the gate on them again, as run AB did.
@@ -239,16 +353,19 @@ open. The open items are these:
 * The first global route of every top run with the group clock chains
   reports about 5,200 overflowing edges beside ``u_group0``, all with
   free tracks. The cause was not found.
-* The top places 124,113 decap cells and 1.25 million fill cells, and its
-  routed DEF and the layout checks of sign-off grow with them.
+* The top places 124,112 decap cells and about 1.25 million fill cells,
+  and its routed DEF and the layout checks of sign-off grow with them.
 * The group's 4,330 hold buffers sit mostly behind the request inputs,
   whose minimum input delay is 0 against the mean clock arrival.
 * The group's clock nets route on M4 to M6, while the estimates before
   routing price them as M5.
 * Mutants 101 and 11 of the top are not proved.
 * The bank group has no repair on its routed layout (Flow, section 6.1).
-* The end-of-flow check and the wire correlation have no target that
-  shows them failing on a faulty input, and ``make signoff`` stops at
-  flat timing while the pending row stands (Flow, section 7).
+* The wire correlation has no target that shows it failing on a faulty
+  input, and it reads whatever layout and sign-off output stand in the
+  build folder (Flow, sections 4 and 7).
+* Many numbers in the flow scripts still have no written reason. They
+  are to be explained with the next rebuild of both levels (Flow,
+  section 10).
 * The flow library still names this block in several shared files
   (Flow, section 5.3).
