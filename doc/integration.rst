@@ -130,10 +130,11 @@ committed LEF, Liberty and SDC equal to those just built.
 
 After a new layout of either level, the committed views are made again
 with one command, for example
-``make views-update LAYOUT_RUN_data_share=AZ SIGNOFF_RUN_data_share=S38``.
+``make views-update LAYOUT_RUN_data_share=BA SIGNOFF_RUN_data_share=S40``.
 A run name left out is taken from the committed manifest while the level's
 route stamp is unchanged, and is otherwise ``unnamed``. The views
 committed now are those of the group's layout of sign-off run S35 (layout
-run AG) and of the top's layout run AY (sign-off run S37). Figures that
+run AG) and of the top's layout run BA, whose manifest names no sign-off
+run, since the views were committed before its sign-off run. Figures that
 rest on the SRAM views are estimates, because those views are typical
 only.

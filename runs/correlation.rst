@@ -27,7 +27,7 @@ extraction, which ends the route stage, is compared with it as well.
 
 Sign-off's setup slacks (SS) and hold slacks (FF) come from its own timing
 tables of S35 and S37. The figures below were made by ``make fit-rc`` and
-``make correlate-LEVEL`` with the scripts of commit 2d4713d on those two
+``make correlate-LEVEL`` with the scripts of commit 1b1c558 on those two
 layouts.
 
 2. Method
