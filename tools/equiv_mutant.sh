@@ -10,7 +10,8 @@
 # separated by spaces. A black box is compared at its pins, which claims more
 # than its outputs. Without reset levels the registers are paired and
 # compared from the first cycle. Patches in EQUIV_GOLDEN_PATCHES are applied
-# to the golden as well, before the mutant's own.
+# to the golden as well, before the mutant's own. Inputs in EQUIV_CONSTANTS
+# (NAME=LEVEL) are held in both designs, and a pass then says so.
 set -u
 top=$1
 patches=$2
@@ -24,6 +25,7 @@ budget=${EQUIV_WALL_S:-1200}
 reset_cycles=${EQUIV_RESET_CYCLES:-8}
 threads=${EQUIV_THREADS:-4}
 golden_patches=${EQUIV_GOLDEN_PATCHES:-}
+constants=${EQUIV_CONSTANTS:-}
 mutant=$(basename "${patches##* }" .patch)
 
 fail() {
@@ -140,6 +142,7 @@ reset_map() {
     else
         echo "mode: strict"
     fi
+    [ -n "$constants" ] && echo "constants: $(reset_map $constants)"
     echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "fine_cells: both"
@@ -161,7 +164,7 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 
 case $status in
-    0)   echo "PASS equiv mutant $mutant: equivalent to the RTL at the ports of $top ($seconds s)"; exit 0 ;;
+    0)   echo "PASS equiv mutant $mutant: equivalent to the RTL at the ports of $top${constants:+ with $constants held} ($seconds s)"; exit 0 ;;
     1)   reason="not equivalent" ;;
     2)   reason="no answer" ;;
     3)   reason="mutant refused" ;;
