@@ -56,35 +56,46 @@ equiv-%:
 # -----------------------------------------------------------------------------
 
 # A mutant of the sign-off draw that the bench cannot catch is written as a
-# patch of the RTL and proved equal to the RTL at the top's ports, from a
-# reset of EQUIV_RESET_CYCLES clocks. Modules that the change cannot reach are
-# black boxes, compared at their pins. The merges, the corridor stage and the
-# bank memories stand behind models that mask data that they do not read;
-# the lemmas below prove this for the merge and the corridor stage, and the
-# memory's model is taken on trust. Mutant 101 is tried with group 0 built
-# apart from the other groups, which are boxes, after a proof that this
-# changes nothing; it has ended without an answer, so it is left out of
-# equiv-mutants. Mutant 20 and the inverted form of mutant 101 are caught by
-# the bench and must fail the same proofs.
+# patch of the RTL and proved equal to the RTL from a reset of
+# EQUIV_RESET_CYCLES clocks. Modules that the change cannot reach are black
+# boxes, compared at their pins, or the proof is made on a small top (a view)
+# that shows the changed block as its readers see it. Models and views mask
+# data that their readers do not take, and the lemmas below prove each mask
+# but the memory's model, which is taken on trust. Mutant 101 is proved with
+# group 0 built apart, after lemmas that this changes nothing. Mutant 11 and
+# its lemmas hold scan_en low, since a staging register or a group queue
+# that scan_en clocks takes idle data into a held entry. Mutant 20 and the
+# inverted forms of mutants 101 and 11 are not equal to the RTL and must
+# fail the same proofs.
 MUTANT_DIR     := $(VERIF_BUILD)/mutants
 MUTANT_CASES   := tests/cases/mutants
 MUTANT_RESETS  := rst_n=0 rr_rst_n=0
-MUTANT_LEMMAS  := merge_mask corridor_mask group0_apart
-MUTANTS_PROVED := 107
+MUTANT_LEMMAS  := merge_mask corridor_mask crossbar_mask group0_apart group0_parts group0_heads stage_mask \
+                  queue_mask head_mask candidate_mask group_mask order_mask
+MUTANTS_PROVED := 107 101 11
 
 MUTANT_BOXES_ORDER := bank_group ring_node port_stage request_stage append_queue ring_ram \
                       response_merge_pins corridor_stage_pins
-MUTANT_BOXES_GROUP := bank_group port_stage request_stage corridor_stage ordering_unit ring_node \
-                      response_merge fakeram_256x64_pins
+MUTANT_BOXES_GROUP := bank bank_apart queue_entries response_crossbar
 MUTANT_MODELS_ORDER := $(MUTANT_CASES)/masked_merge.sv $(MUTANT_CASES)/masked_corridor.sv
-MUTANT_MODELS_GROUP := $(MUTANT_CASES)/idle_ram.sv
+MUTANT_MODELS_BANK  := $(MUTANT_CASES)/idle_ram.sv $(MUTANT_CASES)/bank_view.sv
+MUTANT_PARTS_GROUP  := $(MUTANT_CASES)/group0_apart.patch $(MUTANT_CASES)/group0_parts.patch
 
-.PHONY: equiv-mutants equiv-mutant-fault equiv-mutant-101 $(addprefix equiv-lemma-,$(MUTANT_LEMMAS)) \
+$(addprefix equiv-lemma-,stage_mask queue_mask) equiv-mutant-11: export EQUIV_CONSTANTS := scan_en=0
+
+.PHONY: equiv-mutants equiv-mutant-fault $(addprefix equiv-lemma-,$(MUTANT_LEMMAS)) \
     $(addprefix equiv-mutant-,$(MUTANTS_PROVED))
 
 # $(call mutant_proof,PATCHES,NAME,BOXES,MODELS,GOLDEN_PATCHES)
 mutant_proof = EQUIV_GOLDEN_PATCHES="$(5)" \
     $(call prove_mutant,data_share,"$(1)",$(MUTANT_DIR)/$(2),$(DATA_SHARE_RTL),$(3),clk,$(MUTANT_RESETS),$(4))
+
+# $(call bank_proof,PATCHES,NAME): bank 6 of group 0 in bank_view
+bank_proof = EQUIV_GOLDEN_PATCHES="$(MUTANT_PARTS_GROUP)" \
+    $(call prove_mutant,bank_view,"$(1)",$(MUTANT_DIR)/$(2),$(DATA_SHARE_RTL),fakeram_256x64_pins queue_entries,clk,rst_n=0,$(MUTANT_MODELS_BANK))
+
+# $(call port_proof,PATCHES,NAME): port 3's stage in port_view
+port_proof = $(call prove_mutant,port_view,"$(1)",$(MUTANT_DIR)/$(2),$(DATA_SHARE_RTL),,clk,rst_n=0,$(MUTANT_CASES)/port_view.sv)
 
 equiv-mutants: $(addprefix equiv-lemma-,$(MUTANT_LEMMAS)) $(addprefix equiv-mutant-,$(MUTANTS_PROVED)) \
     equiv-mutant-fault
@@ -96,21 +107,56 @@ equiv-lemma-corridor_mask: EQUIV_RESET_CYCLES := 1
 equiv-lemma-corridor_mask:
 	@$(call prove_mutant,corridor_view,$(MUTANT_CASES)/corridor_mask.patch,$(MUTANT_DIR)/corridor_mask,$(DATA_SHARE_RTL),request_stage,clk,rst_n=0,$(MUTANT_CASES)/corridor_view.sv)
 
+equiv-lemma-crossbar_mask:
+	@$(call prove_mutant,response_crossbar,$(MUTANT_CASES)/crossbar_mask.patch,$(MUTANT_DIR)/crossbar_mask,$(DATA_SHARE_RTL),,clk,,)
+
 equiv-lemma-group0_apart:
 	@$(call prove_mutant,data_share,$(MUTANT_CASES)/group0_apart.patch,$(MUTANT_DIR)/group0_apart,$(DATA_SHARE_RTL),,$(EQUIV_CLOCKS_data_share),,)
+
+equiv-lemma-group0_parts:
+	@$(call prove_mutant,data_share,"$(MUTANT_PARTS_GROUP)",$(MUTANT_DIR)/group0_parts,$(DATA_SHARE_RTL),,$(EQUIV_CLOCKS_data_share),,)
+
+equiv-lemma-group0_heads: export EQUIV_GOLDEN_PATCHES := $(MUTANT_PARTS_GROUP)
+equiv-lemma-group0_heads:
+	@$(call prove_mutant,bank_group_apart,$(MUTANT_CASES)/group0_heads.patch,$(MUTANT_DIR)/group0_heads,$(DATA_SHARE_RTL),$(MUTANT_BOXES_GROUP),clk,,)
+
+equiv-lemma-stage_mask: EQUIV_RESET_CYCLES := 1
+equiv-lemma-stage_mask:
+	@$(call prove_mutant,stage_view,$(MUTANT_CASES)/stage_mask.patch,$(MUTANT_DIR)/stage_mask,$(DATA_SHARE_RTL),,clk,rst_n=0,$(MUTANT_CASES)/stage_view.sv)
+
+equiv-lemma-queue_mask: EQUIV_RESET_CYCLES := 1
+equiv-lemma-queue_mask:
+	@$(call prove_mutant,queue_view,$(MUTANT_CASES)/queue_mask.patch,$(MUTANT_DIR)/queue_mask,$(DATA_SHARE_RTL),,clk,rst_n=0,$(MUTANT_CASES)/queue_view.sv)
+
+equiv-lemma-head_mask:
+	@$(call prove_mutant,request_crossbar,$(MUTANT_CASES)/head_mask.patch,$(MUTANT_DIR)/head_mask,$(DATA_SHARE_RTL),,clk,,)
+
+equiv-lemma-candidate_mask:
+	@$(call prove_mutant,ordering_unit,$(MUTANT_CASES)/candidate_mask.patch,$(MUTANT_DIR)/candidate_mask,$(DATA_SHARE_RTL),,clk,,)
+
+equiv-lemma-group_mask:
+	@$(call prove_mutant,bank_group,$(MUTANT_CASES)/group_mask.patch,$(MUTANT_DIR)/group_mask,$(DATA_SHARE_RTL),bank port_queue_pins,clk,,$(MUTANT_CASES)/masked_queue.sv)
+
+equiv-lemma-order_mask:
+	@$(call prove_mutant,ordering_unit,$(MUTANT_CASES)/order_mask.patch,$(MUTANT_DIR)/order_mask,$(DATA_SHARE_RTL),append_queue_pins,clk,,$(MUTANT_CASES)/masked_queue.sv)
 
 equiv-mutant-107:
 	@$(call mutant_proof,$(MUTANT_CASES)/107.patch,107,$(MUTANT_BOXES_ORDER),$(MUTANT_MODELS_ORDER))
 
 equiv-mutant-101:
-	@$(call mutant_proof,$(MUTANT_CASES)/101.patch,101,$(MUTANT_BOXES_GROUP),$(MUTANT_MODELS_GROUP),$(MUTANT_CASES)/group0_apart.patch)
+	@$(call bank_proof,$(MUTANT_CASES)/101.patch,101)
+
+equiv-mutant-11:
+	@$(call port_proof,$(MUTANT_CASES)/11.patch,11)
 
 equiv-mutant-fault:
 	@mkdir -p $(FAULT_DIR)
 	$(call expect_failure,mutant_20,mutant proof,not equivalent,\
 	    $(call mutant_proof,$(MUTANT_CASES)/20.patch,20,$(MUTANT_BOXES_ORDER),$(MUTANT_MODELS_ORDER)))
 	$(call expect_failure,mutant_101_inverted,mutant proof,not equivalent,\
-	    $(call mutant_proof,$(MUTANT_CASES)/101_inverted.patch,101_inverted,$(MUTANT_BOXES_GROUP),$(MUTANT_MODELS_GROUP),$(MUTANT_CASES)/group0_apart.patch))
+	    $(call bank_proof,$(MUTANT_CASES)/101_inverted.patch,101_inverted))
+	$(call expect_failure,mutant_11_inverted,mutant proof,not equivalent,\
+	    EQUIV_CONSTANTS=scan_en=0 $(call port_proof,$(MUTANT_CASES)/11_inverted.patch,11_inverted))
 
 # -----------------------------------------------------------------------------
 # Cell models
