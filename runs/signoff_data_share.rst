@@ -467,24 +467,42 @@ Model               Masks                                        Ground
                     valid
 ``idle_ram``        write enable, address and write data of the  the macro's model, taken on trust
                     bank memory while ``ce_in`` is low
+``masked_queue``    each request or append queue's push data, by lemmas ``queue_mask``, ``head_mask``
+                    push, and its head, by its valid             and ``candidate_mask``
 =================== ============================================ ======================================
 
-The proofs and the two mutants that must fail are given in the following
+The proofs and the mutants that must fail are given in the following
 table. Mutant 20 inverts the first stage of the reset synchronizer, and
 the inverted form of 101 is mutant 106's change moved to bank 6 of
-``u_group0``. Both are caught by the bench.
+``u_group0``. Both are caught by the bench. The rows from lemma
+``crossbar_mask`` on belong to sections 6.5 and 6.6.
 
-====================== ============== ============== ======= ================ =======
-Proof                  Top            Mode           Flops   Result           Time
-====================== ============== ============== ======= ================ =======
-lemma merge_mask       response_merge register pairs 835     equivalent       0 s
-lemma corridor_mask    corridor_view  after 1 reset  1,200   equivalent       14 s
-lemma group0_apart     data_share     register pairs 42,630  equivalent       5 s
-mutant 107             data_share     after 8 resets 1,902   equivalent       424 s
-mutant 101             data_share     after 8 resets 5,670   no answer        1,641 s
-mutant 20              data_share     after 8 resets 1,902   not equivalent   2 s
-mutant 101, inverted   data_share     after 8 resets 5,670   not equivalent   3 s
-====================== ============== ============== ======= ================ =======
+====================== ================== ============== ======= ================ =======
+Proof                  Top                Mode           Flops   Result           Time
+====================== ================== ============== ======= ================ =======
+lemma merge_mask       response_merge     register pairs 835     equivalent       0 s
+lemma corridor_mask    corridor_view      after 1 reset  1,200   equivalent       14 s
+lemma group0_apart     data_share         register pairs 42,630  equivalent       5 s
+mutant 107             data_share         after 8 resets 1,902   equivalent       424 s
+mutant 101             data_share         after 8 resets 5,670   no answer        1,641 s
+mutant 20              data_share         after 8 resets 1,902   not equivalent   2 s
+mutant 101, inverted   data_share         after 8 resets 5,670   not equivalent   3 s
+lemma crossbar_mask    response_crossbar  register pairs 584     equivalent       2 s
+lemma group0_parts     data_share         register pairs 42,630  equivalent       21 s
+lemma stage_mask       stage_view         after 1 reset  3,568   equivalent       280 s
+lemma queue_mask       queue_view         after 1 reset  436     equivalent       8 s
+lemma head_mask        request_crossbar   register pairs 64      equivalent       3 s
+lemma candidate_mask   ordering_unit      register pairs 2,896   equivalent       3 s
+lemma group_mask       bank_group         register pairs 648     equivalent       3 s
+lemma order_mask       ordering_unit      register pairs 1,880   equivalent       3 s
+lemma group0_heads     bank_group_apart   register pairs 88      equivalent       2 s
+mutant 101             bank_view          after 8 resets 343     equivalent       122 s
+mutant 11              port_view          after 8 resets 184     equivalent       703 s
+mutant 101, inverted   bank_view          after 8 resets 343     not equivalent   1 s
+mutant 11, inverted    port_view          after 8 resets 184     not equivalent   1 s
+mutant 107, 2,400 s    data_share         after 8 resets 1,902   no answer        2,236 s
+mutant 107, 3,600 s    data_share         after 8 resets 1,902   equivalent       2,157 s
+====================== ================== ============== ======= ================ =======
 
 Mutant 107 is proved with the groups, the ring node, the port stages, the
 staging registers, the append queues and the ring RAMs as boxes, and the
@@ -537,6 +555,7 @@ is hidden only by the response valid. The relation that the proof needs
 therefore spans several registers of each bank, and with eight banks open
 it was not found within the budget of 1,800 s. Mutant 101 stays a
 survivor, argued equal by the simulation of section 4.2.
+Section 6.6 gives the later jobs on mutant 101.
 
 6.3 Mutant 11, not proved
 -------------------------
@@ -551,6 +570,7 @@ largest job that ended. Lemmas that a group and the corridor stage ignore
 a request's data while its valid is low would let them be boxes, but these
 were not written. Mutant 11 stays a survivor, argued equal at the ports by
 the simulation of section 4.2.
+Section 6.5 gives these lemmas and the proof that followed.
 
 6.4 Results
 -----------
@@ -578,6 +598,150 @@ the bank memories' model not involved. Mutants 101 and 11 are not proved,
 and the masks of the memory model, which only the job of mutant 101 uses,
 are taken on trust.
 
+
+6.5 Mutant 11, proved with scan_en low
+--------------------------------------
+
+Mutant 11 leaves port 3's held fields unloaded in reset, so after a reset
+they differ from the RTL's until the port accepts its next request. They
+leave the port stage only in the two request formats. Every staging
+register and the corridor stage load these in reset as well as with their
+own launch bit, and the stale fields then pass into the groups' queues and
+the ordering unit's append queues, each time with its valid low. The proof
+is made in two parts.
+
+The first part shows that the top does not change when every staging
+register masks its load data by its load bit. The lemmas are those of the
+table in section 6.2:
+
+- ``stage_mask`` proves it for the staging register in the four sizes that
+  the top builds, as the next stage reads it, masked by forward
+  (``stage_view``).
+- The next stage is another staging register, a bank group or the ordering
+  unit. A request or append queue keeps no valid entry from a push of idle
+  data (``queue_mask``, ``queue_view``), and the request crossbar and the
+  unit's arrival checks read a queue head only with its valid
+  (``head_mask``, ``candidate_mask``).
+- With the queues so modelled (``masked_queue``), a group and the unit take
+  request data only with its valid (``group_mask``, ``order_mask``).
+
+The second part is the proof of the mutant itself on ``port_view``. The
+view holds one port stage with the top's parameters and shows the group
+request masked by the launch to any group and the append request masked by
+the launch to the ordering unit, which is how the staging registers read
+them once they mask by load. The difference then lies in held fields that
+are read only with ``held_valid``, and every accept loads them. The two
+parts are joined by argument, not by the tool. In the top, port 3's
+formats go only to the staging registers of the four targets and to the
+corridor stage, whose load bits are the bits of port 3's launch.
+
+Every job of mutant 11 holds ``scan_en`` at 0. With ``scan_en`` high the
+RTL clocks every gated register, so a held staging or queue entry takes
+whatever lies on its input, and ``stage_mask`` failed on this at its first
+job (Tools, section 9). Mutant 11 is therefore proved equal to the RTL at
+the ports in functional operation only. Its behaviour with ``scan_en`` high
+in the RTL is not covered.
+
+A first job at the top, with all port stages and the corridor stage open
+and the staging registers, groups and ordering unit behind masked models,
+held 2,694 flops and found no relation in 1,484 s. The view holds 184
+flops and was proved in 703 s. Its control, the inverted form, keeps
+port 3's held fields from loading at an accept, and fails at once:
+
+::
+
+    make equiv-mutant-11
+    PASS equiv mutant 11: equivalent to the RTL at the ports of port_view with scan_en=0 held (703 s)
+
+    make equiv-mutant-fault
+    PASS fault mutant_11_inverted: the mutant proof check fails as it must
+        FAIL equiv mutant 11_inverted: not equivalent, exit 1 after 1 s
+
+6.6 Mutant 101, proved on bank 6 and its queues
+-----------------------------------------------
+
+Mutant 101 lets bank 6 of ``u_group0`` take its grant into the stage valid
+in reset. A grant can reach the bank in reset only at the first edge of a
+group reset, since the queues are empty after that edge. The reset copy
+then holds the group in reset for at least one more edge, at which the
+stage valid falls again. In between, the stage valid drives ``busy``, the
+forward flag and the result register, and these reach the response data
+alone, which the response crossbar takes only with its valid
+(``crossbar_mask``).
+
+The job at the top was first cut down. ``group0_parts`` builds bank 6 and
+the queue entries of group 0 as modules of their own and is proved
+register by register, so that the other seven banks and the queue data can
+be boxes. This job held 426 flops and still ended without a relation, after
+2,065 s of a 3,600 s budget.
+
+The proof was then made on ``bank_view``, which holds bank 6, the core reset
+synchronizer, group 0's reset copy and the eight queues of group 0 with
+push and pop free and their entries boxed. Push data reaches only the
+entries and is tied off. The view shows the bank's grant
+and ``busy`` only while a queue holds a head, and its response data only
+with its valid. ``group0_heads`` proves register by register that group 0
+drives bank 6 so, since a grant needs a head and the arbiter reads ``busy``
+only beside a request. On this view mutant 101 is proved equal in 122 s,
+with 343 flops, and its inverted form fails at once:
+
+::
+
+    make equiv-mutant-101
+    PASS equiv mutant 101: equivalent to the RTL at the ports of bank_view (122 s)
+
+    make equiv-mutant-fault
+    PASS fault mutant_101_inverted: the mutant proof check fails as it must
+        FAIL equiv mutant 101_inverted: not equivalent, exit 1 after 1 s
+
+The proof on the view and the lemmas together give the claim at the top's
+ports. The composition is argued here and not checked by the tool. The
+view holds the registers that the change reaches and all that decides when
+the bank sees a grant in reset. The queue registers in it do not depend on
+the bank, and the rest of the top reads the bank only through the view's
+outputs. The memory's model ``idle_ram`` stays taken on trust.
+
+A first view masked the grant and ``busy`` by a register of its own that
+marks a reset cycle after a reset edge. It was proved in 179 s, but the
+lemma that the group may be masked so (``group0_idle``) was not. Where the
+mask reached the arbiters, the tool found no partner for the added register
+and stopped in the first frame, and with the queue data open it found no
+relation in 996 s (Tools, section 9).
+
+6.7 Results
+-----------
+
+No sign-off run was made for this work, and the RTL and the draw did not
+change. ``make equiv-mutants`` now takes the lemmas, mutants 107, 101 and
+11 and the three controls. Its targets were run one by one on the files
+of commit 107cc14, each proof on one core. All passed at the default budget of
+2,400 s but mutant 107, whose search found no relation in that time, where
+section 6.2 gives 424 s for it and the script's default is four threads.
+With ``EQUIV_WALL_S=3600`` it was proved on one core in 2,157 s:
+
+::
+
+    make equiv-mutant-107 EQUIV_THREADS=1 EQUIV_WALL_S=3600
+    PASS equiv mutant 107: equivalent to the RTL at the ports of data_share (2157 s)
+
+A run of ``make equiv-mutants`` on one core therefore needs the longer
+budget. The figures before and after are given in the following table.
+
+============================== ================ ==================
+Figure                         Runs M1 and M2   Sections 6.5, 6.6
+============================== ================ ==================
+survivors of the mutant check  11, 101, 107     not run again
+survivors proved equivalent    107              107, 101, and 11
+                                                with ``scan_en`` low
+lemmas proved                  3                12
+models taken on trust          ``idle_ram``     ``idle_ram``
+controls that must fail        2                3
+============================== ================ ==================
+
+The sign-off command's mutant check was not run again. Its own proof does
+not decide the three survivors, so its report will still list them. The
+proof of mutant 11 says nothing of ``scan_en`` high, and those of mutants
+101 and 11 join the tool's results by the arguments given above.
 
 7. Run S36, slews and decap on layout run AU
 ============================================

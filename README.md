@@ -48,7 +48,7 @@ SRAM views are estimates, because those views are typical only.
 | Equivalence | routed netlist equal to the RTL | proved (S35) | proved with the clock gate copies merged (run AY, 21 s); `equiv` passes (S37) |
 | Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.01%, global route +0.38% on the held-out half against sign-off's SPEF of S35 with the table in the flow; a table fitted on both levels reads -1.34% and -0.50% (Wire Correlation and Margins, section 5) | placement +1.43%, global route +1.17% on the held-out half against S37's SPEF of run AY with the table in the flow; +0.55% and +0.46% with the table fitted on both levels, which no layout uses yet |
 | Coverage | 90% lines and branches | 100%, 100% (S35) | 100% lines, 100% branches (run M2; long foreign ring packets reach the ring decoder's position hold) |
-| Mutants | checked by sign-off | 100% caught, 95% of control mutants (S35) | 29 of 30 and 18 of 20 caught (M2); of the three survivors, 107 is proved equal to the RTL at the top's ports after reset (`make equiv-mutants`), 101 (no answer in 1,800 s) and 11 remain argued equal by simulation (runs/signoff_data_share.rst, section 6) |
+| Mutants | checked by sign-off | 100% caught, 95% of control mutants (S35) | 29 of 30 and 18 of 20 caught (M2); of the three survivors, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
 | DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S35) | 0 router markers (run AY); `drc`, `lvs` and `routing` pass (S37) |
 | Sign-off | SIGNOFF PASS | **PASS** (S35) | **PASS** (S37, on run AY) |
 
