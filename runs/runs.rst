@@ -215,6 +215,14 @@ S38 bank_group   05b5fbf  whole run in a fresh clone     PASS: 29 checks pass in
                               folder, ``make signoff``   of S35 and run AY byte for byte; the
                                                          top's run was stopped at its start,
                                                          since run BA had replaced run AY
+S39 bank_group   a08a910  whole run in a fresh clone     PASS: 30 checks pass in 794 s, among
+                              with an empty build        them ``rebuilt`` (the committed views);
+                              folder, ``make signoff``   setup +18.5 ps at SS, hold +8.5 ps at FF
+S40 data_share   a08a910  whole run on layout run BA,    PASS: 31 checks pass in 6,803 s, among
+                              in the same ``make         them ``rebuilt``, ``routing`` and
+                              signoff`` after S39        ``levels``; setup +8.4 ps at SS, hold
+                                                         +9.5 ps at FF, static drop 2.19% and
+                                                         2.19%
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are

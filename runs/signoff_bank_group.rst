@@ -248,3 +248,30 @@ and passed all 28 checks that apply in 23 minutes:
 
 The drop is 0.27% (1.87 mV) against the new 0.6%. The figures equal those
 of run S29, so the recorded table did not change.
+
+8. Runs S38 and S39, from fresh clones
+======================================
+
+Runs S38 and S39 are the group's whole runs in ``make signoff``, each in a
+fresh clone with an empty build folder, on commits 05b5fbf and a08a910.
+Both clones rebuilt the group from the RTL, and its routed DEF equals that
+of S35 byte for byte. Since commit af6f544 the stream carries no dates,
+and S39's stream equals the one from which the committed views were
+written. Both runs passed, S39 with the ``rebuilt`` check of the committed
+views as well:
+
+::
+
+    PASS  rebuilt      6 of 6 items passed, 5 s
+    PASS  drc          3 of 3 items passed, 298 s
+    PASS  ir           2 of 2 items passed, 380 s
+    PASS  sdc          20 of 20 items passed, 794 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... die_area_um2=16975 ... power_mw=34.937 period_ns=0.9
+             setup_slack_ns=0.018548 hold_slack_ns=0.008546
+    SIGNOFF PASS bank_group: 30 passed; not applicable: frozen, antenna,
+             levels, faults
+
+S38 took 874 s and S39 794 s, with the tool's default number of checks at
+a time. Their figures equal those of S35.

@@ -836,3 +836,51 @@ The timing audits behind ``exceptions``, ``clocks``, ``constrained`` and
 ``sdc`` ran one at a time on one core, about 40 minutes each, and
 ``routing`` ran its tiles after them, in about 35 minutes. ``drc`` ran its
 deck on 419 of the die's 2,091 windows, which is its default draw.
+
+9. Run S40, the whole run on layout run BA
+==========================================
+
+Run S40 is the top's whole run in ``make signoff``, in a fresh clone of
+commit a08a910 with an empty build folder, after the group's run S39 on
+the same group stream. The clone rebuilt both levels from the RTL, and
+its routed DEFs and streams equal those of layout run BA byte for byte.
+The run passed every check that applies in 6,803 seconds:
+
+::
+
+    PASS  rebuilt      6 of 6 items passed, 4 s
+    PASS  drc          3 of 3 items passed, 1443 s
+    PASS  lvs          7 of 7 items passed, 1498 s
+    PASS  electrical   13 of 13 items passed, 2889 s
+    PASS  slack        42 of 42 items passed, 2894 s
+    PASS  sdc          21 of 21 items passed, 5964 s
+    PASS  ir           2 of 2 items passed, 6179 s
+    PASS  routing      6 of 6 items passed, 6803 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... synth_cells=57068 ... power_mw=201.56 period_ns=0.9
+             setup_slack_ns=0.00844 hold_slack_ns=0.009512
+             timed_endpoints=93080 exceptions=14 excepted_endpoints=5424
+    SIGNOFF PASS data_share: 31 passed; not applicable: frozen, antenna,
+             faults
+
+The figures of the run are given in the following table, beside those of
+run S37 on run AY.
+
+============================== ============== ==============
+Figure                         S37, run AY    S40, run BA
+============================== ============== ==============
+setup, SS, ``func``            +9.1 ps        +8.4 ps
+hold, SS / FF, ``func``        +20.4 / +9.6   +20.4 / +9.5 ps
+worst slew, SS                 under 320 ps   286.9 ps
+static drop, VDD / VSS         2.19 / 2.18%   2.19 / 2.19%
+power                          201.55 mW      201.56 mW
+``routing``                    7,155 s        6,803 s
+whole run                      7,162 s        6,803 s
+============================== ============== ==============
+
+The worst setup path is the one that flat timing reads worst as well,
+``disp_wave_id[2]`` into the sequence file's write data. The ``record``
+check held the figures within its bounds of those recorded by S37, so the
+run was not made with ``--record``. ``rebuilt`` held the committed LEF,
+Liberty and SDC of the top equal to those that the clone built.

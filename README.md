@@ -14,11 +14,11 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: both levels pass their whole sign-off runs; one project target is open.** The bank group passes its whole sign-off run under the shares set at RTL freeze (SIGNOFF PASS, S35: 28 checks, die 16,975 um2 within its goal, static drop 0.27% of 0.6%). The committed flow builds the top of layout run AY: decap in its open areas (124,113 cells, with 1.25 million fill cells where run AM had 2.6 million), the group clock pins on delay chains of their own, trimmed on the routed wires, and its last slews repaired on the parasitics of the open extractor that sign-off uses, which read long M7 nets up to 1.5 times slower than the flow's own. It routes with no router marker at +10.6 ps setup and +9.6 ps hold by the flow's extraction. Its whole sign-off run S37 (commit 23f97b8) ends SIGNOFF PASS with 29 checks in two hours: setup +9.1 ps at SS, hold +9.6 ps at FF, no pin over the slew limit, static drop 2.19% of 2.4%, and `drc`, `lvs`, `routing` and `levels` passed. Flat timing across both levels passes setup and hold at SS and FF in `func` and `shift`; three groups' clock means lie within 10 ps of the top's at both corners, and `u_group0` lies 10.3 ps early at FF, which is listed in `signoff/pending`. runs/layout.rst, sections 3.17 and 3.18, runs/signoff_data_share.rst, sections 7 and 8, and runs/flat_timing.rst, section 6, give the detail.
+**Status: both levels pass their whole sign-off runs on the committed flow, rebuilt from an empty build folder, and every project target is met; the hand-off for the next blocks is in progress.** `make signoff` in a fresh clone of commit a08a910 rebuilt both levels from the RTL to the same routed DEFs and streams, byte for byte, as the layouts recorded, and the sign-off command passed both: the bank group in run S39 (30 checks, die 16,975 um2 within its goal, static drop 0.27% of 0.6%) and the top, layout run BA, in run S40 (31 checks in 6,803 s: setup +8.4 ps at SS, hold +9.5 ps at FF, no pin over the slew limit, static drop 2.19% of 2.4%, `drc`, `lvs`, `routing`, `levels` and `rebuilt` passed). Run BA trims the group clock chains on the routed wires at SS and FF together, and flat timing across both levels puts every group within 7.3 ps of the top registers' mean at both corners and passes setup and hold in `func` and `shift`. `signoff/pending` is empty. The wire table fitted on both levels and the measured stage margins are recorded but not yet in the committed flow (Wire Correlation and Margins, sections 6 and 7). runs/layout.rst, sections 3.19 and 3.20, runs/signoff_data_share.rst, section 9, runs/signoff_bank_group.rst, section 8, and runs/flat_timing.rst, section 7, give the detail.
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
 level's die, core and utilization at the freeze). Open items stand in
-`signoff/pending`.
+`signoff/pending`, which is empty at this commit.
 
 ## Targets and measured results
 
@@ -28,29 +28,29 @@ SRAM views are estimates, because those views are typical only.
 
 | Target | Required | Bank group | Top (`data_share`) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.5 ps (S35, on run AG) | +10.6 ps by the flow's extraction (run AY); +9.1 ps at SS in `func` (S37) |
-| Hold at SS and FF | slack >= 0 | +24.7 ps SS, +8.5 ps FF (S35) | +9.6 ps by the flow's extraction (run AY); +20.4 ps SS, +9.6 ps FF in `func`; `slack` passes 42 of 42 items in both modes (S37) |
-| Flat timing across the hierarchy | slack >= 0 | | setup +2.3 ps at SS, hold +16.9 / +8.6 ps at SS / FF in `func`, +825.7 / +24.7 / +8.6 ps in `shift` (`make flat-timing` on run AY, runs/flat_timing.rst) |
-| Clock insertion and skew | groups within 10 ps of the top's register mean at SS and FF | 192 ps, 20.5 ps skew (flat timing of the group alone, run AG) | top registers 489.6 ps mean at SS; groups -0.4 to +5.7 ps from it at SS, **-10.3** to -1.9 ps at FF (`u_group0` misses by 0.3 ps, listed; run AY) |
-| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S35) | in the constraints; `sdc` passes (S37) |
-| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S29) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes (S37) |
-| Unloaded latency | <= 12 cycles | 8 cycles (S35) | 8 cycles (S37 bench) |
-| Sustained atomics | >= 6 per cycle | 6.39 (S35) | 6.39 (S37 bench) |
-| SLVT share | <= 35% of instances | 15.3% routed (run AG, `make check-layout`) | 22.8% routed (run AY) |
-| Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S35, `goals` passes) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run AY) |
-| Utilization | 62% start (partition) | 61.6% at floorplan, 65.6% routed (run AG) | 52.0% routed, core sized by its wires (run AY) |
-| Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run AM, `make check-layout`) |
-| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.27% at 34.9 mW (S35) | 2.19% VDD, 2.18% VSS, at `u_group2` (S37, on run AY) |
-| Power density | measured at the first full pass | 2.06 W/mm2 of die at 34.9 mW (S14) | about 1.22 W/mm2 of die: 61.8 mW of its own and 4 x 34.9 mW in the groups (S37, 201.6 mW in all) |
-| Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,898 placed (S35); about 60% of the estimate with `BANKS` = 8, the most allowed | 57,068 synthesized, 118,515 routed (run AY), besides 124,113 decap and 1.25 million fill cells; above the estimate, from the staging registers and response buffers |
-| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run AY) |
-| Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run AY) |
-| Equivalence | routed netlist equal to the RTL | proved (S35) | proved with the clock gate copies merged (run AY, 21 s); `equiv` passes (S37) |
+| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.5 ps (S39, on the layout of S35) | +10.3 ps by the flow's extraction (run BA); +8.4 ps at SS in `func` (S40) |
+| Hold at SS and FF | slack >= 0 | +24.7 ps SS, +8.5 ps FF (S39) | +9.6 ps by the flow's extraction (run BA); +20.4 ps SS, +9.5 ps FF in `func`; `slack` passes 42 of 42 items in both modes (S40) |
+| Flat timing across the hierarchy | slack >= 0 | | setup +3.1 ps at SS, hold +16.9 / +8.6 ps at SS / FF in `func`, +825.7 / +24.7 / +8.6 ps in `shift` (`make flat-timing` on run BA, runs/flat_timing.rst, section 7) |
+| Clock insertion and skew | groups within 10 ps of the top's register mean at SS and FF | 192 ps, 20.5 ps skew (flat timing of the group alone, run AG) | top registers 489.6 ps mean at SS, 314.1 ps at FF; groups -3.7 to +7.3 ps from it at SS and -6.8 to -2.4 ps at FF (run BA); the insertion was not shortened (layout record, section 3.20) |
+| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S39) | in the constraints; `sdc` passes (S40) |
+| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S39) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes (S40) |
+| Unloaded latency | <= 12 cycles | 8 cycles (S39) | 8 cycles (S40 bench) |
+| Sustained atomics | >= 6 per cycle | 6.39 (S39) | 6.39 (S40 bench) |
+| SLVT share | <= 35% of instances | 15.3% routed (`make check-cells` and `make check-layout` on the layout of S39) | 22.8% routed (run BA, the same checks) |
+| Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S39, `goals` passes) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run BA) |
+| Utilization | 62% start (partition) | 61.6% at floorplan, 65.6% routed (run AG) | 52.0% routed, core sized by its wires (run BA) |
+| Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run BA, `make check-layout`) |
+| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.27% at 34.9 mW (S39) | 2.19% VDD, 2.19% VSS, at `u_group2` and `u_group3` (S40, on run BA) |
+| Power density | measured at the first full pass | 2.06 W/mm2 of die at 34.9 mW (S14) | about 1.22 W/mm2 of die: 61.8 mW of its own and 4 x 34.9 mW in the groups (S40, 201.6 mW in all) |
+| Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,898 placed (S39); about 60% of the estimate with `BANKS` = 8, the most allowed | 57,068 synthesized, 118,515 routed (run BA), besides 124,112 decap and 1.25 million fill cells; above the estimate, from the staging registers and response buffers |
+| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run BA) |
+| Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run BA) |
+| Equivalence | routed netlist equal to the RTL | proved (S39) | proved with the clock gate copies merged (run BA, 17 s); `equiv` passes (S40) |
 | Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.01%, global route +0.38% on the held-out half against sign-off's SPEF of S35 with the table in the flow; a table fitted on both levels reads -1.34% and -0.50% (Wire Correlation and Margins, section 5) | placement +1.43%, global route +1.17% on the held-out half against S37's SPEF of run AY with the table in the flow; +0.55% and +0.46% with the table fitted on both levels, which no layout uses yet |
 | Coverage | 90% lines and branches | 100%, 100% (S35) | 100% lines, 100% branches (run M2; long foreign ring packets reach the ring decoder's position hold) |
 | Mutants | checked by sign-off | 100% caught, 95% of control mutants (S35) | 29 of 30 and 18 of 20 caught (M2); of the three survivors, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
-| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S35) | 0 router markers (run AY); `drc`, `lvs` and `routing` pass (S37) |
-| Sign-off | SIGNOFF PASS | **PASS** (S35) | **PASS** (S37, on run AY) |
+| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S39) | 0 router markers (run BA); `drc`, `lvs` and `routing` pass (S40) |
+| Sign-off | SIGNOFF PASS | **PASS** (S39, fresh clone of a08a910) | **PASS** (S40, on run BA, the same clone) |
 
 ## Layout
 
