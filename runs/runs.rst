@@ -238,3 +238,45 @@ M2  data_share   c85e36c  bench, coverage, mutants,      PARTIAL: all three pass
                           -j 1                           branches, 29 of 30 and 18 of 20 caught,
                                                          survivors 11, 101 and 107
 === ============ ======== ============================== ========================================
+
+3. make signoff from a Fresh Clone
+==================================
+
+``make signoff`` was run once in a fresh clone of commit a08a910, with
+``build/`` linked to an empty folder, on this machine. It rebuilt both
+levels from the RTL, ran the sign-off command on each and then the
+project's own checks, and ended with ``every step of make signoff
+passed`` after 10,402 seconds. The routed DEFs and streams of both levels
+equal those of the group's layout of S35 and of layout run BA byte for
+byte. The time at which each step ended, counted from the start, is given
+in the following table.
+
+=========================================== ========= ============================
+Step                                        Ended, s  Verdict
+=========================================== ========= ============================
+technology set-up                           3         written
+group: synthesis to route, views            62        built
+top: synthesis                              96        built
+top: floorplan to route                     985       built, no router violation
+streams and hand-off views                  1,091     built
+``signoff run signoff/bank_group.toml``     1,886     SIGNOFF PASS (S39), 794 s
+``signoff run signoff/data_share.toml``     8,695     SIGNOFF PASS (S40), 6,803 s
+end-of-flow, layout, cell-list, floorplan,  8,719     all pass
+views checks
+``make verif`` (equivalence, scan, reset)   8,834     all pass
+flat timing, ``func``                       9,683     pass, every group within
+                                                      7.3 ps at SS and FF
+flat timing, ``shift``                      10,314    pass
+wire correlation of both levels             10,389    pass, held-out means +0.01 to
+                                                      +1.63% against sign-off
+slew comparison against S40's parasitics    10,402    96 pins at or over 200 ps;
+                                                      sign-off over flow 0.994
+                                                      median, 1.480 at most
+=========================================== ========= ============================
+
+The verdicts equal those that the README gives for S39, S40, flat timing
+and the wire correlation. The layout stages took less time than the
+layout runs recorded in section 1 (the top's route stage alone took 18 to
+35 minutes there); the clone shared the machine and its installed tools
+with those runs, and a new machine may take longer. Each time is that of
+the last file that the step wrote.

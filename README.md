@@ -112,11 +112,12 @@ its early checks on the placed layouts, the flow at full size through
 detailed routing of both levels with the end-of-flow, layout and floorplan
 checks, the equivalence proofs of the routed netlists, and the scan-shift
 and reset simulations. It leaves to `make signoff` the streams and views,
-the whole sign-off run of each level (about 25 minutes for the group and
-two to three hours for the top), whose `rebuilt` check compares the
-committed views with the hand-off, flat timing in both modes, the wire
-correlation, the slew comparison against the top's sign-off parasitics
-and the views check. The proofs of the mutant survivors (`make equiv-mutants`) run
+the whole sign-off run of each level (about 15 minutes for the group and
+two hours for the top), whose `rebuilt` check compares the committed views
+with the hand-off, flat timing in both modes, the wire correlation, the
+slew comparison against the top's sign-off parasitics, and the cell-list
+and views checks. `make signoff` from a fresh clone of commit a08a910
+passed every step in 10,402 s (runs/runs.rst, section 3). The proofs of the mutant survivors (`make equiv-mutants`) run
 in neither.
 
 `build/` is a link to a folder under `/var/cache`, made by hand.
