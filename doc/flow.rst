@@ -812,9 +812,8 @@ The following points of the flow are open.
   supply. Sign-off's figures take the same base (15.3 mV read as 2.19% in
   run S32, Top Level: Sign-off Runs, section 5), and the plan does not
   say which supply the 2.4% share is taken against.
-* The whole sign-off runs of both levels made with layout run BA are not
-  yet recorded. The top's last recorded whole run is S37, on run
-  AY, and the top's committed manifest names no sign-off run.
+* The top's committed manifest names no sign-off run, because the views
+  were committed before run S40 passed on run BA.
 * The bank group has no scripted stage on the routed database that fixes
   the last violations (section 6.1).
 * The top's timing rounds on the routed layout rest on the flow's

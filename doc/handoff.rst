@@ -253,9 +253,9 @@ Level          Layout run Sign-off run Commit of writing
 ``make check-views`` holds each hand-off to its own manifest and to the
 committed one, and the committed views to theirs. The sign-off command's
 ``rebuilt`` check holds the committed LEF, Liberty and SDC equal to those
-just built. Neither check has a recorded run on the committed views. The
-``rebuilt`` check was added after S38, so the first whole runs to hold it
-are those made with run BA, which are not yet recorded.
+just built. Both passed on the committed views in ``make signoff`` from
+a fresh clone of commit a08a910, whose sign-off runs S39 and S40 held the
+``rebuilt`` check.
 
 The views have these limits:
 
@@ -289,9 +289,9 @@ verif``. Figures that rest on the SRAM views are estimates.
 ============================== ================================== ================================================
 Figure                         bank_group                         data_share
 ============================== ================================== ================================================
-setup at SS, 5% OCV            +18.5 ps (S35)                     +9.1 ps (S37, on AY), +10.3 ps by the flow's
+setup at SS, 5% OCV            +18.5 ps (S39)                     +8.4 ps (S40, on BA), +10.3 ps by the flow's
                                                                   extraction (BA)
-hold at SS / FF                +24.7 / +8.5 ps (S35)              +20.4 / +9.6 ps (S37, on AY), +9.6 ps by the
+hold at SS / FF                +24.7 / +8.5 ps (S39)              +20.4 / +9.5 ps (S40, on BA), +9.6 ps by the
                                                                   flow's extraction (BA)
 flat setup at SS, ``func``                                        +3.1 ps (BA)
 flat hold at SS / FF, ``func``                                    +16.9 / +8.6 ps (BA)
@@ -308,17 +308,17 @@ channels                                                          band 105.6 um,
 SLVT share                     15.3% routed (AG)                  22.8% routed (BA)
 cells                          33,581 synthesized, 41,898         57,068 synthesized, 118,515 routed,
                                placed (S35)                       124,112 decap (BA), 1.25 million fill (AY)
-static drop                    0.27% of 0.6% at 34.9 mW (S35)     2.19% VDD, 2.18% VSS of 2.4% at
-                                                                  ``u_group2`` (S37, on AY)
-power                          34.9 mW (S35), 2.06 W/mm2 of       61.8 mW own, 201.6 mW with the groups,
-                               die (S14)                          about 1.22 W/mm2 (S37, on AY)
+static drop                    0.27% of 0.6% at 34.9 mW (S39)     2.19% VDD, 2.19% VSS of 2.4% at
+                                                                  ``u_group2`` and ``u_group3`` (S40, on BA)
+power                          34.9 mW (S39), 2.06 W/mm2 of       61.8 mW own, 201.6 mW with the groups,
+                               die (S14)                          about 1.22 W/mm2 (S40, on BA)
 scan                           16 chains of 353 flops             7 ``clk`` chains of 2,843 to 2,844,
-                                                                  1 ``rr_clk`` chain of 133 (AY)
-router markers                 0 (S35)                            0 (BA), ``drc``, ``lvs``, ``routing`` pass
-                                                                  (S37, on AY)
-equivalence                    proved (S35)                       proved, gate copies merged (AY)
-sign-off                       PASS (S35), and PASS from a fresh  PASS (S37, on AY), the whole run on BA not
-                               clone at commit 05b5fbf (S38)      yet recorded
+                                                                  1 ``rr_clk`` chain of 133 (BA)
+router markers                 0 (S39)                            0 (BA), ``drc``, ``lvs``, ``routing`` pass
+                                                                  (S40, on BA)
+equivalence                    proved (S39)                       proved, gate copies merged (BA)
+sign-off                       PASS (S39), from a fresh clone of  PASS (S40, on BA), in the same
+                               commit a08a910                     ``make signoff``
 ============================== ================================== ================================================
 
 The top's mutant check caught 29 of 30 mutants and 18 of 20 control
