@@ -133,7 +133,7 @@ puts $file [list set tech(scan_flop)          SDFHx1_ASAP7_75t_L]
 puts $file [list set tech(site)               asap7sc7p5t]
 puts $file [list set tech(tracks)             $platform/openRoad/make_tracks.tcl]
 puts $file [list set tech(rcx_rules)          $platform/rcx_patterns.rules]
-puts $file [list set tech(rc)                 [file normalize $out_dir/rc.tcl]]
+puts $file [list set tech(rc)                 $out_dir/rc.tcl]
 puts $file [list set tech(slvt_limit_pct)     35]
 close $file
 
@@ -152,8 +152,8 @@ close $file
 # rc.tcl, per-layer values before extraction
 # -----------------------------------------------------------------------------
 
-# The values fitted to extraction on the routed bank group replace the
-# platform's. The table's commands are copied in, so that a new fit changes
+# The values fitted to sign-off's extraction on both routed levels replace
+# the platform's. The table's commands are copied in, so that a new fit changes
 # rc.tcl and with it the stages' stamps.
 set fitted [file join [file dirname [file normalize [info script]]] rc_fitted.tcl]
 if {![file exists $fitted]} { error "fitted wire table missing: $fitted" }
@@ -165,7 +165,7 @@ if {[llength $rules] < 2} { error "$fitted has no banner" }
 set table [lrange $table [expr {[lindex $rules 1] + 1}] end]
 
 set file [open $out_dir/rc.tcl w]
-puts $file "# rc.tcl, written by flow/tech/build.tcl from $fitted"
+puts $file "# rc.tcl, written by flow/tech/build.tcl from flow/tech/rc_fitted.tcl"
 puts $file ""
 puts $file [string trim [join $table \n]]
 puts $file ""
@@ -425,7 +425,7 @@ if {$handoff_dir ne ""} {
     puts $channel "#"
     puts $channel "# The wire values that the flow's estimates use before extraction (placement,"
     puts $channel "# clock tree, repair and global route), as build/tech/rc.tcl sets them. They"
-    puts $channel "# are the fit to extraction on the routed bank group (flow/tech/rc_fitted.tcl)"
+    puts $channel "# are the fit to sign-off's extraction on both routed levels (flow/tech/rc_fitted.tcl)"
     puts $channel "# and the resistance of the power layers M8 and M9. Resistance is in kohm and"
     puts $channel "# capacitance in fF, per um of wire or per via cut. A \"-\" is a value that"
     puts $channel "# rc.tcl does not set and that the kit's technology LEF does not give either."

@@ -3,19 +3,23 @@
 # Wire values before extraction, fitted to extraction
 # =============================================================================
 
-# Written by flow/tech/fit_rc.tcl (make fit-rc) from the routed bank_group;
-# edits are lost when it runs again. Units are kohm and fF per um.
-# Fitted on 7129 data nets of the 2000 worst setup paths and 379 clock nets.
-# Mean delay error on those paths: +0.00% global route, -0.00% placement.
+# Written by flow/tech/fit_table.tcl (make fit-rc) from sign-off's parasitics
+# of the routed bank_group (layout of sign-off run S35) and data_share (layout
+# run AY, sign-off run S37); edits are lost when it runs again. This copy
+# carries the fit's values to the digits that the wire correlation record
+# gives in its section 3 (Fitted Values), since the fit's own output file of
+# that run was not kept. Units are kohm and fF per um. Fitted on the half of
+# each level's 2000 worst setup endpoints whose name has an even CRC-32; the
+# odd half is held out.
 
 # Routing layers
-set_layer_rc -layer M1  -resistance 3.12870e-02 -capacitance 2.02976e-01  ;# not routed here, capacitance of M2
-set_layer_rc -layer M2  -resistance 2.36841e-02 -capacitance 2.02976e-01
-set_layer_rc -layer M3  -resistance 2.49392e-02 -capacitance 1.47806e-01
-set_layer_rc -layer M4  -resistance 1.43771e-02 -capacitance 1.60220e-01
-set_layer_rc -layer M5  -resistance 1.51398e-02 -capacitance 1.36986e-01
-set_layer_rc -layer M6  -resistance 9.46927e-03 -capacitance 1.60828e-01
-set_layer_rc -layer M7  -resistance 1.25095e-02 -capacitance 1.47030e-01  ;# not routed here, capacitance of the base table
+set_layer_rc -layer M1  -resistance 3.13000e-02 -capacitance 1.62200e-01  ;# not routed here: the rules' resistance, capacitance of M2
+set_layer_rc -layer M2  -resistance 2.30000e-02 -capacitance 1.62200e-01
+set_layer_rc -layer M3  -resistance 2.42000e-02 -capacitance 1.33400e-01
+set_layer_rc -layer M4  -resistance 1.39000e-02 -capacitance 1.64600e-01
+set_layer_rc -layer M5  -resistance 1.47000e-02 -capacitance 1.40100e-01
+set_layer_rc -layer M6  -resistance 9.20000e-03 -capacitance 1.67500e-01
+set_layer_rc -layer M7  -resistance 9.70000e-03 -capacitance 1.58700e-01
 
 # Vias
 set_layer_rc -via V1  -resistance 1.72000e-02
@@ -27,5 +31,5 @@ set_layer_rc -via V6  -resistance 8.20000e-03
 set_layer_rc -via V7  -resistance 8.20000e-03
 
 # Placement estimate
-set_wire_rc -signal -resistance 2.77841e-02 -capacitance 1.73855e-01
-set_wire_rc -clock  -resistance 1.51398e-02 -capacitance 1.36986e-01
+set_wire_rc -signal -resistance 1.49000e-02 -capacitance 1.73900e-01
+set_wire_rc -clock  -resistance 1.47000e-02 -capacitance 1.40100e-01
