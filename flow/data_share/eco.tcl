@@ -13,15 +13,15 @@ flow_repair_prices 10 1
 # The incremental global route after the repairs took 15 to 22 ps more from
 # the register files' reads across the ordering unit and from the band's
 # requests than the repair estimated (runs AJ to AL), so the repair keeps
-# level(eco_setup_margin) in hand.
+# the global route stage's margin in hand (setup.tcl, Stage margins).
 #
 # Detours on global routes leave long nets past the slew and capacitance
 # limits, which repair_timing does not look at
 flow_allow_slvt
 repair_design -slew_margin $level(slew_margin)
-repair_timing -setup -setup_margin $level(eco_setup_margin)
+repair_timing -setup -setup_margin $level(global_route_setup_margin)
 flow_bar_slvt
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $level(global_route_hold_margin)
 detailed_placement
 
 # The new buffers took over the layer range of the nets that they cut

@@ -55,7 +55,7 @@ detailed_route -output_drc $flow(reports)/route.drc.rpt \
 # ps setup and left the same 25 sign-off slew misses, so the call is run
 # AC's again.
 flow_allow_slvt
-flow_repair_routed 3 2 2 0 $tech(rcx_rules) \
+flow_repair_routed 3 $level(route_setup_margin) $level(route_hold_margin) 0 $tech(rcx_rules) \
     [list -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $flow(reports)/route.drc.rpt]
 flow_bar_slvt
 

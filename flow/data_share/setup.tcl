@@ -61,7 +61,6 @@ proc level_stitch {bands {order scan_order}} {
 # 340,000 violations there. The top has room to spread them.
 set level(density)       0.40
 set level(place_options) -routability_driven
-set level(setup_margin)  10
 
 # The DC clock gates take 75 to 85 ps of enable setup, the others 41 to 47,
 # and repair sized the gates on late enables up to ICGx8DC
@@ -71,8 +70,6 @@ lappend tech(dont_use) ICGx*DC_ASAP7_75t_*
 # Clock tree
 # -----------------------------------------------------------------------------
 
-set level(hold_margin)   10
-set level(eco_setup_margin) 20
 set level(gate_registers)    32
 set level(gate_share)        20
 set level(gate_kept)         {u_order.responses*}
@@ -110,6 +107,28 @@ set level(cut_resistance)    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 
 set level(repeater_span)     100
 set level(repeater_cell)     BUFx6f_ASAP7_75t_L
 set level(slew_rounds)       3
+
+# -----------------------------------------------------------------------------
+# Stage margins
+# -----------------------------------------------------------------------------
+
+# Slack in ps that each stage's repair keeps in hand. Each setup value is the
+# larger of the slack shift at the worst endpoint and the 95th percentile of
+# the shifts by endpoint, between that stage's own database and sign-off at
+# SS, rounded up to 5 ps; each hold value likewise at FF. They were measured
+# on layout run AY against sign-off run S37 with the fitted wire table (wire
+# correlation record, section 6). The placement value leaves out port paths,
+# whose budgets count from the ideal clock edge until the tree is built. The
+# global route value also covers the 15 to 22 ps that the incremental global
+# route took from the repairs' estimate in runs AJ to AL. Synthesis repairs
+# nothing, so it has no margin.
+set level(place_setup_margin)        145
+set level(cts_setup_margin)          90
+set level(cts_hold_margin)           25
+set level(global_route_setup_margin) 40
+set level(global_route_hold_margin)  10
+set level(route_setup_margin)        10
+set level(route_hold_margin)         5
 
 # Decap cells fill free runs of sites this far (um) from cells and macros
 set level(decap_cells)       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L}

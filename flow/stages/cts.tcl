@@ -33,9 +33,9 @@ report_clock_skew > $flow(reports)/cts.skew.rpt
 # -----------------------------------------------------------------------------
 
 flow_allow_slvt
-repair_timing -setup -setup_margin $level(setup_margin)
+repair_timing -setup -setup_margin $level(cts_setup_margin)
 flow_bar_slvt
-repair_timing -hold -hold_margin $level(hold_margin)
+repair_timing -hold -hold_margin $level(cts_hold_margin)
 detailed_placement
 check_placement
 flow_check_vt_mix

@@ -31,7 +31,7 @@ detailed_placement
 
 # SLVT is free for setup repair only, and its share is checked after it
 flow_allow_slvt
-repair_timing -setup -setup_margin $level(setup_margin)
+repair_timing -setup -setup_margin $level(place_setup_margin)
 flow_bar_slvt
 detailed_placement
 check_placement
