@@ -122,8 +122,16 @@ set level(slew_rounds)       3
 # global route value also covers the 15 to 22 ps that the incremental global
 # route took from the repairs' estimate in runs AJ to AL. Synthesis repairs
 # nothing, so it has no margin.
-set level(place_setup_margin)        145
-set level(cts_setup_margin)          90
+#
+# Placement and the clock tree take the shift of the wire and clock estimate
+# alone, measured on the routed netlist of run AY (95th percentile: 96.1 ps
+# with ideal clocks, 15.8 ps behind the tree), rather than that of their own
+# databases (145 and 90 ps), which also holds the later stages' repairs.
+# With 145 and 90, layout run BD-a stopped at the global route gate (-29.6
+# ps on one 500 um request of port 6 to the corridor); with these values,
+# layout run BD-b routed at +27.5 ps setup and +12.9 ps hold.
+set level(place_setup_margin)        100
+set level(cts_setup_margin)          20
 set level(cts_hold_margin)           25
 set level(global_route_setup_margin) 40
 set level(global_route_hold_margin)  10
