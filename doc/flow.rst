@@ -63,10 +63,13 @@ read back, and Technology Hand-off, sections 1 to 3, gives their content.
 Adding them left ``tech.tcl`` and ``rc.tcl`` unchanged byte for byte
 (commit dbfa60c), so no stage stamp moved.
 
-Both files hold absolute paths. ``tech(rc)`` names ``rc.tcl`` by its full
-path in the build folder, and the first line of ``rc.tcl`` names the
-fitted table by its full path in the checkout. Every stage stamp hashes
-both files, which section 9.5 comes back to.
+From commit 7149002 neither file holds an absolute path of the checkout
+or the build folder: ``tech(rc)`` names ``rc.tcl`` under the build
+folder's path as make passes it (``build/tech``), and the first line of
+``rc.tcl`` names the fitted table by its path in the checkout. Every
+stage stamp hashes both files (section 9.5). Layout run BD-b was built
+in a second checkout from a copy of the main build folder, and no group
+stage ran again there.
 
 The ``tech(...)`` settings are kit-wide. Every layout and check script
 reads them through ``flow/lib.tcl`` or by sourcing ``tech.tcl``. They are
@@ -381,25 +384,27 @@ The settings that the flow library and its checks read are given in the
 following table with each level's value. A level must set every setting
 that has a value in both columns.
 
-===================== ================================ ========== =======================
-Setting               Read by                          bank_group data_share
-===================== ================================ ========== =======================
-``utilization``       floorplan check, group floorplan 0.62       not set
-``core_margin``       floorplans, floorplan and layout 1.08 um    1.08 um
-                      checks
-``macro_halo``        floorplans, floorplan check      1.5 um     1.5 um
-``density``           place stage, floorplan check     0.68       0.40
-``place_options``     place stage                      none       ``-routability_driven``
-``chains``            place and cts stages, floorplan  16         7 (``clk``)
-                      check
-``setup_margin``      place and cts stages             10 ps      10 ps
-``hold_margin``       cts stage                        6 ps       10 ps
-``signal_layers``     place and route stages, wire     M2-M6      M2-M7
-                      correlation, floorplan check
-``clock_layers``      as ``signal_layers``             M4-M6      M4-M7
-``layer_adjustment``  place and route stages           0.25       0.25
-``route_slack_floor`` route stage                      -10 ps     -10 ps
-===================== ================================ ========== =======================
+=============================== ========================================================== ========== =======================
+Setting                         Read by                                                    bank_group data_share
+=============================== ========================================================== ========== =======================
+``utilization``                 floorplan check, group floorplan                           0.62       not set
+``core_margin``                 floorplans, floorplan and layout checks                    1.08 um    1.08 um
+``macro_halo``                  floorplans, floorplan check                                1.5 um     1.5 um
+``density``                     place stage, floorplan check                               0.68       0.40
+``place_options``               place stage                                                none       ``-routability_driven``
+``chains``                      place and cts stages, floorplan check                      16         7 (``clk``)
+``place_setup_margin``          place stage                                                70 ps      100 ps
+``cts_setup_margin``            cts stage                                                  35 ps      20 ps
+``cts_hold_margin``             cts stage                                                  6 ps       25 ps
+``global_route_setup_margin``   ``eco.tcl``                                                25 ps      40 ps
+``global_route_hold_margin``    ``eco.tcl``                                                6 ps       10 ps
+``route_setup_margin``          ``finish.tcl``                                             5 ps       10 ps
+``route_hold_margin``           ``finish.tcl``                                             6 ps       5 ps
+``signal_layers``               place and route stages, wire correlation, floorplan check  M2-M6      M2-M7
+``clock_layers``                as ``signal_layers``                                       M4-M6      M4-M7
+``layer_adjustment``            place and route stages                                     0.25       0.25
+``route_slack_floor``           route stage                                                -10 ps     -10 ps
+=============================== ========================================================== ========== =======================
 
 The top's chain count leaves out chain 7, which its ``level_stitch``
 stitches apart on ``rr_clk``, and the floorplan check adds it back. The
@@ -420,7 +425,7 @@ Top file          Settings
                   ``file_read_lift``, ``group_balance``
 ``nets.tcl``      ``long_net_span``, ``late_net_span``, ``late_net_slack``,
                   ``long_net_layers``
-``eco.tcl``       ``eco_setup_margin``, ``slew_margin``
+``eco.tcl``       ``global_route_setup_margin``, ``global_route_hold_margin``, ``slew_margin``
 ``finish.tcl``    ``notch_pin_gap``, ``slew_limit``, ``slew_sizing``, ``cut_resistance``,
                   ``repeater_span``, ``repeater_cell``, ``slew_rounds``,
                   ``group_balance``, ``group_trim_cells``, ``group_tolerance``, and
@@ -460,16 +465,16 @@ the set-up does not provide.
 
 The group has one repair file, ``eco.tcl``. It runs in the route stage on
 the global routes of the tree database, inside an incremental global
-route. It repairs setup with 10 ps in hand and SLVT free, then hold with
-5 ps in hand and SLVT barred, and legalizes the placement. The group's
-route stage then routes in detail, places fill and extracts.
-
-No scripted stage of the group works on the routed database, so whatever
-detailed routing leaves (negative slack, slews over the limit, router
-markers) is mended only by a change before routing and a new route. The
-committed group has nothing left (layout run T, sign-off run S35), but a
-block that copies the group's files gets no repair on its routed layout.
-This stands as an open point.
+route. It repairs setup with ``global_route_setup_margin`` in hand and
+SLVT free, then hold with ``global_route_hold_margin`` in hand and SLVT
+barred, and legalizes the placement. The group's route stage then routes
+in detail and sources ``finish.tcl``, which repairs setup and hold on the
+flow's extraction of the routed wires in up to ``route_repair_rounds``
+rounds with the detailed route stage's margins, each round routed again
+and kept only where it gains (from commit da9dcb9, layout run BC). The
+stage then places fill and extracts. The repair runs inside the route
+stage, on its routed database before the save, and not as a stage with a
+database of its own.
 
 6.2 Top
 -------
@@ -528,9 +533,9 @@ for the files:
 * ``eco.tcl`` runs between ``global_route -start_incremental`` and
   ``-end_incremental``, must end with ``detailed_placement``, and must
   bar SLVT again with ``flow_bar_slvt`` after freeing it.
-* Its margins belong in ``setup.tcl`` under the routing settings, as the
-  top's ``eco_setup_margin`` does. The hold margin of 5 ps is still
-  written in both levels' files.
+* Its margins are ``global_route_setup_margin`` and
+  ``global_route_hold_margin`` of ``setup.tcl`` (section 5.2), and those
+  of ``finish.tcl`` are ``route_setup_margin`` and ``route_hold_margin``.
 * ``finish.tcl`` finds ``bottom`` and ``top``, the signal layer range,
   set by the route stage. Every ``detailed_route`` it calls must write
   ``reports/route.drc.rpt``, which the end-of-flow check reads.
@@ -757,13 +762,12 @@ The traps of the checks are listed below.
 
 The traps of the set-up, the hand-off and flat timing are listed below.
 
-* ``build/tech/tech.tcl`` and ``rc.tcl`` hold absolute paths of the
-  build folder and the checkout (section 2), and every stage stamp hashes
-  both. A build folder used from a checkout in another folder therefore
-  keeps its stages only until the set-up is built again, and then every
-  stage's content stamp changes and every stage runs again. This was seen
-  when the checkout of layout run BA built its set-up again after
-  ``flow/tech/build.tcl`` changed.
+* Until commit 7149002, ``build/tech/tech.tcl`` and ``rc.tcl`` held
+  absolute paths of the build folder and the checkout (section 2), and
+  every stage stamp hashes both. A build folder used from a checkout in
+  another folder therefore ran every stage again once the set-up was
+  built again, as the checkout of layout run BA showed after
+  ``flow/tech/build.tcl`` changed. The paths are now relative.
 * ``make flat-timing`` timed whatever hand-off stood in the build folder,
   since its sessions named the hand-off files without depending on them.
   A first flat run on layout run BA timed run AY's hand-off. The sessions
@@ -783,16 +787,15 @@ The traps of the set-up, the hand-off and flat timing are listed below.
 
 The following points of the flow are open.
 
-* The committed flow still builds with the wire table fitted on the
-  group of layout run C against the flow's extraction. The table fitted
-  on both levels against sign-off's parasitics (Wire Correlation and
-  Margins, section 3) is not committed, since it changes ``rc.tcl`` and
-  with it synthesis and every layout stage of both levels. It is to be
-  taken in with that rebuild, after which the fit and both correlations
-  are to be run again (Wire Correlation and Margins, section 7).
-* The stage margins measured against sign-off runs S35 and S37
-  (Wire Correlation and Margins, section 6.4) are proposals. No stage
-  uses them, and the flow keeps the settings of section 5.2.
+* The flow builds with the wire table fitted on both levels against
+  sign-off's parasitics and with a margin setting for each stage
+  (section 5.2; Wire Correlation and Margins, section 7), but neither
+  level has passed a whole sign-off run on them, so the fit, both
+  correlations and the margins are still to be judged on such layouts
+  (Layout Runs, section 3.21).
+* The group of layout run BC leaves ``rst_n`` on logic without a buffer
+  (sign-off run S41, ``electrical``), and holding the group's input nets
+  broke the top's hold (run BF); both are open.
 * Many numbers in the flow scripts still have no written reason. In the
   group's files they are the core margin, macro halo, pin channel,
   minimum strip, placement density, setup margin, layer adjustment and
@@ -814,8 +817,8 @@ The following points of the flow are open.
   say which supply the 2.4% share is taken against.
 * The top's committed manifest names no sign-off run, because the views
   were committed before run S40 passed on run BA.
-* The bank group has no scripted stage on the routed database that fixes
-  the last violations (section 6.1).
+* Neither level's repair on the routed database is a stage with a
+  database of its own: both run inside the route stage (section 6.1).
 * The top's timing rounds on the routed layout rest on the flow's
   extraction, and only its slew step reads the open extractor.
 * The group clock trim's corrections of 6.4 ps at SS and 0.5 ps at FF

@@ -113,11 +113,12 @@ new table was fitted on both levels against the SPEF that sign-off
 extracted, on the group's layout of S35 (layout run AG) and the top's
 layout run AY (S37). Endpoints with an odd CRC-32 of their name were held
 out of the fit and judged alone (Wire Correlation and Margins, section
-2). The new table is not in the committed flow. It changes ``rc.tcl``,
-which synthesis and every layout stage hash, so it is to be taken in with
-a rebuild of both levels, after which the fit and the correlation of both
-levels are to be run again (Wire Correlation and Margins, section 7).
-Every layout and figure of this note was made with the previous table.
+2). The new table is in the flow from commit 7149002, and both levels
+were rebuilt with it (layout runs BC and BG, Layout Runs, section 3.21).
+Neither has yet passed a whole sign-off run, so the fit and the
+correlation of both levels have not been run again on them (Wire
+Correlation and Margins, section 7). Every other layout and figure of
+this note was made with the previous table.
 
 The mean delay errors of the views before routing on the held-out
 endpoints, against sign-off's SPEF, are given in the following table.
@@ -184,36 +185,36 @@ global route  top       +4.3      -4.8      +35.6     +5.7      40 / 10
 route         top       +10.6     +1.5      -1.3      +6.3      0 / 10
 ============= ========= ========= ========= ========= ========= =========
 
-The margins proposed for each stage, with the settings that the flow uses
-today, are given in the following table (Wire Correlation and Margins,
-section 6.4). Each is the larger of the register and port margins, except
-at placement, where port paths are left out. Their budgets count from the
-ideal clock edge before the tree and from the mean clock arrival after
-it, which no setup margin can carry.
+The margins proposed for each stage, and the settings that the flow uses
+from commits da9dcb9 and db8493c, are given in the following table (Wire
+Correlation and Margins, sections 6.4 and 7). Each proposal is the larger
+of the register and port margins, except at placement, where port paths
+are left out.
 
-============================ ========== ========== ========================================
-Stage and check              Group ps   Top ps     Setting today
-============================ ========== ========== ========================================
-synthesis, setup             0          0          none
-placement, setup             70         145        ``level(setup_margin)`` 10, both levels
-clock tree, setup            35         90         ``level(setup_margin)`` 10, both levels
-clock tree, hold             5          25         ``level(hold_margin)`` 6 group, 10 top
-global route, setup          25         40         ``eco.tcl`` 10 group,
-                                                   ``level(eco_setup_margin)`` 20 top
-global route, hold           5          10         ``eco.tcl`` 5, both levels
-detailed route, setup        5          10         top ``finish.tcl`` 2, group none
-detailed route, hold         5          5          top ``finish.tcl`` 2, group none
-slew, last routed step       none       10%        ``level(slew_sizing)`` 0.9, top
-slew, global route           0%         0%         ``level(slew_margin)`` 0, top
-============================ ========== ========== ========================================
+============================ ========== ========== ============================== =========== =========
+Stage and check              Proposed,  Proposed,  Setting                        In the flow In the flow
+                             group ps   top ps                                    group ps    top ps
+============================ ========== ========== ============================== =========== =========
+synthesis, setup             0          0          none                           none        none
+placement, setup             70         145        ``place_setup_margin``         70          100
+clock tree, setup            35         90         ``cts_setup_margin``           35          20
+clock tree, hold             5          25         ``cts_hold_margin``            6           25
+global route, setup          25         40         ``global_route_setup_margin``  25          40
+global route, hold           5          10         ``global_route_hold_margin``   6           10
+detailed route, setup        5          10         ``route_setup_margin``         5           10
+detailed route, hold         5          5          ``route_hold_margin``          6           5
+slew, last routed step       none       10%        ``slew_sizing``                none        0.9
+slew, global route           0%         0%         ``slew_margin``                none        0
+============================ ========== ========== ============================== =========== =========
 
-No stage uses these margins yet. The placement and clock tree figures
-hold the tree and the later repairs as well as the wires, so they are
-upper bounds, to be set against the area that they would buy. Placement
-and the clock tree share ``level(setup_margin)``, so a separate placement
-margin needs a setting of its own. The margins were measured on layouts
-made with the previous table and are to be measured again after the
-rebuild with the new one.
+The top's placement and clock tree settings are the shift of the wire and
+clock estimate alone (96.1 and 15.8 ps at the 95th percentile), since
+with 145 and 90 ps layout run BD-a stopped at the global route gate. The
+group's hold settings add 1 ps for flat timing. Both levels were rebuilt
+with these settings (Layout Runs, section 3.21), but neither has yet
+passed a whole sign-off run on them, so the margins have not been
+measured again on such layouts, nor has any stage's slack less its margin
+been set against sign-off.
 
 5. Views
 ========

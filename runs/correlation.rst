@@ -477,23 +477,50 @@ in the flow yet.
 7. Adoption
 ===========
 
-The committed flow still builds with the previous table. ``make fit-rc``
-writes the new one over it in ``flow/tech/rc_fitted.tcl``. The new table
-changes ``rc.tcl``, which is an input of synthesis and of every layout
-stage, so the first build with it runs both levels again from synthesis,
-and it is taken into the flow together with that rebuild. The figures of sections 5 and 6 are on the layouts
-of S35 and run AY, which were made with the previous table. After the
-rebuild, ``make fit-rc`` and ``make correlate-bank_group`` and
-``make correlate-data_share`` are to be run again on the new layouts with
-their sign-off SPEFs under ``build/signoff/LEVEL``.
+Commit 7149002 takes the new table into ``flow/tech/rc_fitted.tcl``. The
+fit's own output file of the run of section 3 was not kept, so the file
+carries the values of the table of section 3 to the digits given there;
+``make fit-rc`` writes it again in full. Commit da9dcb9 gives each stage
+its own margin settings (``place_setup_margin``, ``cts_setup_margin``,
+``cts_hold_margin``, ``global_route_setup_margin`` and ``_hold_margin``,
+``route_setup_margin`` and ``_hold_margin``) in each level's
+``setup.tcl``, set to the values of section 6.4, and gives the group a
+repair on its routed layout that uses the detailed route stage's values.
+
+The top could not take the placement and clock tree values of section
+6.4 (145 and 90 ps): layout run BD-a stopped at the global route gate.
+Commit db8493c sets them to the shift of the wire and clock estimate
+alone (section 6.1: 96.1 and 15.8 ps, so 100 and 20 ps), with which run
+BD-b routed (Layout Runs, section 3.21). The settings in force are given
+in the following table.
+
+============================ ========== ==========
+Setting                      Group ps   Top ps
+============================ ========== ==========
+``place_setup_margin``       70         100
+``cts_setup_margin``         35         20
+``cts_hold_margin``          6          25
+``global_route_setup_margin`` 25        40
+``global_route_hold_margin`` 6          10
+``route_setup_margin``       5          10
+``route_hold_margin``        6          5
+============================ ========== ==========
+
+The group's hold values are 6 ps where 5 was measured, for the 4 to 6 ps
+by which flat timing reads hold in a group worse than the group alone.
+Neither level has yet passed a whole sign-off run on these settings, so
+``make fit-rc`` and ``make correlate-LEVEL`` have not been run on such
+layouts, and no stage's slack less its margin has been set against
+sign-off's slack on them.
 
 8. Open Items
 =============
 
 The following items are open.
 
-* Neither level has been rebuilt with the new table, and no stage has
-  used its figures.
+* Both levels were rebuilt with the new table and margins (Layout Runs,
+  section 3.21), but neither has passed a whole sign-off run on them, so
+  the correlation and the margins are not yet judged on those layouts.
 * The resistance factors are found on fitted paths that can share nets
   with held-out paths (section 2.2).
 * The new table reads the group's placement estimate at -1.34%, with

@@ -81,6 +81,12 @@ AW  data_share   7e39056  route        +10.6   0          +9.6   0         0    
 AX  data_share   54fd9f7  route        +10.6   0          +9.6   0         0     52.0%
 AY  data_share   23f97b8  route        +10.6   0          +9.6   0         0     52.0%
 BA  data_share   2354c3c  route        +10.3   0          +9.6   0         0     52.0%
+BC  bank_group   da9dcb9  route        +28.9   0          +8.9   0         0     65.6%
+BDa data_share   da9dcb9  global route -29.6   -29.6      +4.9   0         n/a   52.8%
+BDb data_share   da9dcb9* route        +27.5   0          +12.9  0         0     52.8%
+BE  bank_group   af2ad28  route        +32.0   0          +9.3   0         0     65.6%
+BF  data_share   af2ad28  global route -129.2  n/a        +10.2  0         n/a   n/a
+BG  data_share   f24983f  route        n/a     n/a        n/a    n/a       n/a   n/a
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 For runs AR to BA the overflow is read from the first global route's
@@ -223,6 +229,11 @@ S40 data_share   a08a910  whole run on layout run BA,    PASS: 31 checks pass in
                               signoff`` after S39        ``levels``; setup +8.4 ps at SS, hold
                                                          +9.5 ps at FF, static drop 2.19% and
                                                          2.19%
+S41 bank_group   da9dcb9  whole run on layout run BC     FAIL: 28 checks pass; ``electrical``
+                                                         fails on ``port_buffers`` (rst_n meets
+                                                         logic) and ``record`` on the wire length
+                                                         (397,390 um against 381,360 recorded);
+                                                         setup +28.8 ps, hold +9.5 ps
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are

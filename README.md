@@ -14,11 +14,11 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: both levels pass their whole sign-off runs on the committed flow, rebuilt from an empty build folder, and every project target is met; the hand-off for the next blocks is in progress.** `make signoff` in a fresh clone of commit a08a910 rebuilt both levels from the RTL to the same routed DEFs and streams, byte for byte, as the layouts recorded, and the sign-off command passed both: the bank group in run S39 (30 checks, die 16,975 um2 within its goal, static drop 0.27% of 0.6%) and the top, layout run BA, in run S40 (31 checks in 6,803 s: setup +8.4 ps at SS, hold +9.5 ps at FF, no pin over the slew limit, static drop 2.19% of 2.4%, `drc`, `lvs`, `routing`, `levels` and `rebuilt` passed). Run BA trims the group clock chains on the routed wires at SS and FF together, and flat timing across both levels puts every group within 7.3 ps of the top registers' mean at both corners and passes setup and hold in `func` and `shift`. `signoff/pending` is empty. The wire table fitted on both levels and the measured stage margins are recorded but not yet in the committed flow (Wire Correlation and Margins, sections 6 and 7). runs/layout.rst, sections 3.19 and 3.20, runs/signoff_data_share.rst, section 9, runs/signoff_bank_group.rst, section 8, and runs/flat_timing.rst, section 7, give the detail.
+**Status: the flow now builds both levels with the wire table fitted on both levels and a margin for each stage, and neither level has passed a whole sign-off run on it; release 1.0 is not named.** The last commit at which both levels passed is a08a910: `make signoff` in a fresh clone of it rebuilt both levels from the RTL, byte for byte, and the sign-off command passed the bank group in run S39 (30 checks) and the top, layout run BA, in run S40 (31 checks: setup +8.4 ps at SS, hold +9.5 ps at FF, static drop 2.19% of 2.4%). The table below gives those figures unless a row names runs BC to BG. From commit 7149002 the flow takes the fitted table, and from da9dcb9 and db8493c each stage its own setup and hold margin (Wire Correlation and Margins, section 7). The group's layout run BC routes at +28.9 ps setup and +8.9 ps hold by the flow's extraction, and its sign-off run S41 fails `electrical` (`rst_n` meets logic with no buffer, after the repair on global routes at the new margin) and `record` (the wire length moved with the new layout); both rows stand in `signoff/pending`. The top's layout run BD-b, made on the same flow in a second checkout, routes at +27.5 ps setup and +12.9 ps hold by the flow's extraction; its sign-off run, flat timing, views and the new correlation are not made. runs/layout.rst, section 3.21, gives the detail.
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
 level's die, core and utilization at the freeze). Open items stand in
-`signoff/pending`, which is empty at this commit.
+`signoff/pending`, which lists the group's two failing checks of run S41.
 
 ## Targets and measured results
 
