@@ -86,7 +86,7 @@ BDa data_share   da9dcb9  global route -29.6   -29.6      +4.9   0         n/a  
 BDb data_share   da9dcb9* route        +27.5   0          +12.9  0         0     52.8%
 BE  bank_group   af2ad28  route        +32.0   0          +9.3   0         0     65.6%
 BF  data_share   af2ad28  global route -129.2  n/a        +10.2  0         n/a   n/a
-BG  data_share   f24983f  route        n/a     n/a        n/a    n/a       n/a   n/a
+BG  data_share   f24983f  route        +27.5   0          +12.9  0         0     52.8%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 For runs AR to BA the overflow is read from the first global route's
