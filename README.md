@@ -14,7 +14,7 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: the flow now builds both levels with the wire table fitted on both levels and a margin for each stage, and neither level has passed a whole sign-off run on it; release 1.0 is not named.** The last commit at which both levels passed is a08a910: `make signoff` in a fresh clone of it rebuilt both levels from the RTL, byte for byte, and the sign-off command passed the bank group in run S39 (30 checks) and the top, layout run BA, in run S40 (31 checks: setup +8.4 ps at SS, hold +9.5 ps at FF, static drop 2.19% of 2.4%). The table below gives those figures unless a row names runs BC to BG. From commit 7149002 the flow takes the fitted table, and from da9dcb9 and db8493c each stage its own setup and hold margin (Wire Correlation and Margins, section 7). The group's layout run BC routes at +28.9 ps setup and +8.9 ps hold by the flow's extraction, and its sign-off run S41 fails `electrical` (`rst_n` meets logic with no buffer, after the repair on global routes at the new margin) and `record` (the wire length moved with the new layout); both rows stand in `signoff/pending`. The top's layout run BG, on the committed flow, routes at +27.5 ps setup and +12.9 ps hold by the flow's extraction with no router violation (its routed DEF equals that of run BD-b, made first in a second checkout); its sign-off run, flat timing and the new correlation are not made. runs/layout.rst, section 3.21, gives the detail.
+**Status: the flow now builds both levels with the wire table fitted on both levels and a margin for each stage, and neither level has passed a whole sign-off run on it; release 1.0 is not named.** The last commit at which both levels passed is a08a910: `make signoff` in a fresh clone of it rebuilt both levels from the RTL, byte for byte, and the sign-off command passed the bank group in run S39 (30 checks) and the top, layout run BA, in run S40 (31 checks: setup +8.4 ps at SS, hold +9.5 ps at FF, static drop 2.19% of 2.4%). The table below gives those figures unless a row names runs BC to BG. From commit 7149002 the flow takes the fitted table, and from da9dcb9 and db8493c each stage its own setup and hold margin (Wire Correlation and Margins, section 7). The group's layout run BC routes at +28.9 ps setup and +8.9 ps hold by the flow's extraction, and its sign-off run S41 fails `electrical` (`rst_n` meets logic with no buffer, after the repair on global routes at the new margin) and `record` (the wire length moved with the new layout); both rows stand in `signoff/pending`. The top's layout run BG, on the committed flow, routes at +27.5 ps setup and +12.9 ps hold by the flow's extraction with no router violation (its routed DEF equals that of run BD-b, made first in a second checkout); its views are committed (`views/data_share`), and its sign-off run, flat timing and the new correlation are not made. runs/layout.rst, section 3.21, gives the detail.
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
 level's die, core and utilization at the freeze). Open items stand in
