@@ -28,15 +28,13 @@ technology set-up   ``flow/tech/build.tcl``, written to the installed ASAP7 plat
                     ``build/tech/``
 cell lists, corners ``build/handoff/tech/``, written by ``tech.tcl`` and ``rc.tcl`` as written
 and wires           ``make tech``
-wire table in the   ``flow/tech/rc_fitted.tcl``         routed bank group of layout run C,
-flow                                                    against the flow's extraction
-wire table fitted   written by ``make fit-rc``, not     the group's layout of S35 (run AG) and
-on both levels      committed                           layout run AY, against sign-off's SPEF
-                                                        of S35 and S37
-stage margins       Wire Correlation and Margins,       the same layouts, against sign-off's
-                    section 6, proposed only            slacks of S35 and S37
-views               ``views/LEVEL/`` and                layout run AG (S35) for the group,
-                    ``build/handoff/LEVEL/``            layout run BA for the top
+wire table in the   ``flow/tech/rc_fitted.tcl``,        the group's layout of S35 (run AG) and
+flow, fitted on     from commit 7149002                 layout run AY, against sign-off's SPEF
+both levels                                             of S35 and S37
+stage margins       each level's ``setup.tcl``, from    the same layouts, against sign-off's
+                    commits da9dcb9 and db8493c         slacks of S35 and S37 (section 4)
+views               ``views/LEVEL/`` and                layout run BC for the group, layout
+                    ``build/handoff/LEVEL/``            run BG for the top, neither signed off
 =================== =================================== =========================================
 
 The whole sign-off runs of both levels made with layout run BA are not
@@ -336,10 +334,11 @@ on layout run AY). The committed flow builds the top of run BA, on which
 flat timing puts every group within 7.3 ps of the top registers' mean at
 SS and FF, and the pending list holds no row. The open items are these:
 
-* The whole sign-off runs of both levels made with run BA are not yet
-  recorded, and the top's committed manifest names no sign-off run.
-* The wire table fitted on both levels and the proposed stage margins
-  are not in the flow (sections 3 and 4).
+* The flow now builds layout runs BC and BG with the fitted wire table
+  and the stage margins (Layout Runs, section 3.21). The group's run S41
+  on run BC fails ``electrical`` (``rst_n`` on logic) and ``record``, and
+  the top has no sign-off run on run BG. This section's other items were
+  written for the layouts of runs AG and BA.
 * The group clock trim's corrections of 6.4 ps at SS and 0.5 ps at FF
   are constants measured on run AY (section 5).
 * The top's static drop is 2.19% on VDD against its 2.4% share (S37).

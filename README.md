@@ -46,7 +46,7 @@ SRAM views are estimates, because those views are typical only.
 | Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run BA) |
 | Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run BA) |
 | Equivalence | routed netlist equal to the RTL | proved (S39) | proved with the clock gate copies merged (run BA, 17 s); `equiv` passes (S40) |
-| Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.01%, global route +0.38% on the held-out half against sign-off's SPEF of S35 with the table in the flow; a table fitted on both levels reads -1.34% and -0.50% (Wire Correlation and Margins, section 5) | placement +1.48%, global route +1.21% on the held-out half against S40's SPEF of run BA with the table in the flow (`make correlate-data_share` in `make signoff`, runs/runs.rst, section 3); on run AY, +0.55% and +0.46% with the table fitted on both levels, which no layout uses yet |
+| Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.01%, global route +0.38% on the held-out half against sign-off's SPEF of S35 with the table in the flow; a table fitted on both levels, in the flow from commit 7149002, reads -1.34% and -0.50% (Wire Correlation and Margins, section 5); not yet judged on run BC | placement +1.48%, global route +1.21% on the held-out half against S40's SPEF of run BA with the table in the flow (`make correlate-data_share` in `make signoff`, runs/runs.rst, section 3); on run AY, +0.55% and +0.46% with the table fitted on both levels, which the flow uses from commit 7149002; not yet judged on runs BC and BG |
 | Coverage | 90% lines and branches | 100%, 100% (S35) | 100% lines, 100% branches (run M2; long foreign ring packets reach the ring decoder's position hold) |
 | Mutants | checked by sign-off | 100% caught, 95% of control mutants (S35) | 29 of 30 and 18 of 20 caught (M2); of the three survivors, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
 | DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S39) | 0 router markers (run BA); `drc`, `lvs` and `routing` pass (S40) |
