@@ -1,18 +1,18 @@
 name,figure,value
 bank_group,bench_atomics_per_cycle,6.39
 bank_group,bench_unloaded_latency_cycles,8
-bank_group,cell_area_um2,5115.5
+bank_group,cell_area_um2,5092.49
 bank_group,core_area_um2,10734.3
 bank_group,die_area_um2,16975.4
 bank_group,excepted_endpoints,0
 bank_group,exceptions,2
-bank_group,hold_slack_ns,0.008546
+bank_group,hold_slack_ns,0.007707
 bank_group,period_ns,0.9
-bank_group,power_mw,34.9373
-bank_group,setup_slack_ns,0.018548
-bank_group,synth_cells,33581
+bank_group,power_mw,35.0303
+bank_group,setup_slack_ns,0.028972
+bank_group,synth_cells,33709
 bank_group,timed_endpoints,25024
-bank_group,wire_length_um,381359
+bank_group,wire_length_um,396726
 data_share,bench_atomics_per_cycle,6.39
 data_share,bench_unloaded_latency_cycles,8
 data_share,cell_area_um2,15875.1
