@@ -396,7 +396,7 @@ correlate-$(1): $(TECH_DIR)/tech.tcl
 	$(PNR) flow/tech/correlate.tcl > $(CORRELATION)/$(1)/correlate.log 2>&1; status=$$$$?; \
 	grep -E '^(PASS|FAIL|Error)' $(CORRELATION)/$(1)/correlate.log; \
 	tclsh flow/tech/margins.tcl $(CORRELATION)/$(1) $(call signoff_timing,$(1),SS) $(call signoff_timing,$(1),FF) \
-	    "$(call synth_wns,$(1))" > $(CORRELATION)/$(1)/margins.log 2>&1 || { tail -3 $(CORRELATION)/$(1)/margins.log; status=1; }; \
+	    "$(call synth_wns,$(1))" flow/$(1)/setup.tcl > $(CORRELATION)/$(1)/margins.log 2>&1 || { tail -3 $(CORRELATION)/$(1)/margins.log; status=1; }; \
 	exit $$$$status
 endef
 

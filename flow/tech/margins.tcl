@@ -3,10 +3,12 @@
 # Slack shifts of each stage against sign-off
 # =============================================================================
 
-# Usage: tclsh flow/tech/margins.tcl DIR SIGNOFF_SETUP SIGNOFF_HOLD SYNTH_WNS
+# Usage: tclsh flow/tech/margins.tcl DIR SIGNOFF_SETUP SIGNOFF_HOLD SYNTH_WNS SETUP_TCL
 
-lassign $argv out_dir setup_table hold_table synth_wns
-if {![string is double -strict $synth_wns]} { error "usage: margins.tcl DIR SIGNOFF_SETUP SIGNOFF_HOLD SYNTH_WNS" }
+lassign $argv out_dir setup_table hold_table synth_wns setup_tcl
+if {![string is double -strict $synth_wns] || $setup_tcl eq ""} {
+    error "usage: margins.tcl DIR SIGNOFF_SETUP SIGNOFF_HOLD SYNTH_WNS SETUP_TCL"
+}
 set endpoint_count 2000
 source [file join [file dirname [info script]] rc_timing.tcl]
 
@@ -72,6 +74,42 @@ proc shifts {slacks reference kind} {
     list $wns $shift [llength $values] $mean $p95 [tcl::mathfunc::max {*}$values] [margin $shift $p95]
 }
 
+# The stage margins in force, read from the level's setup.tcl
+proc margins_in_force {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set found [dict create]
+    foreach {line name value} [regexp -all -inline -line {^set level\((\w+_margin)\)\s+(\S+)\s*$} $text] {
+        if {![string is double -strict $value]} { error "unparsed margin in $file: $line" }
+        dict set found $name $value
+    }
+    foreach name {place_setup_margin cts_setup_margin cts_hold_margin global_route_setup_margin
+                  global_route_hold_margin route_setup_margin route_hold_margin} {
+        if {![dict exists $found $name]} { error "$file sets no $name" }
+    }
+    return $found
+}
+
+# Each stage's worst slack less its margin in force, against sign-off's
+# worst slack: the error is the prediction less sign-off; the prediction
+# holds (within) when sign-off's slack lies within the margin of it, and is
+# safe when sign-off's slack is not below it
+proc prediction {channel title rows signoff_wns margins check} {
+    puts $channel $title
+    puts $channel [format "  %-14s %9s %9s %10s %9s %9s  %-6s %s" stage "wns ps" margin predicted sign-off error within safe]
+    foreach {name slacks} $rows {
+        set wns [tcl::mathfunc::min {*}[dict values $slacks]]
+        set margin [dict get $margins ${name}_${check}_margin]
+        set predicted [expr {$wns - $margin}]
+        set error [expr {$predicted - $signoff_wns}]
+        set within [expr {abs($error) <= $margin ? "yes" : "no"}]
+        set safe [expr {$error <= 0 ? "yes" : "no"}]
+        puts $channel [format "  %-14s %+9.1f %9.1f %+10.1f %+9.1f %+9.1f  %-6s %s" $name $wns $margin $predicted $signoff_wns $error $within $safe]
+    }
+    puts $channel ""
+}
+
 proc section {channel title rows reference {kinds {all register port}}} {
     puts $channel $title
     puts $channel [format "  %-14s %-9s %9s %9s %8s %9s %9s %9s %7s" stage paths "wns ps" shift matched mean p95 max margin]
@@ -88,6 +126,7 @@ set signoff_hold  [rc_signoff_slacks $hold_table min]
 set signoff_wns   [tcl::mathfunc::min {*}[lmap values [dict values $signoff_setup] { lindex $values 0 }]]
 set signoff_hold_wns [tcl::mathfunc::min {*}[lmap values [dict values $signoff_hold] { lindex $values 0 }]]
 
+set in_force [margins_in_force $setup_tcl]
 set channel [open $out_dir/margins.rpt w]
 puts $channel [format "sign-off       setup wns %.1f ps at SS (%s), hold wns %.1f ps at FF (%s)" \
     $signoff_wns $setup_table $signoff_hold_wns $hold_table]
@@ -100,12 +139,14 @@ foreach stage {place cts global_route route} {
     lappend rows $stage [read_column $out_dir/stage_$stage.tsv endpoint setup_slack]
 }
 section $channel "setup, each stage's own database timed with the table given, against sign-off's slack at SS" $rows $signoff_setup
+prediction $channel "setup prediction, each stage's worst slack less its margin in force ($setup_tcl)" $rows $signoff_wns $in_force setup
 
 set rows {}
 foreach stage {cts global_route route} {
     lappend rows $stage [read_column $out_dir/stage_$stage.tsv endpoint hold_slack]
 }
 section $channel "hold, each stage's own database at FF, against sign-off's hold slack at FF" $rows $signoff_hold
+prediction $channel "hold prediction, each stage's worst slack less its margin in force ($setup_tcl)" $rows $signoff_hold_wns $in_force hold
 
 # Only the session's worst endpoints are listed, so their wns is the least
 # of theirs, and sign-off's worst may be missing
