@@ -43,6 +43,11 @@ proc flow_net_layers_reset {nets} {
     set_net_routing -reset $nets
 }
 
+# Greatest routed length of one net, in um
+proc flow_net_max_length {net length} {
+    set_net_routing -max_length $length $net
+}
+
 # -----------------------------------------------------------------------------
 # Repair settings
 # -----------------------------------------------------------------------------
