@@ -91,6 +91,14 @@ set level(long_net_span)     80
 set level(late_net_span)     40
 set level(late_net_slack)    100
 set level(long_net_layers)   M4-M7
+# Late nets, whose driver has less than level(late_net_slack) of setup
+# slack, may run at most level(late_net_detour) times their span plus
+# level(detour_allowance) um. The incremental global route of layout run BJ
+# took a 37 um two-pin net of port 5's requests round the crowded staging
+# registers at 151 um, 106 um of it on M2 and M3 (29 fF, 139 ps in its last
+# stage); such nets under level(late_net_span) had no bound.
+set level(late_net_detour)   1.5
+set level(detour_allowance)  10
 set level(route_slack_floor) -10
 # Sign-off read the slews of run AM up to 1.51 times the flow's extraction
 # (1.48 at the 99th percentile of 166 pins over 200 ps), on nets with 130 to
@@ -137,6 +145,14 @@ set level(global_route_setup_margin) 40
 set level(global_route_hold_margin)  10
 set level(route_setup_margin)        10
 set level(route_hold_margin)         5
+
+# The repairs on global routes are judged on the global routes that they
+# leave. Layout run BI repaired to +25.3 ps on the estimate of its new
+# buffers, and the incremental global route then took 68 ps from the
+# buffered requests of port 6 to the corridor (-42.7 ps). While the slack on
+# the new routes is under the global route margin, the repairs run again on
+# those routes, in up to this many rounds in all.
+set level(global_route_repair_rounds) 2
 
 # Decap cells fill free runs of sites this far (um) from cells and macros
 set level(decap_cells)       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L}
