@@ -400,6 +400,7 @@ Setting                         Read by                                         
 ``global_route_hold_margin``    ``eco.tcl``                                                6 ps       10 ps
 ``route_setup_margin``          ``finish.tcl``                                             5 ps       10 ps
 ``route_hold_margin``           ``finish.tcl``                                             6 ps       5 ps
+``global_route_repair_rounds``  ``eco.tcl``                                                not set    2
 ``signal_layers``               place and route stages, wire correlation, floorplan check  M2-M6      M2-M7
 ``clock_layers``                as ``signal_layers``                                       M4-M6      M4-M7
 ``layer_adjustment``            place and route stages                                     0.25       0.25
@@ -424,8 +425,9 @@ Top file          Settings
                   ``trunk_layers``, ``tap_delay_buffer``, ``tap_delay_step``,
                   ``file_read_lift``, ``group_balance``
 ``nets.tcl``      ``long_net_span``, ``late_net_span``, ``late_net_slack``,
-                  ``long_net_layers``
-``eco.tcl``       ``global_route_setup_margin``, ``global_route_hold_margin``, ``slew_margin``
+                  ``long_net_layers``, ``late_net_detour``, ``detour_allowance``
+``eco.tcl``       ``global_route_setup_margin``, ``global_route_hold_margin``, ``slew_margin``,
+                  ``global_route_repair_rounds``
 ``finish.tcl``    ``notch_pin_gap``, ``slew_limit``, ``slew_sizing``, ``cut_resistance``,
                   ``repeater_span``, ``repeater_cell``, ``slew_rounds``,
                   ``group_balance``, ``group_trim_cells``, ``group_tolerance``, and
@@ -465,7 +467,10 @@ the set-up does not provide.
 
 The group has one repair file, ``eco.tcl``. It runs in the route stage on
 the global routes of the tree database, inside an incremental global
-route. It repairs setup with ``global_route_setup_margin`` in hand and
+route. It first holds the net of ``rst_n``, so that the port keeps its
+one buffer through the repairs (from commit 5d99d4b, layout run BH; run
+S41 had failed sign-off's port-buffer item when the repair rebuffered that
+net). It then repairs setup with ``global_route_setup_margin`` in hand and
 SLVT free, then hold with ``global_route_hold_margin`` in hand and SLVT
 barred, and legalizes the placement. The group's route stage then routes
 in detail and sources ``finish.tcl``, which repairs setup and hold on the
@@ -487,14 +492,22 @@ table.
 Step (file)          Works on                  Repairs
 ==================== ========================= ====================================================
 long nets            tree database, placement  holds nets over 80 um, and nets over 40 um whose
-(``nets.tcl``)       estimate                  driver has under 100 ps of setup slack, to M4-M7
-repairs on global    global routes and their   slew and capacitance, then setup with 20 ps in hand,
-routes (``eco.tcl``) estimate                  both with SLVT free, then hold with 5 ps, then the
-                                               long nets' range again
+(``nets.tcl``)       estimate                  driver has under 100 ps of setup slack, to M4-M7;
+                                               bounds the routed length of such late nets of over
+                                               10 um span to 1.5 times the span and 10 um
+repairs on global    global routes and their   round 1: slew and capacitance, then setup with
+routes (``eco.tcl``) estimate                  ``global_route_setup_margin`` (40 ps) in hand, both
+                                               with SLVT free, then hold with
+                                               ``global_route_hold_margin`` (10 ps), then the long
+                                               nets again; round 2, on the incremental global
+                                               routes of round 1 while their slack is under the
+                                               margin: the same without the slew repair
 dispatcher pins      routed database           moves the 18 dispatcher pins 0.1 um off the notch
 (``finish.tcl``)                               and routes their nets again
-routed repair        extracted routed wires    three rounds of setup and hold with 2 ps in hand,
-                                               each routed and kept only where it gains
+routed repair        extracted routed wires    three rounds of setup and hold with
+                                               ``route_setup_margin`` and ``route_hold_margin``
+                                               (10 and 5 ps) in hand, each routed and kept only
+                                               where it gains
 scan enable tree     extracted routed wires,   slew and capacitance in two rounds with 10% of each
                      ``scan_en`` free          limit in hand, then ``scan_en`` held again
 slew repeaters       the open extractor's SPEF loads over 90% of 320 ps in up to three rounds, by a
@@ -742,6 +755,22 @@ The traps of routing and finishing are listed below.
   to 1.25 million (runs AM and AU).
 * The shift SDC timed ``rst_n`` as a plain input and failed removal. Its
   release is taken as asynchronous in both modes (sign-off run S18).
+* At a global route margin of 25 ps the group's setup repair rebuffered
+  the net of ``rst_n`` itself, and sign-off's electrical check found the
+  port on four gates (layout run BC, sign-off run S41). Holding every
+  input net mended it but moved the group's input constraints so far that
+  the top missed hold by 156 ps (runs BE and BF); the group holds only the
+  reset's net (run BH, sign-off run S42).
+* The top's repair on global routes met its margin on the estimate of its
+  new nets and lost about 70 ps on the incremental global route after it
+  (runs BI and BJ): the design repair's buffers over the groups made long
+  request chains of small buffers, and a late 37 um net of port 5 was
+  routed at 151 um round the staging registers. The repairs now run a
+  second round on the routes of the first, without a second design repair,
+  and late nets have a bounded routed length (run BK).
+* A change of ``tools/hooks.tcl`` reruns every stage of both levels, since
+  every stamp hashes it (layout run BK's build reran the group, whose
+  routed DEF came out equal byte for byte).
 
 9.4 Checks
 ----------

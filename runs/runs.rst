@@ -87,6 +87,10 @@ BDb data_share   da9dcb9* route        +27.5   0          +12.9  0         0    
 BE  bank_group   af2ad28  route        +32.0   0          +9.3   0         0     65.6%
 BF  data_share   af2ad28  global route -129.2  n/a        +10.2  0         n/a   n/a
 BG  data_share   f24983f  route        +27.5   0          +12.9  0         0     52.8%
+BH  bank_group   5d99d4b  route        +31.2   0          +6.8   0         0     65.5%
+BI  data_share   5d99d4b  global route -42.7   -95.7      +11.0  0         n/a   52.9%
+BJ  data_share   5a41f58* global route -40.0   -230.3     +10.3  0         n/a   53.0%
+BK  data_share   d346dd3  route        +6.6    0          +5.3   0         0     52.8%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 For runs AR to BA the overflow is read from the first global route's
@@ -234,6 +238,10 @@ S41 bank_group   da9dcb9  whole run on layout run BC     FAIL: 28 checks pass; `
                                                          logic) and ``record`` on the wire length
                                                          (397,390 um against 381,360 recorded);
                                                          setup +28.8 ps, hold +9.5 ps
+S42 bank_group   5a41f58  whole run on layout run BH,    PASS: 29 checks pass in about 19
+                              -j 6, recorded             minutes, among them ``rebuilt`` and
+                                                         ``electrical``; setup +29.0 ps at SS,
+                                                         hold +7.7 ps at FF
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are
