@@ -624,8 +624,10 @@ the group's SRAM derates from the group's constraints of the same mode,
 which the top's constraints leave out (commit 116e080). The session fails
 (``block_derates``) where it finds none. Its summary still judges the group
 clock means without reading the pending list. On layout run BA the
-``group_clocks`` check passes at SS and FF, with every group within
-7.3 ps of the top registers' mean (Flat Timing Record, section 7).
+``group_clocks`` check passed at SS and FF, with every group within
+7.3 ps of the top registers' mean (Flat Timing Record, section 7); on
+layout run BK it fails at FF, ``u_group0`` 11.7 ps before the mean
+(section 8 of that record), which ``signoff/pending`` lists.
 
 The cell-list check holds each hand-off netlist to ``cells.txt``, as
 Technology Hand-off, section 5, describes. It names no netlist as a
@@ -816,21 +818,18 @@ The traps of the set-up, the hand-off and flat timing are listed below.
 
 The following points of the flow are open.
 
-* The flow builds with the wire table fitted on both levels against
-  sign-off's parasitics and with a margin setting for each stage
-  (section 5.2; Wire Correlation and Margins, section 7), but neither
-  level has passed a whole sign-off run on them, so the fit, both
-  correlations and the margins are still to be judged on such layouts
-  (Layout Runs, section 3.21).
-* The group of layout run BC leaves ``rst_n`` on logic without a buffer
-  (sign-off run S41, ``electrical``), and holding the group's input nets
-  broke the top's hold (run BF); both are open.
+* The top's measured margins at placement, clock tree and global route
+  (180, 95 and 60 ps on layout run BK) are above its settings (100, 20
+  and 40 ps), and the stage predictions hold within the margin in 7 of
+  14 cases, all on the safe side (Wire Correlation and Margins, section
+  8).
+* The group clock trim leaves ``u_group0`` 11.7 ps before the top
+  registers' mean at FF on layout run BK, against 10 ps (section 6.2).
 * Many numbers in the flow scripts still have no written reason. In the
   group's files they are the core margin, macro halo, pin channel,
   minimum strip, placement density, setup margin, layer adjustment and
   slack floor of ``setup.tcl``, the cluster size, maximum skew and
-  clustering buffer of ``clock.tcl``, the setup margin of 10 ps and hold
-  margin of 5 ps of ``eco.tcl``, and the tap distance, tracks and grid of
+  clustering buffer of ``clock.tcl``, and the tap distance, tracks and grid of
   ``floorplan.tcl``. At the top they are about 20 settings of
   ``setup.tcl`` and values in ``eco.tcl``, ``finish.tcl``, ``clock.tcl``
   and ``floorplan.tcl``, and in the set-up they are values in
@@ -844,8 +843,6 @@ The following points of the flow are open.
   supply. Sign-off's figures take the same base (15.3 mV read as 2.19% in
   run S32, Top Level: Sign-off Runs, section 5), and the plan does not
   say which supply the 2.4% share is taken against.
-* The top's committed manifest names no sign-off run, because the views
-  were committed before run S40 passed on run BA.
 * Neither level's repair on the routed database is a stage with a
   database of its own: both run inside the route stage (section 6.1).
 * The top's timing rounds on the routed layout rest on the flow's

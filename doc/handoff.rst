@@ -105,18 +105,17 @@ um from the wire table. The requirement is that estimated delay on the
 2,000 worst setup endpoints averages within 5% of extracted delay, at
 both levels.
 
-Two tables stand. The flow builds with the previous table, fitted on the
-routed bank group of layout run C against the flow's own extraction. A
-new table was fitted on both levels against the SPEF that sign-off
-extracted, on the group's layout of S35 (layout run AG) and the top's
-layout run AY (S37). Endpoints with an odd CRC-32 of their name were held
-out of the fit and judged alone (Wire Correlation and Margins, section
-2). The new table is in the flow from commit 7149002, and both levels
-were rebuilt with it (layout runs BC and BG, Layout Runs, section 3.21).
-Neither has yet passed a whole sign-off run, so the fit and the
-correlation of both levels have not been run again on them (Wire
-Correlation and Margins, section 7). Every other layout and figure of
-this note was made with the previous table.
+The flow builds with a table fitted on both levels against the SPEF that
+sign-off extracted, on the group's layout of S35 (layout run AG) and the
+top's layout run AY (S37). Endpoints with an odd CRC-32 of their name were
+held out of the fit and judged alone (Wire Correlation and Margins,
+section 2). The table is in the flow from commit 7149002. Both levels
+were rebuilt with it and with the stage margins (layout runs BH and BK)
+and passed whole sign-off runs (S42 and S43), and the correlation was
+judged again on those layouts, which the fit never read (Wire Correlation
+and Margins, section 8). The previous table, fitted on the routed bank
+group of layout run C against the flow's own extraction, is no longer
+used.
 
 The mean delay errors of the views before routing on the held-out
 endpoints, against sign-off's SPEF, are given in the following table.
@@ -128,7 +127,13 @@ Level          Held out  Table    Placement Clock tree Global route
 ``bank_group`` 1,023     new      -1.34%    -1.32%     -0.50%
 ``data_share`` 1,004     previous +1.43%    +1.58%     +1.17%
 ``data_share`` 1,004     new      +0.55%    +0.70%     +0.46%
+``bank_group`` 991 (BH)  new      -2.16%    -1.99%     -0.99%
+``data_share`` 991 (BK)  new      -0.78%    -0.78%     -0.96%
 ============== ========= ======== ========= ========== ============
+
+The last two rows are on layout runs BH and BK against the SPEF of S42
+and S43, layouts that the fit never read; on all 2,000 endpoints of each
+the global route view reads -0.96% (group) and -0.95% (top).
 
 Both tables meet the requirement at both levels. A table fitted on the
 group's half alone read the top's 2,000 endpoints within +1.82%, so a
@@ -146,6 +151,15 @@ The results have these limits:
   (2.83%).
 * The new table's resistance factors were found on fitted paths, which
   can share nets with held-out paths.
+* At the top, the entries of port 3's response merge and the staging
+  clock gate enables of ``u_group2`` read -19% to -23% at placement and
+  within 11% at global route on layout run BK, from 120 to 200 um last
+  nets; no per-class value is set, since the error follows each port's
+  place (Wire Correlation and Margins, section 8.2).
+* A fit on layout runs BH and BK gives capacitances within 7.5% of the
+  table in force and resistance factors of 1.11 and 1.22 against 0.77
+  and 0.68; the endpoints set the resistance only weakly (Wire
+  Correlation and Margins, section 8.5). The table in force was kept.
 * Clock nets read 16% to 17% heavy at global route with the new table.
   The estimates have one signal and one clock class, so no table value
   corrects that, and clock latency before routing is pessimistic.
@@ -208,11 +222,35 @@ slew, global route           0%         0%         ``slew_margin``              
 The top's placement and clock tree settings are the shift of the wire and
 clock estimate alone (96.1 and 15.8 ps at the 95th percentile), since
 with 145 and 90 ps layout run BD-a stopped at the global route gate. The
-group's hold settings add 1 ps for flat timing. Both levels were rebuilt
-with these settings (Layout Runs, section 3.21), but neither has yet
-passed a whole sign-off run on them, so the margins have not been
-measured again on such layouts, nor has any stage's slack less its margin
-been set against sign-off.
+group's hold settings add 1 ps for flat timing. The top's global route
+stage also repairs a second time on the routes of its first repair
+(``global_route_repair_rounds``, from commit d346dd3).
+
+Both levels were rebuilt with these settings and passed whole sign-off
+runs (S42 on layout run BH, S43 on layout run BK). The margins measured
+on those layouts, and each stage's slack less its margin against
+sign-off's, are given in the following table (Wire Correlation and
+Margins, sections 8.3 and 8.4).
+
+============================ ========= ========= ========= ========= ============= =============
+Stage and check              Group,    Group,    Top,      Top,      Group: error, Top: error,
+                             measured  in force  measured  in force  held          held
+============================ ========= ========= ========= ========= ============= =============
+placement, setup (registers) 90        70        180       100       -15.2, yes    -39.7, yes
+clock tree, setup            45        35        95        20        -60.2, no     -45.8, no
+global route, setup          25        25        60        40        -25.2, no     -31.3, yes
+detailed route, setup        5         5         5         10        -2.8, yes     -25.8, no
+clock tree, hold             5         6         20        25        -7.0, no      -12.6, yes
+global route, hold           5         6         10        10        -7.0, no      -3.4, yes
+detailed route, hold         5         6         5         5         -7.1, no      -4.9, yes
+============================ ========= ========= ========= ========= ============= =============
+
+The error is the stage's worst slack less its margin in force, less
+sign-off's worst slack, in ps; held means within the margin. Every error
+is negative or zero, so each stage's slack less its margin was at or
+below sign-off's (safe) at both levels; within the margin it held in 7
+of 14 cases. The top's placement, clock tree and global route settings
+stay below the measured values, for the reason above.
 
 5. Views
 ========
@@ -240,21 +278,20 @@ File                                    Content
 ======================================= ==========================================================
 
 The views committed now are given in the following table, from their
-manifests, which were last committed at commit a08a910.
+manifests, committed at commits 5eee970 and 8fe07fd.
 
 ============== ========== ============ =================
 Level          Layout run Sign-off run Commit of writing
 ============== ========== ============ =================
-``bank_group`` AG         S35          af6f544
-``data_share`` BA         not named    af6f544
+``bank_group`` BH         S42          5d99d4b
+``data_share`` BK         S43          d346dd3
 ============== ========== ============ =================
 
 ``make check-views`` holds each hand-off to its own manifest and to the
-committed one, and the committed views to theirs. The sign-off command's
-``rebuilt`` check holds the committed LEF, Liberty and SDC equal to those
-just built. Both passed on the committed views in ``make signoff`` from
-a fresh clone of commit a08a910, whose sign-off runs S39 and S40 held the
-``rebuilt`` check.
+committed one, and the committed views to theirs; it passes on the
+views of runs BH and BK. The sign-off command's ``rebuilt`` check holds
+the committed LEF, Liberty and SDC equal to those just built, and passed
+in S42 and S43.
 
 The views have these limits:
 
@@ -267,61 +304,63 @@ The views have these limits:
 * The SRAM and the register file have no layout, and both streams hold
   them as empty cells.
 * The slow and fast SPEF come from one extraction, and only the cells
-  differ between corners (Flat Timing Record, section 8).
+  differ between corners (Flat Timing Record, section 9).
 * The SPEF come from the layout tool's extraction, which reads long M7
   nets' slews faster than sign-off's open extractor (section 3).
 * The top's group clock trim corrects its estimates by 6.4 ps at SS and
-  0.5 ps at FF, measured by flat timing of run AY. A new group layout or
-  new group views call for a new measurement (Layout Runs, section 3.19).
+  0.5 ps at FF, measured by flat timing of run AY. On run BK its estimate
+  of ``u_group0`` (+3.4 / -11.5 ps at SS / FF) lies within 3 ps and 0.2
+  ps of flat timing's (+6.4 / -11.7 ps), but the trim could not bring
+  that group within 10 ps at FF (section 7).
 * Flat timing counts the port budgets from the mean clock arrival of all
   registers, which lies about 9 ps from the top's own (Flat Timing
-  Record, section 8).
+  Record, section 9).
 
 6. Figures
 ==========
 
 The figures of both levels are given in the following table, each with
-the run that gave it. The top's layout figures are those of run BA where
-its record gives them. The group's scan chains were shifted by ``make
-verif``. Figures that rest on the SRAM views are estimates.
+the run that gave it: layout runs BH (group) and BK (top), their sign-off
+runs S42 and S43, and the project's own checks on them. Figures that rest
+on the SRAM views are estimates.
 
 ============================== ================================== ================================================
 Figure                         bank_group                         data_share
 ============================== ================================== ================================================
-setup at SS, 5% OCV            +18.5 ps (S39)                     +8.4 ps (S40, on BA), +10.3 ps by the flow's
-                                                                  extraction (BA)
-hold at SS / FF                +24.7 / +8.5 ps (S39)              +20.4 / +9.5 ps (S40, on BA), +9.6 ps by the
-                                                                  flow's extraction (BA)
-flat setup at SS, ``func``                                        +3.1 ps (BA)
-flat hold at SS / FF, ``func``                                    +16.9 / +8.6 ps (BA)
-flat setup at SS, hold at SS                                      +825.7 / +24.7 / +8.6 ps (BA)
+setup at SS, 5% OCV            +29.0 ps (S42), +31.2 ps by the    +22.4 ps (S43), +6.6 ps by the flow's
+                               flow's extraction (BH)             extraction (BK)
+hold at SS / FF                +21.9 / +7.7 ps (S42)              +30.4 / +5.2 ps (S43), +5.3 ps at FF by the
+                                                                  flow's extraction (BK)
+flat setup at SS, ``func``                                        +7.7 ps (BK)
+flat hold at SS / FF, ``func``                                    +22.5 / +5.3 ps (BK)
+flat setup at SS, hold at SS                                      +842.9 / +24.7 / +10.0 ps (BK)
 and FF, ``shift``
-clock insertion                192 ps, 20.5 ps skew, timed        top registers' mean 489.6 ps at SS and
-                               alone (AG)                         314.1 ps at FF, groups -3.7 to +7.3 ps from
-                                                                  it at SS and -6.8 to -2.4 ps at FF (BA)
+clock insertion                186.0 ps at SS, 107.2 ps at FF,    top registers' mean 505.3 ps at SS and
+                               timed alone (BH)                   322.4 ps at FF, groups -4.1 to +6.4 ps from
+                                                                  it at SS and -11.7 to -0.6 ps at FF (BK)
 die                            132.1 x 128.5 um, 16,975 um2       509.9 x 409.1 um less a 253.9 x
-                               (S35)                              172.8 um notch, 164,726 um2 (AY, BA)
-utilization                    61.6% floorplan, 65.6% routed (AG) 52.0% routed (BA)
+                               (S42)                              172.8 um notch, 164,726 um2 (BK)
+utilization                    65.5% routed (BH)                  52.8% routed (BK)
 channels                                                          band 105.6 um, corridor 100.6 um, north
-                                                                  band 44.3 um, channel 10.8 um (AM)
-SLVT share                     15.3% routed (AG)                  22.8% routed (BA)
-cells                          33,581 synthesized, 41,898         57,068 synthesized, 118,515 routed,
-                               placed (S35)                       124,112 decap (BA), 1.25 million fill (AY)
-static drop                    0.27% of 0.6% at 34.9 mW (S39)     2.19% VDD, 2.19% VSS of 2.4% at
-                                                                  ``u_group2`` and ``u_group3`` (S40, on BA)
-power                          34.9 mW (S39), 2.06 W/mm2 of       61.8 mW own, 201.6 mW with the groups,
-                               die (S14)                          about 1.22 W/mm2 (S40, on BA)
-scan                           16 chains of 353 flops             7 ``clk`` chains of 2,843 to 2,844,
-                                                                  1 ``rr_clk`` chain of 133 (BA)
-router markers                 0 (S39)                            0 (BA), ``drc``, ``lvs``, ``routing`` pass
-                                                                  (S40, on BA)
-equivalence                    proved (S39)                       proved, gate copies merged (BA)
-sign-off                       PASS (S39), from a fresh clone of  PASS (S40, on BA), in the same
-                               commit a08a910                     ``make signoff``
+                                                                  band 44.3 um, channel 10.8 um (BK)
+SLVT share                     17.6% routed (BH)                  22.0% routed (BK)
+cells                          33,709 synthesized, 41,555         56,225 synthesized, 135,624 routed (S43,
+                               placed (S42)                       BK), besides decap and fill
+static drop                    0.26% of 0.6% at 35.03 mW (S42)    2.20% (15.4 mV) of 2.4% (S43)
+power                          35.03 mW (S42), 2.06 W/mm2 of      64.4 mW own, 204.6 mW with the groups,
+                               die                                about 1.24 W/mm2 (S43)
+scan                           16 chains of 353 flops (BH)        7 ``clk`` chains of 2,843 to 2,844,
+                                                                  1 ``rr_clk`` chain of 133 (BK)
+router markers                 0 (BH), ``drc``, ``lvs`` pass      0 (BK), ``drc``, ``lvs``, ``routing`` pass
+                               (S42)                              (S43)
+equivalence                    proved (S42, ``make verif``)       proved, gate copies merged (``make verif``
+                                                                  on BK); ``equiv`` passes (S43)
+sign-off                       PASS (S42)                         PASS (S43)
 ============================== ================================== ================================================
 
 The top's mutant check caught 29 of 30 mutants and 18 of 20 control
-mutants (run M2), with 100% of lines and branches covered. Of its three
+mutants (run M2, and again in S43), with 100% of lines and branches
+covered. Of its three
 survivors, mutant 107 is proved equal to the RTL at the top's ports
 after reset, and mutants 101 and 11 are argued equal by simulation only
 (Top Level: Sign-off Runs, section 6).
@@ -329,19 +368,25 @@ after reset, and mutants 101 and 11 are argued equal by simulation only
 7. Open Items
 =============
 
-Both levels passed their last recorded whole sign-off runs (S35, and S37
-on layout run AY). The committed flow builds the top of run BA, on which
-flat timing puts every group within 7.3 ps of the top registers' mean at
-SS and FF, and the pending list holds no row. The open items are these:
+Both levels passed whole sign-off runs on the committed flow: the group
+in S42 on layout run BH, and the top in S43 on layout run BK. Release
+1.0 is not named. The open items are these:
 
-* The flow now builds layout runs BC and BG with the fitted wire table
-  and the stage margins (Layout Runs, section 3.21). The group's run S41
-  on run BC fails ``electrical`` (``rst_n`` on logic) and ``record``, and
-  the top has no sign-off run on run BG. This section's other items were
-  written for the layouts of runs AG and BA.
+* Flat timing of run BK puts ``u_group0``'s registers 11.7 ps before the
+  top registers' mean at FF, against 10 ps; the trim, one size change at
+  a time, found no change that lowered the larger of that group's
+  offsets. ``signoff/pending`` lists it, and release 1.0 waits for it.
+* The measured margins of the top's placement, clock tree and global
+  route stages (180, 95 and 60 ps) are above the settings in force (100,
+  20 and 40 ps), and the stage predictions hold within the margin in 7 of
+  14 cases, all on the safe side (section 4).
 * The group clock trim's corrections of 6.4 ps at SS and 0.5 ps at FF
   are constants measured on run AY (section 5).
-* The top's static drop is 2.19% on VDD against its 2.4% share (S37).
+* The top's closure at global route needs two rounds of repair, and
+  depends on the group's views: each new group layout moves the group's
+  input constraints by up to some 30 ps, and the far ports' requests
+  are the first paths to miss (Layout Runs, section 3.22).
+* The top's static drop is 2.20% against its 2.4% share (S43).
   Both sign-off and the drop probes give it as a share of 0.7 V, while
   the SS corner runs at 0.63 V (Flow, section 10).
 * The top's closure rests on one placement. The far ports' requests to
@@ -360,7 +405,8 @@ SS and FF, and the pending list holds no row. The open items are these:
 * The group's clock nets route on M4 to M6, while the estimates before
   routing price them as M5.
 * Mutants 101 and 11 of the top are not proved.
-* The bank group has no repair on its routed layout (Flow, section 6.1).
+* Neither level's repair on the routed layout is a stage with a database
+  of its own; both run inside the route stage (Flow, section 6.1).
 * The wire correlation has no target that shows it failing on a faulty
   input, and it reads whatever layout and sign-off output stand in the
   build folder (Flow, sections 4 and 7).

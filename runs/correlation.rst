@@ -508,19 +508,168 @@ Setting                      Group ps   Top ps
 
 The group's hold values are 6 ps where 5 was measured, for the 4 to 6 ps
 by which flat timing reads hold in a group worse than the group alone.
-Neither level has yet passed a whole sign-off run on these settings, so
-``make fit-rc`` and ``make correlate-LEVEL`` have not been run on such
-layouts, and no stage's slack less its margin has been set against
-sign-off's slack on them.
+Both levels have since passed a whole sign-off run on these settings
+(S42 on layout run BH, S43 on layout run BK); section 8 judges the table
+and the margins on those layouts.
 
-8. Open Items
+8. Judged on the Layouts of the New Flow
+========================================
+
+The table of section 3 and the margins of section 7 were judged on the
+first layouts built with both: the group's layout run BH with its whole
+sign-off run S42, and the top's layout run BK with its whole run S43
+(Layout Runs, section 3.22). ``make correlate-bank_group`` and ``make
+correlate-data_share`` were run on them against the SPEF and the slacks
+that those sign-off runs wrote. The table was fitted on the layouts of
+S35 and S37 and has never read these layouts, so all 2,000 endpoints of
+each level are unseen by the fit; the held-out half (odd CRC-32) is
+given as well, to compare with section 5.
+
+8.1 Delay error
+---------------
+
+The mean errors of each view against sign-off's SPEF are given in the
+following table, in percent of sign-off's delay.
+
+============== ===== ============ ========= ========= ========= ==========
+Level          Half  View         Mean      Mean of   Worst     Largest
+                                  error %   abs. %    200 %     abs. %
+============== ===== ============ ========= ========= ========= ==========
+``bank_group`` held  placement    -2.16     4.45      -1.42     23.45
+``bank_group`` held  clock tree   -1.99     4.26      -1.54     23.44
+``bank_group`` held  global route -0.99     2.62      +0.47     21.60
+``bank_group`` held  flow extr.   +1.62     1.70      +1.49     6.35
+``bank_group`` all   global route -0.96     2.53      -0.15     21.60
+``data_share`` held  placement    -0.78     3.22      +0.85     24.23
+``data_share`` held  clock tree   -0.78     3.15      +0.86     24.23
+``data_share`` held  global route -0.96     1.72      -0.13     11.56
+``data_share`` held  flow extr.   +0.84     0.90      +0.86     3.76
+``data_share`` all   global route -0.95     1.69      -0.13     14.11
+============== ===== ============ ========= ========= ========= ==========
+
+Every view before routing averages within 5% at both levels, on the
+held-out half and on all 2,000 endpoints, and both targets print
+``PASS every view before routing averages within 5% of sign-off on
+held-out endpoints``. The flow's own extraction reads delay 1.6% (group)
+and 0.8% (top) above sign-off's.
+
+The worst single endpoints are long nets read light before routing. In
+the group they are the ``rsp_data`` outputs, whose 81 to 93 um output
+nets run on M2 to M6 (-15% to -23% at placement, -12% to -22% at global
+route), and a clock gate enable of port 4's queue with a 1.2 um net
+(+24% at placement), whose delay is mostly the cell's. At the top they
+are the response merge of port 1 (``out_word[45]``, a 205 um net on M7:
+-31% at placement, -14% at global route) and of port 3 (a 163 um net on
+M4 into the entries' words and clock gate copies: -24% and -12%).
+
+8.2 Endpoint classes
+--------------------
+
+At the top three classes of three or more endpoints reach 15% in a view
+before routing: the entries of port 3's response merge (enables -22.8%,
+data -21.1% at placement), and the clock gate enables of the staging
+registers of ``u_group2`` (-18.7%). All three come within 11% at global
+route (-10.5%, -9.3%, -7.9%) and within 4.3% by the flow's extraction.
+The cause is the length of their last nets, 120 to 200 um from the merge
+to the entries and from the corridor to the staging gates, which the
+placement estimate takes straight and on the layers that the estimate
+assumes, while routing gives them detours and lower layers. The same
+classes of ports 0 and 1 read -10% to -14%, so the error follows each
+port's place on the die rather than a class of net, and no per-class
+value is set. No class of the group reaches 15%.
+
+8.3 Margins measured on these layouts
+-------------------------------------
+
+``margins.rpt`` of each level gives the shift of each stage's own
+database against sign-off. The margins that those shifts give (the larger
+of the shift at the worst slack and the 95th percentile, rounded up to 5
+ps) are set against the settings in force in the following table.
+
+============================ ========= ========= ========= =========
+Stage and check              Group,    Group,    Top,      Top,
+                             measured  in force  measured  in force
+============================ ========= ========= ========= =========
+placement, setup (registers) 90        70        180       100
+clock tree, setup            45        35        95        20
+global route, setup          25        25        60        40
+detailed route, setup        5         5         5         10
+clock tree, hold             5         6         20        25
+global route, hold           5         6         10        10
+detailed route, hold         5         6         5         5
+============================ ========= ========= ========= =========
+
+Where the measured value is larger than the setting, the stage's own
+database holds the later stages' repairs as well as the wire and clock
+estimate (section 7): the top's 145 and 90 ps of section 6.4 stopped
+layout run BD-a at the global route gate, and the values in force are the
+shift of the estimate alone.
+
+8.4 Stage slack less its margin against sign-off
+------------------------------------------------
+
+Each stage's worst slack less its margin in force, set against sign-off's
+worst slack, is given in the following table (the prediction sections of
+``margins.rpt``, from commit ca8436e). The prediction holds within the
+margin where the error is no larger than the margin, and is safe where
+sign-off's slack is not below it.
+
+============== ================ ======== ======== ========= ========= ====== ====
+Level          Stage and check  Stage    Margin   Predicted Sign-off  Error  Held
+                                ps       ps       ps        ps        ps
+============== ================ ======== ======== ========= ========= ====== ====
+``bank_group`` placement, setup +83.7    70       +13.7     +29.0     -15.2  yes
+``bank_group`` clock tree       +3.8     35       -31.2     +29.0     -60.2  no
+``bank_group`` global route     +28.7    25       +3.7      +29.0     -25.2  no
+``bank_group`` route            +31.1    5        +26.1     +29.0     -2.8   yes
+``bank_group`` clock tree, hold +6.7     6        +0.7      +7.7      -7.0   no
+``bank_group`` global rt., hold +6.7     6        +0.7      +7.7      -7.0   no
+``bank_group`` route, hold      +6.6     6        +0.6      +7.7      -7.1   no
+``data_share`` placement, setup +82.7    100      -17.3     +22.4     -39.7  yes
+``data_share`` clock tree       -3.4     20       -23.4     +22.4     -45.8  no
+``data_share`` global route     +31.1    40       -8.9      +22.4     -31.3  yes
+``data_share`` route            +6.6     10       -3.4      +22.4     -25.8  no
+``data_share`` clock tree, hold +17.6    25       -7.4      +5.2      -12.6  yes
+``data_share`` global rt., hold +11.7    10       +1.7      +5.2      -3.4   yes
+``data_share`` route, hold      +5.3     5        +0.3      +5.2      -4.9   yes
+============== ================ ======== ======== ========= ========= ====== ====
+
+Every prediction is safe: sign-off's slack is at or above each stage's
+slack less its margin, at both levels, in setup and hold. Within the
+margin it holds in 7 of 14 cases. The misses all lie on the safe side, by
+up to 60 ps: the clock tree and global route stages read their worst
+endpoint before the later repairs lift it, and at the top the flow's
+extraction reads the worst routed endpoint 15.8 ps below sign-off's
+slack (+6.6 against +22.4 ps), so the routed stage's own prediction lies
+26 ps low. The group's hold settings carry 1 ps over the 5 ps measured,
+which puts its three hold predictions 1 to 2 ps outside.
+
+8.5 A fit on these layouts
+--------------------------
+
+``make fit-rc`` was also run on layout runs BH and BK against the SPEF of
+S42 and S43, and its table was not taken into the flow (the file was
+restored from the commit, so no stage changed). It used 6,776 data nets.
+Its capacitance per um lies within 7.5% of the table in force on every
+layer (M2 -0.1%, M3 -6.6%, M4 +7.5%, M5 -6.0%, M6 +3.7%, M7 -4.3%). Its
+resistance factors came out at 1.112 (global route) and 1.223
+(placement), against 0.773 and 0.679 in section 3. The delay error moves
+little with resistance: over the sweep, the fitted half's mean error at
+global route goes from -0.38% at a factor of 1.0 to +0.33% at 1.21, so
+the resistance is weakly set by these endpoints and differs between the
+two fits by about 1.2% of delay (-1.21% at 0.751 against -0.04% at
+1.100).
+
+9. Open Items
 =============
 
 The following items are open.
 
-* Both levels were rebuilt with the new table and margins (Layout Runs,
-  section 3.21), but neither has passed a whole sign-off run on them, so
-  the correlation and the margins are not yet judged on those layouts.
+* The measured margins of section 8.3 are not in the flow: the top's
+  placement, clock tree and global route settings stay below them, and
+  no layout was built with them.
+* Within the margin, the stage predictions of section 8.4 hold in 7 of 14
+  cases; all 14 are safe.
 * The resistance factors are found on fitted paths that can share nets
   with held-out paths (section 2.2).
 * The new table reads the group's placement estimate at -1.34%, with
@@ -537,8 +686,8 @@ The following items are open.
 * Sign-off's SPEF gives 24 of the top's ``req_data`` input nets no
   parasitics, which the flow's extraction annotates.
 
-9. Checks on Bad Input
-======================
+10. Checks on Bad Input
+=======================
 
 The scripts were run on faulty inputs, and each stopped with an error and
 a non-zero exit, as given in the following table.
@@ -552,5 +701,6 @@ table with three times each capacitance       ``FAIL  mean delay error over 5% o
 the top's SPEF as the group's                 ``... SS.spef is not of bank_group``
 a sign-off slack of ``zero18548``             ``unparsed slack line in .../sta.tsv``
 sweep errors of one sign                      ``the route error keeps one sign over the sweep``
-no worst slack from synthesis                 ``usage: margins.tcl DIR SIGNOFF_SETUP SIGNOFF_HOLD SYNTH_WNS``
+no worst slack from synthesis                 ``usage: margins.tcl DIR SIGNOFF_SETUP SIGNOFF_HOLD SYNTH_WNS SETUP_TCL``
+an empty file as the level's ``setup.tcl``    ``/dev/null sets no place_setup_margin``
 ============================================= ===============================================================

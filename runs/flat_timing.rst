@@ -224,7 +224,48 @@ SS         489.6   +7.3    +3.5    -1.2    -3.7
 FF         314.1   -6.1    -2.4    -3.3    -6.8
 ========== ======= ======= ======= ======= =======
 
-8. Weaknesses
+8. Run on the layouts of the new flow
+=====================================
+
+The check was run on layout runs BH (group) and BK (top), the first
+layouts built with the fitted wire table and the stage margins, in
+``func`` and ``shift`` (``make flat-timing`` and ``make flat-timing
+FLAT_MODE=shift`` at commit fe5e3fc's flow). The slacks (ps) are given in
+the following table.
+
+====== ====== ============ ======= ======= ==========
+Mode   Corner Figure       Flat    Views   Difference
+====== ====== ============ ======= ======= ==========
+func   SS     setup WNS    +7.7    +7.0    +0.7
+func   SS     hold WNS     +22.5   +30.9   -8.4
+func   FF     hold WNS     +5.3    +5.3    0.0
+shift  SS     setup WNS    +842.9
+shift  SS     hold WNS     +24.7
+shift  FF     hold WNS     +10.0
+====== ====== ============ ======= ======= ==========
+
+Every slack check passes in both modes. The hold WNS at SS of +22.5 ps
+lies between registers of one group, as the group alone reads it. The
+groups' register means against the top's in ``func`` are given in the
+following table (ps).
+
+========== ======= ======= ======= ======= =======
+Corner     top     group0  group1  group2  group3
+========== ======= ======= ======= ======= =======
+SS         505.3   +6.4    +1.3    +2.9    -4.1
+FF         322.4   -11.7   -2.1    -0.6    -6.9
+========== ======= ======= ======= ======= =======
+
+``group_clocks`` passes at SS and fails at FF on ``u_group0``, 11.7 ps
+before the top's mean against 10 ps; ``signoff/pending`` lists it. The
+routed trim had estimated that group at +3.4 ps at SS and -11.5 ps at FF,
+and found no single size change of its six chain cells that lowered the
+larger offset. The resizing that it kept moved the group 11.7 ps later at
+SS and 2.1 ps at FF. A likely cause, not checked here, is the slew at the
+group's clock pin, which each size change moves and on which the group's
+slow view may read a steeper insertion than its fast view.
+
+9. Weaknesses
 =============
 
 The port budgets count from the mean clock arrival of all registers, which

@@ -242,6 +242,11 @@ S42 bank_group   5a41f58  whole run on layout run BH,    PASS: 29 checks pass in
                               -j 6, recorded             minutes, among them ``rebuilt`` and
                                                          ``electrical``; setup +29.0 ps at SS,
                                                          hold +7.7 ps at FF
+S43 data_share   8fe07fd  whole run on layout run BK,    PASS: 30 checks pass in about 2 hours
+                              -j 12, recorded            17 minutes, among them ``rebuilt``,
+                                                         ``routing`` (8,221 s) and ``levels``;
+                                                         setup +22.4 ps at SS, hold +5.2 ps at
+                                                         FF, static drop 2.20%
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are

@@ -884,3 +884,55 @@ The worst setup path is the one that flat timing reads worst as well,
 check held the figures within its bounds of those recorded by S37, so the
 run was not made with ``--record``. ``rebuilt`` held the committed LEF,
 Liberty and SDC of the top equal to those that the clone built.
+
+10. Run S43, the whole run on layout run BK
+===========================================
+
+Run S43 is the top's whole run with ``--record`` on layout run BK, the
+top built with the fitted wire table, the stage margins and two rounds
+of repair on global routes (commit d346dd3), on the group of layout run
+BH (S42), at commit 8fe07fd with both levels' views committed, with
+``-j 12``. It passed all 30 checks that apply in about 2 hours 17
+minutes:
+
+::
+
+    PASS  rebuilt      6 of 6 items passed, 4 s
+    PASS  mutants      2 of 2 items passed, 485 s
+    PASS  electrical   13 of 13 items passed, 2913 s
+    PASS  slack        42 of 42 items passed, 2918 s
+    PASS  ir           2 of 2 items passed, 4935 s
+    PASS  sdc          21 of 21 items passed, 6905 s
+    PASS  routing      6 of 6 items passed, 8221 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=56225 ... wire_length_um=2.6032e+06
+             power_mw=204.57 period_ns=0.9 setup_slack_ns=0.022407
+             hold_slack_ns=0.005151 timed_endpoints=93080 exceptions=14
+             excepted_endpoints=5424 ...
+    SIGNOFF PASS data_share: 30 passed; not applicable: frozen, antenna,
+             faults, record
+
+The figures of the run are given in the following table, beside those of
+run S40 on run BA.
+
+============================== ============== ==============
+Figure                         S40, run BA    S43, run BK
+============================== ============== ==============
+setup, SS, ``func``            +8.4 ps        +22.4 ps
+hold, SS / FF, ``func``        +20.4 / +9.5   +30.4 / +5.2 ps
+worst slew, SS                 286.9 ps       288.0 ps
+static drop                    2.19%          2.20% (15.4 mV)
+power                          201.56 mW      204.57 mW
+mutants, all / control         29 of 30,      29 of 30,
+                               18 of 20       18 of 20
+``routing``                    6,803 s        8,221 s
+============================== ============== ==============
+
+The worst setup path runs from the pending-count register file's read
+into the sequence register file of the ordering unit (+22.4 ps), and the
+next from ``req_data`` ports into port 4's held requests (+24.0 ps). The
+three mutant survivors are those of run M2 (11, 101 and 107). The layout
+is the first of the top that sign-off judged with the group of run BH,
+whose ``levels`` item reads S42.

@@ -14,11 +14,11 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: the flow now builds both levels with the wire table fitted on both levels and a margin for each stage, and neither level has passed a whole sign-off run on it; release 1.0 is not named.** The last commit at which both levels passed is a08a910: `make signoff` in a fresh clone of it rebuilt both levels from the RTL, byte for byte, and the sign-off command passed the bank group in run S39 (30 checks) and the top, layout run BA, in run S40 (31 checks: setup +8.4 ps at SS, hold +9.5 ps at FF, static drop 2.19% of 2.4%). The table below gives those figures unless a row names runs BC to BG. From commit 7149002 the flow takes the fitted table, and from da9dcb9 and db8493c each stage its own setup and hold margin (Wire Correlation and Margins, section 7). The group's layout run BC routes at +28.9 ps setup and +8.9 ps hold by the flow's extraction, and its sign-off run S41 fails `electrical` (`rst_n` meets logic with no buffer, after the repair on global routes at the new margin) and `record` (the wire length moved with the new layout); both rows stand in `signoff/pending`. The top's layout run BG, on the committed flow, routes at +27.5 ps setup and +12.9 ps hold by the flow's extraction with no router violation (its routed DEF equals that of run BD-b, made first in a second checkout); its views are committed (`views/data_share`), and its sign-off run, flat timing and the new correlation are not made. runs/layout.rst, section 3.21, gives the detail.
+**Status: both levels pass whole sign-off runs on the committed flow, with the wire table fitted on both levels and a margin for each stage: the bank group in S42 on layout run BH, and the top in S43 on layout run BK. Release 1.0 is not named: flat timing finds `u_group0`'s registers 11.7 ps before the top's register mean at FF, against 10 ps, and `signoff/pending` lists it.** From commit 5d99d4b the group holds the net of `rst_n` through its repairs on global routes, so that the port keeps its buffer (S41 had failed on it), and from commit d346dd3 the top repairs a second time on the global routes of its first repair and bounds the routed length of late nets (runs BI and BJ had stopped at the global route gate at -42.7 and -40.0 ps). The wire correlation on these layouts, which the fit never read, is within 5% at both levels on the held-out endpoints against sign-off's parasitics (global route -0.99% group, -0.96% top), and every stage's slack less its margin lies at or below sign-off's (Wire Correlation and Margins, section 8). The figures below are those of S42, S43, runs BH and BK and the own checks on them, at commit 8fe07fd's flow and views, unless a row names another run; runs/layout.rst, section 3.22, gives the detail. The last commit at which both levels passed from a fresh clone is a08a910 (S39, S40).
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
 level's die, core and utilization at the freeze). Open items stand in
-`signoff/pending`, which lists the group's two failing checks of run S41.
+`signoff/pending`, which lists the flat timing group clock mean at FF.
 
 ## Targets and measured results
 
@@ -28,29 +28,30 @@ SRAM views are estimates, because those views are typical only.
 
 | Target | Required | Bank group | Top (`data_share`) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +18.5 ps (S39, on the layout of S35) | +10.3 ps by the flow's extraction (run BA); +8.4 ps at SS in `func` (S40) |
-| Hold at SS and FF | slack >= 0 | +24.7 ps SS, +8.5 ps FF (S39) | +9.6 ps by the flow's extraction (run BA); +20.4 ps SS, +9.5 ps FF in `func`; `slack` passes 42 of 42 items in both modes (S40) |
-| Flat timing across the hierarchy | slack >= 0 | | setup +3.1 ps at SS, hold +16.9 / +8.6 ps at SS / FF in `func`, +825.7 / +24.7 / +8.6 ps in `shift` (`make flat-timing` on run BA, runs/flat_timing.rst, section 7) |
-| Clock insertion and skew | groups within 10 ps of the top's register mean at SS and FF | 192 ps, 20.5 ps skew (flat timing of the group alone, run AG) | top registers 489.6 ps mean at SS, 314.1 ps at FF; groups -3.7 to +7.3 ps from it at SS and -6.8 to -2.4 ps at FF (run BA); the insertion was not shortened (layout record, section 3.20) |
-| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S39) | in the constraints; `sdc` passes (S40) |
-| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S39) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes (S40) |
-| Unloaded latency | <= 12 cycles | 8 cycles (S39) | 8 cycles (S40 bench) |
-| Sustained atomics | >= 6 per cycle | 6.39 (S39) | 6.39 (S40 bench) |
-| SLVT share | <= 35% of instances | 15.3% routed (`make check-cells` and `make check-layout` on the layout of S39) | 22.8% routed (run BA, the same checks) |
-| Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S39, `goals` passes) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run BA) |
-| Utilization | 62% start (partition) | 61.6% at floorplan, 65.6% routed (run AG) | 52.0% routed, core sized by its wires (run BA) |
-| Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run BA, `make check-layout`) |
-| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.27% at 34.9 mW (S39) | 2.19% VDD, 2.19% VSS, at `u_group2` and `u_group3` (S40, on run BA) |
-| Power density | measured at the first full pass | 2.06 W/mm2 of die at 34.9 mW (S14) | about 1.22 W/mm2 of die: 61.8 mW of its own and 4 x 34.9 mW in the groups (S40, 201.6 mW in all) |
-| Cells, estimate | ~68,000 a group, ~35,000 top | 33,581 synthesized, 41,898 placed (S39); about 60% of the estimate with `BANKS` = 8, the most allowed | 57,068 synthesized, 118,515 routed (run BA), besides 124,112 decap and 1.25 million fill cells; above the estimate, from the staging registers and response buffers |
-| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif`) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (run BA) |
-| Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (run BA) |
-| Equivalence | routed netlist equal to the RTL | proved (S39) | proved with the clock gate copies merged (run BA, 17 s); `equiv` passes (S40) |
-| Pre-route RC correlation | within 5% on 2,000 endpoints | placement +0.01%, global route +0.38% on the held-out half against sign-off's SPEF of S35 with the table in the flow; a table fitted on both levels, in the flow from commit 7149002, reads -1.34% and -0.50% (Wire Correlation and Margins, section 5); not yet judged on run BC | placement +1.48%, global route +1.21% on the held-out half against S40's SPEF of run BA with the table in the flow (`make correlate-data_share` in `make signoff`, runs/runs.rst, section 3); on run AY, +0.55% and +0.46% with the table fitted on both levels, which the flow uses from commit 7149002; not yet judged on runs BC and BG |
-| Coverage | 90% lines and branches | 100%, 100% (S35) | 100% lines, 100% branches (run M2; long foreign ring packets reach the ring decoder's position hold) |
-| Mutants | checked by sign-off | 100% caught, 95% of control mutants (S35) | 29 of 30 and 18 of 20 caught (M2); of the three survivors, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
-| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S39) | 0 router markers (run BA); `drc`, `lvs` and `routing` pass (S40) |
-| Sign-off | SIGNOFF PASS | **PASS** (S39, fresh clone of a08a910) | **PASS** (S40, on run BA, the same clone) |
+| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +29.0 ps (S42, on run BH); +31.2 ps by the flow's extraction (run BH) | +22.4 ps at SS in `func` (S43, on run BK); +6.6 ps by the flow's extraction (run BK) |
+| Hold at SS and FF | slack >= 0 | +21.9 ps SS, +7.7 ps FF (S42) | +5.2 ps FF in `func` (S43); `slack` passes 42 of 42 items in both modes (S43); +5.3 ps by the flow's extraction (run BK) |
+| Flat timing across the hierarchy | slack >= 0 | | setup +7.7 ps at SS, hold +22.5 / +5.3 ps at SS / FF in `func`, +842.9 / +24.7 / +10.0 ps in `shift` (`make flat-timing` on runs BH and BK, runs/flat_timing.rst, section 8) |
+| Clock insertion and skew | groups within 10 ps of the top's register mean at SS and FF | 186.0 ps SS, 107.2 ps FF mean, timed alone (run BH) | top registers 505.3 ps mean at SS, 322.4 ps at FF; groups -4.1 to +6.4 ps from it at SS and **-11.7** to -0.6 ps at FF: `u_group0` misses at FF and is pending (run BK); the insertion was not shortened (layout record, section 3.20) |
+| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S42) | in the constraints; `sdc` passes (S43) |
+| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S42) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes (S43) |
+| Unloaded latency | <= 12 cycles | 8 cycles (S42) | 8 cycles (S43 bench) |
+| Sustained atomics | >= 6 per cycle | 6.39 (S42) | 6.39 (S43 bench) |
+| SLVT share | <= 35% of instances | 17.6% routed (`make check-cells` and `make check-layout` on run BH) | 22.0% routed (run BK, the same checks) |
+| Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S42, `goals` passes) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run BK) |
+| Utilization | 62% start (partition) | 65.5% routed (run BH) | 52.8% routed, core sized by its wires (run BK) |
+| Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run BK, `make check-layout`) |
+| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.26% (1.81 mV) at 35.03 mW (S42) | 2.20% (15.4 mV) (S43, on run BK) |
+| Power density | measured at the first full pass | 2.06 W/mm2 of die at 35.03 mW (S42) | about 1.24 W/mm2 of die: 64.4 mW of its own and 4 x 35.03 mW in the groups (S43, 204.6 mW in all) |
+| Cells, estimate | ~68,000 a group, ~35,000 top | 33,709 synthesized, 41,555 placed (S42); about 60% of the estimate with `BANKS` = 8, the most allowed | 56,225 synthesized, 135,624 routed (S43, run BK), besides decap and fill cells; above the estimate, from the staging registers and response buffers |
+| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif` on run BH) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (`make verif` on run BK) |
+| Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (`make verif` on run BK) |
+| Equivalence | routed netlist equal to the RTL | proved (S42; `make verif` on run BH, 7 s) | proved with the clock gate copies merged (`make verif` on run BK, 20 s); `equiv` passes (S43) |
+| Pre-route RC correlation | within 5% on 2,000 endpoints | placement -2.16%, clock tree -1.99%, global route -0.99% on the held-out half against S42's SPEF of run BH, with the table fitted on both levels (on the layouts of S35 and S37, so run BH was never read by the fit); `make correlate-bank_group` passes (Wire Correlation and Margins, section 8) | placement -0.78%, clock tree -0.78%, global route -0.96% on the held-out half against S43's SPEF of run BK, likewise; `make correlate-data_share` passes |
+| Stage margins | measured, used by each stage, stage slack less margin predicts sign-off | in force 70 / 35 / 25 / 5 ps setup at placement, clock tree, global route, route, 6 ps hold; measured on run BH 90 / 45 / 25 / 5 and 5; every prediction safe, 3 of 7 within the margin (Wire Correlation and Margins, sections 8.3 and 8.4) | in force 100 / 20 / 40 / 10 ps setup, 25 / 10 / 5 ps hold; measured on run BK 180 / 95 / 60 / 5 and 20 / 10 / 5; every prediction safe, 4 of 7 within the margin; the top's placement, clock tree and global route settings stay below the measured values, with which run BD-a stopped at the global route gate |
+| Coverage | 90% lines and branches | 100%, 100% (S42) | 100% lines, 100% branches (S43) |
+| Mutants | checked by sign-off | 100% caught, 95% of control mutants (S42) | 29 of 30 and 18 of 20 caught (S43), the same three survivors as run M2; of them, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
+| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S42) | 0 router markers (run BK); `drc` and `lvs` pass (S43) |
+| Sign-off | SIGNOFF PASS | **PASS** (S42, on run BH, 29 checks) | **PASS** (S43, on run BK) |
 
 ## Layout
 
