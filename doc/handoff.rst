@@ -369,13 +369,16 @@ after reset, and mutants 101 and 11 are argued equal by simulation only
 =============
 
 Both levels passed whole sign-off runs on the committed flow: the group
-in S42 on layout run BH, and the top in S43 on layout run BK. Release
-1.0 is not named. The open items are these:
+in S42 on layout run BH, and the top in S43 on layout run BK. The
+group's release run S44 passes at commit f603cdb; release 1.0 is not
+named until the top's release run at that commit is recorded. The open
+items are these:
 
 * Flat timing of run BK puts ``u_group0``'s registers 11.7 ps before the
   top registers' mean at FF, against 10 ps; the trim, one size change at
   a time, found no change that lowered the larger of that group's
-  offsets. ``signoff/pending`` lists it, and release 1.0 waits for it.
+  offsets. ``signoff/pending`` lists it as a shortfall (Flat Timing
+  Record, section 8).
 * The measured margins of the top's placement, clock tree and global
   route stages (180, 95 and 60 ps) are above the settings in force (100,
   20 and 40 ps), and the stage predictions hold within the margin in 7 of

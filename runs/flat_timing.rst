@@ -265,6 +265,16 @@ SS and 2.1 ps at FF. A likely cause, not checked here, is the slew at the
 group's clock pin, which each size change moves and on which the group's
 slow view may read a steeper insertion than its fast view.
 
+The two offsets of ``u_group0`` lie 18.1 ps apart (+6.4 at SS, -11.7 at
+FF), against 2.8 to 3.5 ps for the other groups, so both can come within
+10 ps only by a move of nearly the same size at both corners. From the
+figures above, and not tested by a run: ``u_group0`` has the longest delay
+chain (six cells, against four and five), a cell change moved it 5.6
+times as far at SS as at FF, and the top registers' mean itself stands
+1.57 times as late at SS as at FF, so more chain delay widens the gap.
+A remedy would take delay for that group from the tree or from wire
+rather than from chain cells.
+
 9. Weaknesses
 =============
 

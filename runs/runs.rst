@@ -247,6 +247,9 @@ S43 data_share   8fe07fd  whole run on layout run BK,    PASS: 30 checks pass in
                                                          ``routing`` (8,221 s) and ``levels``;
                                                          setup +22.4 ps at SS, hold +5.2 ps at
                                                          FF, static drop 2.20%
+S44 bank_group   f603cdb  release run (``--release``)    PASS: 30 checks pass in about 19
+                              on layout run BH, -j 8,    minutes, among them ``record`` (16
+                              own output folder          figures within the bounds of S42's)
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are

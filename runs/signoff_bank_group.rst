@@ -312,3 +312,29 @@ layout run BH, at commit 5a41f58 with the views of run BH committed, with
 Setup is +29.0 ps at SS (+18.5 ps in S39) and hold +7.7 ps at FF (+8.5
 ps), the static drop 0.26% (1.81 mV), power 35.03 mW, and the wire 396,726
 um. The recorded figures of the group are now those of S42.
+
+10. Run S44, the release run
+============================
+
+Run S44 is the group's run with ``--release`` at commit f603cdb, at which
+both levels had passed their whole runs (S42, S43), with ``-j 8`` and an
+output folder of its own, so that S42's folder, which the top's
+``levels`` check reads, stayed as it was. It passed all 30 checks that
+apply, among them ``record``, which compares its figures with those that
+S42 wrote:
+
+::
+
+    PASS  rebuilt      6 of 6 items passed, 5 s
+    PASS  mutants      2 of 2 items passed, 738 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=35.03 period_ns=0.9 setup_slack_ns=0.028972
+             hold_slack_ns=0.007707 ...
+    SIGNOFF PASS bank_group: 30 passed; not applicable: frozen, antenna,
+             levels, faults
+
+Its report gives ``release`` true and no check left out. The pending list
+then held one row, of the project's own flat timing check (a key without
+a colon), which the release bars did not count as an open item of the
+sign-off command.
