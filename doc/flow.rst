@@ -311,7 +311,9 @@ Target                     Rebuilds or runs
 ``flat-timing-faults``     the flat timing sessions on faulty inputs
 ``correlate-LEVEL``        each stage's database timed with the table, the routed
                            database against sign-off's SPEF and the flow's extraction,
-                           and the stage margins, on what is in the build folder
+                           the stage margins, and each stage's worst slack less the
+                           margin in force in ``setup.tcl`` against sign-off's, on what
+                           is in the build folder
 ``fit-rc``                 the wire fit on both levels' routed databases against
                            sign-off's SPEF, copied over ``flow/tech/rc_fitted.tcl``
 ``slew-compare-LEVEL``     the flow's slews against a sign-off run's SPEF (``SLEW_SPEF``)
