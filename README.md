@@ -29,7 +29,7 @@ SRAM views are estimates, because those views are typical only.
 | Target | Required | Bank group | Top (`data_share`) |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +29.0 ps (S42, on run BH); +31.2 ps by the flow's extraction (run BH) | +22.4 ps at SS in `func` (S43, on run BK); +6.6 ps by the flow's extraction (run BK) |
-| Hold at SS and FF | slack >= 0 | +21.9 ps SS, +7.7 ps FF (S42) | +5.2 ps FF in `func` (S43); `slack` passes 42 of 42 items in both modes (S43); +5.3 ps by the flow's extraction (run BK) |
+| Hold at SS and FF | slack >= 0 | +21.9 ps SS, +7.7 ps FF (S42) | +30.4 ps SS, +5.2 ps FF in `func` (S43); `slack` passes 42 of 42 items in both modes (S43); +5.3 ps by the flow's extraction (run BK) |
 | Flat timing across the hierarchy | slack >= 0 | | setup +7.7 ps at SS, hold +22.5 / +5.3 ps at SS / FF in `func`, +842.9 / +24.7 / +10.0 ps in `shift` (`make flat-timing` on runs BH and BK, runs/flat_timing.rst, section 8) |
 | Clock insertion and skew | groups within 10 ps of the top's register mean at SS and FF | 186.0 ps SS, 107.2 ps FF mean, timed alone (run BH) | top registers 505.3 ps mean at SS, 322.4 ps at FF; groups -4.1 to +6.4 ps from it at SS and **-11.7** to -0.6 ps at FF: `u_group0` misses at FF and is pending (run BK); the insertion was not shortened (layout record, section 3.20) |
 | Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S42) | in the constraints; `sdc` passes (S43) |
@@ -47,7 +47,7 @@ SRAM views are estimates, because those views are typical only.
 | Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (`make verif` on run BK) |
 | Equivalence | routed netlist equal to the RTL | proved (S42; `make verif` on run BH, 7 s) | proved with the clock gate copies merged (`make verif` on run BK, 20 s); `equiv` passes (S43) |
 | Pre-route RC correlation | within 5% on 2,000 endpoints | placement -2.16%, clock tree -1.99%, global route -0.99% on the held-out half against S42's SPEF of run BH, with the table fitted on both levels (on the layouts of S35 and S37, so run BH was never read by the fit); `make correlate-bank_group` passes (Wire Correlation and Margins, section 8) | placement -0.78%, clock tree -0.78%, global route -0.96% on the held-out half against S43's SPEF of run BK, likewise; `make correlate-data_share` passes |
-| Stage margins | measured, used by each stage, stage slack less margin predicts sign-off | in force 70 / 35 / 25 / 5 ps setup at placement, clock tree, global route, route, 6 ps hold; measured on run BH 90 / 45 / 25 / 5 and 5; every prediction safe, 3 of 7 within the margin (Wire Correlation and Margins, sections 8.3 and 8.4) | in force 100 / 20 / 40 / 10 ps setup, 25 / 10 / 5 ps hold; measured on run BK 180 / 95 / 60 / 5 and 20 / 10 / 5; every prediction safe, 4 of 7 within the margin; the top's placement, clock tree and global route settings stay below the measured values, with which run BD-a stopped at the global route gate |
+| Stage margins | measured, used by each stage, stage slack less margin predicts sign-off | in force 70 / 35 / 25 / 5 ps setup at placement, clock tree, global route, route, 6 ps hold; measured on run BH 90 / 45 / 25 / 5 and 5; every prediction safe, 3 of 7 within the margin (Wire Correlation and Margins, sections 8.3 and 8.4) | in force 100 / 20 / 40 / 10 ps setup, 25 / 10 / 5 ps hold; measured on run BK 180 / 95 / 60 / 5 and 20 / 10 / 5; every prediction safe, 4 of 7 within the margin; the top's placement, clock tree and global route settings stay below the measured values: with 145 and 90 ps at placement and clock tree, run BD-a stopped at the global route gate |
 | Coverage | 90% lines and branches | 100%, 100% (S42) | 100% lines, 100% branches (S43) |
 | Mutants | checked by sign-off | 100% caught, 95% of control mutants (S42) | 29 of 30 and 18 of 20 caught (S43), the same three survivors as run M2; of them, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
 | DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S42) | 0 router markers (run BK); `drc` and `lvs` pass (S43) |
