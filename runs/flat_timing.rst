@@ -275,6 +275,13 @@ times as far at SS as at FF, and the top registers' mean itself stands
 A remedy would take delay for that group from the tree or from wire
 rather than from chain cells.
 
+Layout run BL tried the trim with pairs of size changes, tried where no
+single change gains (375 pairs of two different chain cells for
+``u_group0``), in a working tree at commit bdfcfe8. No pair lowered the
+larger offset either: the trim left ``u_group0`` at +3.4 / -11.5 ps, and
+the routed DEF of run BL equals run BK's byte for byte. The change was not
+committed.
+
 9. Weaknesses
 =============
 

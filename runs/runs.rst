@@ -91,6 +91,7 @@ BH  bank_group   5d99d4b  route        +31.2   0          +6.8   0         0    
 BI  data_share   5d99d4b  global route -42.7   -95.7      +11.0  0         n/a   52.9%
 BJ  data_share   5a41f58* global route -40.0   -230.3     +10.3  0         n/a   53.0%
 BK  data_share   d346dd3  route        +6.6    0          +5.3   0         0     52.8%
+BL  data_share   bdfcfe8* route        +6.6    0          +5.3   0         0     52.8%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 For runs AR to BA the overflow is read from the first global route's
