@@ -309,6 +309,8 @@ Target                     Rebuilds or runs
                            out of date, then flat timing (``FLAT_MODE``, ``FLAT_SET``),
                            and ``flat-trial-inputs`` copies a trial set
 ``flat-timing-faults``     the flat timing sessions on faulty inputs
+``correlate-faults``       the group's correlation on a table with three times each
+                           capacitance, which must fail on the mean delay error
 ``correlate-LEVEL``        each stage's database timed with the table, the routed
                            database against sign-off's SPEF and the flow's extraction,
                            the stage margins, and each stage's worst slack less the
@@ -602,8 +604,11 @@ flat timing        ``flat-timing``, also       signoff     ``flat-timing-faults`
                    ``FLAT_MODE=shift``                     module left out, a 300 ps clock, group
                                                            constraints without their macro derates and a
                                                            group 25 ps late
-wire correlation   ``correlate-LEVEL``         signoff     no target, six inputs by hand (Wire Correlation
-                                                           and Margins, section 9)
+wire correlation   ``correlate-LEVEL``         signoff     ``correlate-faults``, a table with three times
+                                                           each capacitance (written by
+                                                           ``tests/cases/rc_faults.py``) on the group; seven
+                                                           inputs by hand (Wire Correlation and Margins,
+                                                           section 10)
 slew comparison    ``slew-compare-data_share`` signoff     none, since it reports and judges nothing
 mutant proofs      ``equiv-mutants``           by hand     ``equiv-mutant-fault`` (mutant 20 and mutant 101
                                                            inverted)
@@ -852,9 +857,8 @@ The following points of the flow are open.
 * The group clock trim's corrections of 6.4 ps at SS and 0.5 ps at FF
   were measured by flat timing of run AY and are constants in the
   finishing script (section 6.2).
-* The wire correlation has no target that shows it failing on a faulty
-  input, and the end-of-flow check's fault target covers constraint names
-  alone (section 7).
+* The end-of-flow check's fault target covers constraint names alone
+  (section 7).
 * ``correlate-LEVEL`` and ``fit-rc`` read whatever layout and sign-off
   output stand in the build folder (section 4).
 * The flow library still names this block in the files of section 5.3,

@@ -410,9 +410,8 @@ items are these:
 * Mutants 101 and 11 of the top are not proved.
 * Neither level's repair on the routed layout is a stage with a database
   of its own; both run inside the route stage (Flow, section 6.1).
-* The wire correlation has no target that shows it failing on a faulty
-  input, and it reads whatever layout and sign-off output stand in the
-  build folder (Flow, sections 4 and 7).
+* The wire correlation reads whatever layout and sign-off output stand in
+  the build folder (Flow, section 4).
 * Many numbers in the flow scripts still have no written reason. They
   are to be explained with the next rebuild of both levels (Flow,
   section 10).

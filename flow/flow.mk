@@ -416,7 +416,22 @@ fit-rc: $(TECH_DIR)/tech.tcl
 	cp $(FIT_DIR)/rc_fitted.tcl flow/tech/rc_fitted.tcl
 	@head -4 $(FIT_DIR)/fit.rpt
 
-.PHONY: fit-rc correlate-bank_group correlate-data_share
+# The group's correlation must fail on a table with three times each
+# capacitance, timed against the same sign-off output
+CORRELATE_FAULTS := $(CORRELATION)/faults
+
+correlate-faults: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(CORRELATE_FAULTS)
+	@python3 tests/cases/rc_faults.py $(TECH_DIR)/rc.tcl 3 $(CORRELATE_FAULTS)/rc_triple.tcl
+	@if $(MAKE) -s correlate-bank_group CORRELATE_RC=$(CORRELATE_FAULTS)/rc_triple.tcl \
+	    CORRELATION=$(CORRELATE_FAULTS) > $(CORRELATE_FAULTS)/triple.log 2>&1; then \
+	    echo "FAIL  fault rc_triple: the correlation passed a table with three times each capacitance"; exit 1; \
+	fi
+	@if grep -q '^FAIL  mean delay error over 5%' $(CORRELATE_FAULTS)/triple.log; then \
+	    echo "PASS  fault rc_triple fails on the mean delay error as it must"; \
+	else echo "FAIL  fault rc_triple failed without the mean delay error, see $(CORRELATE_FAULTS)/triple.log"; exit 1; fi
+
+.PHONY: fit-rc correlate-bank_group correlate-data_share correlate-faults
 
 # -----------------------------------------------------------------------------
 # Supply drop probes of the top

@@ -697,7 +697,10 @@ Input                                         Message
 ============================================= ===============================================================
 table without M4                              ``rc table ... leaves out M4 -resistance, M4 -capacitance``
 table with three times each capacitance       ``FAIL  mean delay error over 5% on held-out endpoints``
-                                              (group, +34.5% to +35.9%)
+                                              (group, +34.5% to +35.9%); ``make correlate-faults``
+                                              makes this fault on the group and passes only on
+                                              that line (on layout run BH: ``placement/place,
+                                              placement/cts, global route/route``)
 the top's SPEF as the group's                 ``... SS.spef is not of bank_group``
 a sign-off slack of ``zero18548``             ``unparsed slack line in .../sta.tsv``
 sweep errors of one sign                      ``the route error keeps one sign over the sweep``

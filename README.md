@@ -85,7 +85,7 @@ hand-off manifest check, flat timing across the hierarchy, and the wire
 correlation. Each of them is seen to fail on a faulty input
 (`make verif-faults`, `make verif-copy-faults`, `make check-route-faults`, `make check-layout-faults`,
 `make check-cells-faults`, `make check-views-faults`,
-`make flat-timing-faults`).
+`make flat-timing-faults`, `make correlate-faults`).
 
 | Command | What it does |
 |---|---|
