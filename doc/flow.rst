@@ -310,7 +310,8 @@ Target                     Rebuilds or runs
                            and ``flat-trial-inputs`` copies a trial set
 ``flat-timing-faults``     the flat timing sessions on faulty inputs
 ``correlate-faults``       the group's correlation on a table with three times each
-                           capacitance, which must fail on the mean delay error
+                           capacitance, which must fail on the mean delay error, and
+                           the sign-off report check on a report of another layout
 ``correlate-LEVEL``        each stage's database timed with the table, the routed
                            database against sign-off's SPEF and the flow's extraction,
                            the stage margins, and each stage's worst slack less the
@@ -606,7 +607,9 @@ flat timing        ``flat-timing``, also       signoff     ``flat-timing-faults`
                                                            group 25 ps late
 wire correlation   ``correlate-LEVEL``         signoff     ``correlate-faults``, a table with three times
                                                            each capacitance (written by
-                                                           ``tests/cases/rc_faults.py``) on the group; seven
+                                                           ``tests/cases/rc_faults.py``) on the group, and a
+                                                           sign-off report of another layout
+                                                           (``tests/cases/report_faults.py``); seven
                                                            inputs by hand (Wire Correlation and Margins,
                                                            section 10)
 slew comparison    ``slew-compare-data_share`` signoff     none, since it reports and judges nothing
@@ -859,8 +862,10 @@ The following points of the flow are open.
   finishing script (section 6.2).
 * The end-of-flow check's fault target covers constraint names alone
   (section 7).
-* ``correlate-LEVEL`` and ``fit-rc`` read whatever layout and sign-off
-  output stand in the build folder (section 4).
+* ``fit-rc`` reads whatever layout and sign-off output stand in the
+  build folder (section 4). ``correlate-LEVEL`` first checks that the
+  sign-off report there judged the routed DEF as it stands
+  (``flow/tech/signoff_match.py``) and stops otherwise.
 * The flow library still names this block in the files of section 5.3,
   and the floorplans carry kit values.
 * The first global route of every top run with the group clock chains

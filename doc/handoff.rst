@@ -410,8 +410,9 @@ items are these:
 * Mutants 101 and 11 of the top are not proved.
 * Neither level's repair on the routed layout is a stage with a database
   of its own; both run inside the route stage (Flow, section 6.1).
-* The wire correlation reads whatever layout and sign-off output stand in
-  the build folder (Flow, section 4).
+* The wire fit reads whatever layout and sign-off output stand in the
+  build folder; the correlation checks that the sign-off report judged
+  the routed DEF as it stands (Flow, section 10).
 * Many numbers in the flow scripts still have no written reason. They
   are to be explained with the next rebuild of both levels (Flow,
   section 10).

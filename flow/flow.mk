@@ -386,6 +386,7 @@ signoff_timing = $(SIGNOFF_OUT)/$(1)/timing/func/$(2)/sta.tsv
 define correlate_rules
 correlate-$(1): $(TECH_DIR)/tech.tcl
 	@mkdir -p $(CORRELATION)/$(1)
+	@python3 flow/tech/signoff_match.py $(1) $(SIGNOFF_OUT)/$(1)/report.json $(BUILD)/$(1)/route.def
 	@for stage in place cts global_route route; do \
 	    $(call correlate_env,$(1)) STAGE_NAME=$$$$stage CORRELATE_DIR=$(CORRELATION)/$(1) CORRELATE_RC=$(CORRELATE_RC) \
 	    $(PNR) flow/tech/stage_slack.tcl > $(CORRELATION)/$(1)/stage_$$$$stage.log 2>&1 \
@@ -417,7 +418,8 @@ fit-rc: $(TECH_DIR)/tech.tcl
 	@head -4 $(FIT_DIR)/fit.rpt
 
 # The group's correlation must fail on a table with three times each
-# capacitance, timed against the same sign-off output
+# capacitance, timed against the same sign-off output, and on a sign-off
+# report that judged another layout
 CORRELATE_FAULTS := $(CORRELATION)/faults
 
 correlate-faults: $(TECH_DIR)/tech.tcl
@@ -430,6 +432,12 @@ correlate-faults: $(TECH_DIR)/tech.tcl
 	@if grep -q '^FAIL  mean delay error over 5%' $(CORRELATE_FAULTS)/triple.log; then \
 	    echo "PASS  fault rc_triple fails on the mean delay error as it must"; \
 	else echo "FAIL  fault rc_triple failed without the mean delay error, see $(CORRELATE_FAULTS)/triple.log"; exit 1; fi
+	@python3 tests/cases/report_faults.py $(SIGNOFF_OUT)/bank_group/report.json $(BUILD)/bank_group/route.def \
+	    $(CORRELATE_FAULTS)/report_other.json
+	@if python3 flow/tech/signoff_match.py bank_group $(CORRELATE_FAULTS)/report_other.json $(BUILD)/bank_group/route.def \
+	    > $(CORRELATE_FAULTS)/match.log; then \
+	    echo "FAIL  fault report_other: the correlation took a sign-off report of another layout"; exit 1; \
+	else echo "PASS  fault report_other fails on signoff_match as it must"; fi
 
 .PHONY: fit-rc correlate-bank_group correlate-data_share correlate-faults
 

@@ -706,4 +706,6 @@ a sign-off slack of ``zero18548``             ``unparsed slack line in .../sta.t
 sweep errors of one sign                      ``the route error keeps one sign over the sweep``
 no worst slack from synthesis                 ``usage: margins.tcl DIR SIGNOFF_SETUP SIGNOFF_HOLD SYNTH_WNS SETUP_TCL``
 an empty file as the level's ``setup.tcl``    ``/dev/null sets no place_setup_margin``
+a sign-off report with the DEF's checksum     ``FAIL  signoff_match  bank_group: ... is not the layout that ...
+changed (``make correlate-faults``)           judged``
 ============================================= ===============================================================
