@@ -494,17 +494,17 @@ alone (section 6.1: 96.1 and 15.8 ps, so 100 and 20 ps), with which run
 BD-b routed (Layout Runs, section 3.21). The settings in force are given
 in the following table.
 
-============================ ========== ==========
-Setting                      Group ps   Top ps
-============================ ========== ==========
-``place_setup_margin``       70         100
-``cts_setup_margin``         35         20
-``cts_hold_margin``          6          25
-``global_route_setup_margin`` 25        40
-``global_route_hold_margin`` 6          10
-``route_setup_margin``       5          10
-``route_hold_margin``        6          5
-============================ ========== ==========
+============================== ========== ==========
+Setting                        Group ps   Top ps
+============================== ========== ==========
+``place_setup_margin``         70         100
+``cts_setup_margin``           35         20
+``cts_hold_margin``            6          25
+``global_route_setup_margin``  25         40
+``global_route_hold_margin``   6          10
+``route_setup_margin``         5          10
+``route_hold_margin``          6          5
+============================== ========== ==========
 
 The group's hold values are 6 ps where 5 was measured, for the 4 to 6 ps
 by which flat timing reads hold in a group worse than the group alone.
@@ -706,6 +706,6 @@ a sign-off slack of ``zero18548``             ``unparsed slack line in .../sta.t
 sweep errors of one sign                      ``the route error keeps one sign over the sweep``
 no worst slack from synthesis                 ``usage: margins.tcl DIR SIGNOFF_SETUP SIGNOFF_HOLD SYNTH_WNS SETUP_TCL``
 an empty file as the level's ``setup.tcl``    ``/dev/null sets no place_setup_margin``
-a sign-off report with the DEF's checksum     ``FAIL  signoff_match  bank_group: ... is not the layout that ...
-changed (``make correlate-faults``)           judged``
+a report with the DEF's checksum changed      ``FAIL  signoff_match  bank_group: ... is not the layout that``
+                                              ``... judged`` (``make correlate-faults``)
 ============================================= ===============================================================
