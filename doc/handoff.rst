@@ -370,9 +370,8 @@ after reset, and mutants 101 and 11 are argued equal by simulation only
 
 Both levels passed whole sign-off runs on the committed flow: the group
 in S42 on layout run BH, and the top in S43 on layout run BK. The
-group's release run S44 passes at commit f603cdb; release 1.0 is not
-named until the top's release run at that commit is recorded. The open
-items are these:
+release runs S44 (group) and S45 (top) pass at commit f603cdb, which is
+release 1.0. The open items are these:
 
 * Flat timing of run BK puts ``u_group0``'s registers 11.7 ps before the
   top registers' mean at FF, against 10 ps; the trim, one size change at

@@ -251,6 +251,9 @@ S43 data_share   8fe07fd  whole run on layout run BK,    PASS: 30 checks pass in
 S44 bank_group   f603cdb  release run (``--release``)    PASS: 30 checks pass in about 19
                               on layout run BH, -j 8,    minutes, among them ``record`` (16
                               own output folder          figures within the bounds of S42's)
+S45 data_share   f603cdb  release run (``--release``)    PASS: 31 checks pass in about 2.5 hours,
+                              on layout run BK, -j 12,   among them ``record`` (figures within
+                              in a second checkout       the bounds of S43's) and ``levels``
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are

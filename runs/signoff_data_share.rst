@@ -936,3 +936,28 @@ next from ``req_data`` ports into port 4's held requests (+24.0 ps). The
 three mutant survivors are those of run M2 (11, 101 and 107). The layout
 is the first of the top that sign-off judged with the group of run BH,
 whose ``levels`` item reads S42.
+
+11. Run S45, the release run
+============================
+
+Run S45 is the top's run with ``--release`` at commit f603cdb, the commit
+at which the group's release run S44 passed, made in a second checkout of
+that commit with a copy of the build folder, with ``-j 12``. It passed all
+31 checks that apply in about 2.5 hours, among them ``record``, which
+compares its figures with those that S43 wrote:
+
+::
+
+    PASS  rebuilt      6 of 6 items passed, 8 s
+    PASS  slack        42 of 42 items passed, 3632 s
+    PASS  ir           2 of 2 items passed, 8232 s
+    PASS  routing      6 of 6 items passed, 9203 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=204.57 period_ns=0.9 setup_slack_ns=0.022407
+             hold_slack_ns=0.005151 timed_endpoints=93080 ...
+    SIGNOFF PASS data_share: 31 passed; not applicable: frozen, antenna,
+             faults
+
+Its figures equal those of S43. With S44, it makes commit f603cdb release
+1.0.

@@ -14,7 +14,7 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: both levels pass whole sign-off runs on the committed flow, with the wire table fitted on both levels and a margin for each stage: the bank group in S42 on layout run BH, and the top in S43 on layout run BK. Release 1.0 is not named: the group's release run S44 passes at commit f603cdb, and the top's release run at that commit is not yet recorded. Flat timing finds `u_group0`'s registers 11.7 ps before the top's register mean at FF, against 10 ps, which `signoff/pending` lists as a shortfall.** From commit 5d99d4b the group holds the net of `rst_n` through its repairs on global routes, so that the port keeps its buffer (S41 had failed on it), and from commit d346dd3 the top repairs a second time on the global routes of its first repair and bounds the routed length of late nets (runs BI and BJ had stopped at the global route gate at -42.7 and -40.0 ps). The wire correlation on these layouts, which the fit never read, is within 5% at both levels on the held-out endpoints against sign-off's parasitics (global route -0.99% group, -0.96% top), and every stage's slack less its margin lies at or below sign-off's (Wire Correlation and Margins, section 8). The figures below are those of S42, S43, runs BH and BK and the own checks on them, at commit 8fe07fd's flow and views, unless a row names another run; runs/layout.rst, section 3.22, gives the detail. The last commit at which both levels passed from a fresh clone is a08a910 (S39, S40).
+**Status: both levels pass whole sign-off runs on the committed flow, with the wire table fitted on both levels and a margin for each stage: the bank group in S42 on layout run BH, and the top in S43 on layout run BK. Release 1.0 is commit f603cdb: both levels' release runs pass at it, S44 for the bank group and S45 for the top (`signoff run --release`, with the figures compared with those that S42 and S43 recorded). Two shortfalls stand at the release: flat timing finds `u_group0`'s registers 11.7 ps before the top's register mean at FF, against 10 ps, which `signoff/pending` lists, and the top's placement, clock tree and global route margins in force are below those measured on run BK (the Stage margins row).** From commit 5d99d4b the group holds the net of `rst_n` through its repairs on global routes, so that the port keeps its buffer (S41 had failed on it), and from commit d346dd3 the top repairs a second time on the global routes of its first repair and bounds the routed length of late nets (runs BI and BJ had stopped at the global route gate at -42.7 and -40.0 ps). The wire correlation on these layouts, which the fit never read, is within 5% at both levels on the held-out endpoints against sign-off's parasitics (global route -0.99% group, -0.96% top), and every stage's slack less its margin lies at or below sign-off's (Wire Correlation and Margins, section 8). The figures below are those of S42, S43, runs BH and BK and the own checks on them, at commit 8fe07fd's flow and views, unless a row names another run; runs/layout.rst, section 3.22, gives the detail. The last commit at which both levels passed from a fresh clone is a08a910 (S39, S40).
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
 level's die, core and utilization at the freeze). Open items stand in
