@@ -68,17 +68,22 @@ figure that rests on them is an estimate. ``scan_en`` is held at 0 in
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer, whose two flops are the only ones with an asynchronous
 reset, because no ASAP7 scan flop has one. Every other flop is reset
-synchronously, and the synchronized reset is ORed into every clock gate's
-enable so that gated flops see clock edges during reset. ``rr_rst_n``
-comes from the ring master's own ``rr_clk`` domain and is timed as a
-synchronous input, because the ring has no ready signal and the node must
-take the byte in the first cycle after reset.
+synchronously, and the synchronized reset is ORed into the enable of
+every clock gate that drives reset flops, so that they see clock edges
+during reset. ``rr_rst_n`` comes from the ring master's own ``rr_clk``
+domain and is timed as a synchronous input, because the ring has no
+ready signal and the node must take the byte in the first cycle after
+reset.
 
-The only crossing is between the ring node's ``rr_clk`` side and its core
-side. It is a four-phase request and acknowledge handshake with a two-flop
-synchronizer on each control signal and on the core reset state. The
-access's address and data are held stable while the request is up, so
-they cross as qualified data.
+The only crossing is between the ring node's ``rr_clk`` side and its
+core side. It is a four-phase request and acknowledge handshake with a
+two-flop synchronizer on each control signal. The core reset state
+(``core_ready``) crosses to the ring side through a two-flop
+synchronizer, and the ring side's copy comes back to ``clk`` through
+another, so that after a reset ``core_ready`` rises only once the ring
+side has seen it low. The access's address and data change only at a
+launch and the read data only at an access, so they cross as qualified
+data.
 
 4. Units and Pipeline
 =====================

@@ -33,6 +33,7 @@ module ring_node #(
   logic        acknowledge_sync;
   logic        core_ready;
   logic        core_ready_sync;
+  logic        core_ready_seen;
   logic        access_write;
   logic [6:0]  access_index;
   logic [31:0] access_data;
@@ -93,31 +94,42 @@ module ring_node #(
     .q     (core_ready_sync)
   );
 
+  // The ring side's copy of core_ready, back on clk
+  sync_ff2 #(
+    .WIDTH (1)
+  ) u_core_ready_return (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_ready_sync),
+    .q     (core_ready_seen)
+  );
+
   // -------------------------------------------------------------------------
   // Core side (clk)
   // -------------------------------------------------------------------------
 
   ring_registers u_registers (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .request_sync   (request_sync),
-    .access_write   (access_write),
-    .access_index   (access_index),
-    .access_data    (access_data),
-    .acknowledge    (acknowledge),
-    .core_ready     (core_ready),
-    .read_data      (read_data),
-    .request_fire   (request_fire),
-    .error_set      (error_set),
-    .release_enable (release_enable),
-    .counter_write  (counter_write),
-    .counter_index  (counter_index),
-    .counter_wdata  (counter_wdata),
-    .counter_rdata  (counter_rdata),
-    .head_id        (head_id),
-    .head_valid     (head_valid),
-    .tail_id        (tail_id)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .request_sync    (request_sync),
+    .core_ready_seen (core_ready_seen),
+    .access_write    (access_write),
+    .access_index    (access_index),
+    .access_data     (access_data),
+    .acknowledge     (acknowledge),
+    .core_ready      (core_ready),
+    .read_data       (read_data),
+    .request_fire    (request_fire),
+    .error_set       (error_set),
+    .release_enable  (release_enable),
+    .counter_write   (counter_write),
+    .counter_index   (counter_index),
+    .counter_wdata   (counter_wdata),
+    .counter_rdata   (counter_rdata),
+    .head_id         (head_id),
+    .head_valid      (head_valid),
+    .tail_id         (tail_id)
   );
 
 endmodule

@@ -10,6 +10,7 @@ module ring_registers
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        request_sync,
+  input  logic        core_ready_seen,
   input  logic        access_write,
   input  logic [6:0]  access_index,
   input  logic [31:0] access_data,
@@ -45,11 +46,14 @@ module ring_registers
   logic access;
 
   // After a reset the core waits to see the request low, so that a request
-  // raised before the reset is never performed.
+  // raised before the reset is never performed. It also waits until the ring
+  // side's copy of core_ready, synchronized back, reads low. Otherwise a
+  // short reset is still on its way to the ring side when the core performs
+  // the next access, and that access would be ended with RESET.
   always_ff @(posedge clk) begin
     if (reset) begin
       core_ready <= 1'b0;
-    end else if (!request_sync) begin
+    end else if (!request_sync && !core_ready_seen) begin
       core_ready <= 1'b1;
     end
   end
@@ -163,14 +167,15 @@ module ring_registers
     end
   end
 
+  // Loaded by accesses only, so that a core reset leaves the value of the
+  // last read in place while the ring side may still take it
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (access || reset),
+    .enable      (access),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
-  // Held while the acknowledge is up
   always_ff @(posedge gated_clk) begin
     read_data <= read_value;
   end

@@ -79,14 +79,19 @@ reason = "asynchronous assertion, released through the two-flop reset synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_decoder.request", "u_ring.u_registers.acknowledge", "u_ring.u_registers.core_ready"]
-reason = "four-phase handshake of the register ring node and the core reset state"
+from   = ["u_ring.u_decoder.request", "u_ring.u_registers.acknowledge"]
+reason = "four-phase handshake of the register ring node"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_registers.core_ready", "u_ring.u_core_ready_sync.second_stage"]
+reason = "core reset state of the register ring node and its return: core_ready rises only once the ring side's copy, synchronized back to clk, reads low"
 
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_ring.u_decoder.access_write", "u_ring.u_decoder.access_index", "u_ring.u_decoder.access_data", "u_ring.u_registers.read_data"]
 gated_by = ["u_ring.u_request_sync.second_stage", "u_ring.u_acknowledge_sync.second_stage"]
-reason   = "held stable while the handshake's request is up, and taken only after the synchronized request or acknowledge"
+reason   = "the access fields change only at a launch, which waits until the previous acknowledge is seen low, and are taken after the synchronized request. read_data is loaded only by an access, so a core reset leaves it in place, and is taken after the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
 # Scan
