@@ -28,7 +28,8 @@ Item                    Rule
                         the corridor, near the ``clk`` pin
 ``rr_clk``              4 ns, asynchronous to ``clk``; ``clk`` must run at
                         least twice as fast as ``rr_clk`` for ring replies
-                        to arrive in their slots
+                        to arrive in their slots; may stop between packets,
+                        and the core does not depend on it
 ``rst_n``               may be asserted at any time; released synchronously
                         inside; ``rr_clk`` must run for at least three cycles
                         while the core is in reset after power-up
@@ -41,14 +42,16 @@ scan                    both clocks at 10 ns with ``scan_en`` at 1
 ============================
 
 The dispatcher must number waves consecutively modulo 2^16, send exactly
-one record for each wave, and, after a core reset, send no record of a
-new wave until every wave recorded before the reset has ended. Every
-recorded wave must send exactly one ordered append, and it may send it
-before its record is accepted only when the first record after the last
-core reset has been accepted and its ID is less than 128 ahead of the
-head. Launching each wave only after its record is accepted meets this. A requester matches
-responses by tag, and may hold ``rsp_ready`` low for as long as it
-needs, since ordered appends do not reserve response entries at issue.
+one record for each wave, and, after a core reset, send no record of a new
+wave until every wave recorded before the reset has ended. Every recorded
+wave must send exactly one ordered append, and it may send it before its
+record is accepted only when the first record after the last core reset has
+been accepted and its ID is less than 128 ahead of the head. Launching each
+wave only after its record is accepted meets this. A requester matches
+responses by tag, and may hold ``rsp_ready`` low for as long as it needs,
+since ordered appends do not reserve response entries at issue. The
+requesters and the dispatcher are reset with ``rst_n``, because a core
+reset discards outstanding requests without a response.
 
 4. Register Ring
 ================

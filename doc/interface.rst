@@ -73,8 +73,9 @@ The requester ports and the dispatcher channel are valid/ready channels. A
 transfer takes place at a rising edge of ``clk`` at which both valid and
 ready are 1. Once valid is 1, the sender holds it and the data unchanged
 until the transfer. Ready never depends combinationally on valid. Responses
-follow the same rule in the other direction: ``rsp_valid`` and
-``rsp_data`` of a port hold until ``rsp_ready`` takes them.
+follow the same rule in the other direction: ``rsp_valid`` and ``rsp_data``
+of a port hold until ``rsp_ready`` takes them. A port that holds
+``rsp_ready`` low stalls no other port.
 
 A port whose ``req_ready`` is 0 may still accept requests on later cycles
 for other targets, because each port has its own path to each bank group
@@ -112,7 +113,9 @@ Bits       Field   Description
 71:8       data    result (section 4)
 ========== ======= =========================================================
 
-Responses of one port can return in any order and are matched by tag.
+Responses of one port can return in any order and are matched by tag. Tags
+are not checked, so a requester that matches by tag keeps those in flight
+distinct.
 
 3.3 Opcodes
 -----------
@@ -188,12 +191,14 @@ loads, stores and atomics mixed on one word   performed one at a time, each
                                               the other half keeps its value
 ============================================= ==============================
 
-Every execution is equivalent to some serial order of all requests that
-keeps each port's own order, and every response returns the old value seen
-at its place in that order. A bank serves at most one request per cycle.
-Arbitration in a bank is round-robin among the heads of the eight port
-queues that address it, so no port waits behind a stream of requests from
-other ports on one hot word for longer than eight grants of that bank.
+Each request takes effect at one instant between its acceptance and its
+response, and returns the old value at that instant. A port's requests to
+one word take effect in the port's order. Its requests to different words
+can take effect in any order, so a requester that needs an order across
+words waits for the earlier response. A bank serves at most one request per
+cycle. Arbitration in a bank is round-robin among the heads of the eight
+port queues that address it, so no port waits behind a stream of requests
+from other ports on one hot word for longer than eight grants of that bank.
 
 5. Ordered Append
 =================
@@ -210,10 +215,10 @@ outstanding waves. ``disp_ready`` is 0 while 128 waves are outstanding
 and during core reset.
 
 After a core reset the head is not valid. The first record accepted after
-the reset sets the head and the tail to its ID, and the tail then advances
-by one. Every later record is written into the slot of the tail, and the
-tail advances by one. The dispatcher must not send records of new waves
-after a core reset until every wave recorded before it has ended.
+the reset sets the head and the tail to its ID. Every record, the first
+included, is written into the slot of the tail, and the tail advances by
+one. The dispatcher must not send records of new waves after a core reset
+until every wave recorded before it has ended.
 
 A wave may send its ordered append before its record has been accepted
 only when the first record after the last core reset has been accepted
@@ -319,11 +324,15 @@ Byte   From the ring master                        Forwarded by the node
 ====== =========================================== ===========================
 
 A read is launched into the core domain when byte 1 is received, and a
-write when byte 5 is received. The reply slots are placed five cycles
-after the launch, which covers the handshake when ``clk`` runs at least
-twice as fast as ``rr_clk``. A packet that ends before its launch byte
-does nothing. Packets for other nodes pass unchanged, whatever their
-length. The master leaves at least one idle cycle between packets.
+write when byte 5 is received. The reply slots are placed five cycles after
+the launch, which covers the handshake when ``clk`` runs at least twice as
+fast as ``rr_clk``. A crossing closes at most eight ``rr_clk`` cycles after
+its launch, so a packet whose launch byte comes nine or more cycles after
+the previous launch is never BUSY. A packet that ends before its launch
+byte does nothing. One that ends after it makes its access, and the reply
+bytes that pass are replaced. Packets for other nodes pass unchanged,
+whatever their length. The master leaves at least one idle cycle between
+packets.
 
 6.2 Status byte
 ---------------
@@ -340,19 +349,19 @@ Bit  Name      Meaning
 7:4  --        zero
 ==== ========= ==============================================================
 
-A refused access is not performed. RESET takes priority over BUSY. The
-status of a read is decided when byte 6 passes and repeated in byte 10, so
-a read that has not finished by byte 6 is LATE. The status of a write is
-decided at byte 10. A LATE write may still take effect. A refused or LATE
-read forwards bytes 6 to 9 unchanged. Bytes after byte 10 of a packet for
-this node are forwarded unchanged, and ``rr_out_data`` is zero whenever
-``rr_out_valid`` is 0.
+Exactly one bit is set. A refused access is not performed. RESET takes
+priority over BUSY. The status of a read is decided when byte 6 passes and
+repeated in byte 10, so a read that has not finished by byte 6 is LATE. The
+status of a write is decided at byte 10. A LATE write may still take
+effect. A refused or LATE read forwards bytes 6 to 9 unchanged. Bytes after
+byte 10 of a packet for this node are forwarded unchanged, and
+``rr_out_data`` is zero whenever ``rr_out_valid`` is 0.
 
 6.3 Registers
 -------------
 
 The registers are 32 bits wide and are listed in the following table.
-Indexes not listed read zero and ignore writes.
+Indexes and bits not listed read zero and ignore writes.
 
 ========== ============= ====== ======== =====================================
 Index      Name          Access Reset    Description
@@ -395,12 +404,15 @@ is open
 =========================
 
 With addresses spread uniformly over the banks and all eight ports
-saturated, the block sustains at least six atomics per cycle. A request
-into an otherwise idle design gets its response within 12 ``clk`` cycles,
-counted from the edge that accepts the request to the edge at which the
-response is first valid on ``rsp_valid``. One port alone feeds one bank
-group at about 0.6 requests per cycle, so a run of atomics on one word
-completes one per cycle only when several ports feed it.
+saturated, the block sustains at least six atomics per cycle. A load, store
+or atomic gets its response within 12 ``clk`` cycles when it meets no bank
+conflict (no other request waiting for or holding its bank) and
+``rsp_ready`` is 1, counted from the edge that accepts the request to the
+edge at which the response is first valid on ``rsp_valid``. The ordered
+append of the head wave into an otherwise idle design gets its response
+within the same bound. One port alone feeds one bank group at about 0.6
+requests per cycle, so a run of atomics on one word completes one per cycle
+only when several ports feed it.
 
 8. Resets
 =========
@@ -411,32 +423,34 @@ completes one per cycle only when several ports feed it.
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer on ``clk``. Each region of the die takes the synchronized
 reset through a register copy of its own, one ``clk`` cycle behind the
-synchronizer, so that the reset reaches every clock gate over a short
-path. ``req_ready``, ``disp_ready`` and ``rsp_valid`` fall as soon as
-``rst_n`` is asserted and rise only after the copy of the logic behind
-them has left reset. The logic itself enters reset at the second rising
-edge of ``clk`` after ``rst_n`` falls; a request or response that the
-logic takes in the cycle between is discarded with the rest. While the
-internal reset is active,
-``req_ready``, ``disp_ready`` and ``rsp_valid`` are 0 and every request and
-response in flight is discarded without a response. The counters, the
-registers, the head and tail, the arrival flags and all queues and
-buffers return to their reset values. The memory keeps its contents. The
-register ring goes on forwarding bytes, and every access for this node
-during core reset gets status RESET.
+synchronizer, so that the reset reaches every clock gate over a short path.
+``req_ready``, ``disp_ready`` and ``rsp_valid`` fall as soon as ``rst_n``
+is asserted and rise only after the copy of the logic behind them has left
+reset. The logic itself enters reset at the second rising edge of ``clk``
+after ``rst_n`` falls; a request or response that the logic takes in the
+cycle between is discarded with the rest. While the internal reset is
+active, ``req_ready``, ``disp_ready`` and ``rsp_valid`` are 0 and every
+request and response in flight is discarded without a response. A discarded
+request may have been performed before the reset. None is performed after
+it. The counters, the registers, the head and tail, the arrival flags and
+all queues and buffers return to their reset values. The memory keeps its
+contents. The register ring goes on forwarding bytes, and every access for
+this node during core reset gets status RESET.
 
-``req_ready`` and ``disp_ready`` rise at most three ``clk`` cycles after
-``rst_n`` rises, and a request in the first cycle in which ``req_ready``
-is 1 is accepted and served.
+``req_ready`` and ``disp_ready`` rise at the third rising edge of ``clk``
+that samples ``rst_n`` at 1, so the first transfer can be at the fourth,
+and a request in the first cycle in which ``req_ready`` is 1 is accepted
+and served.
 
 8.2 Ring reset alone
 --------------------
 
-``rr_rst_n`` is synchronous to ``rr_clk``. While it is 0, ``rr_out_valid``
-is 0, incoming bytes are neither forwarded nor decoded, and the node's ring
-side returns to idle. The byte received at the first rising edge of
-``rr_clk`` with ``rr_rst_n`` at 1 is byte 0 of a packet, and it is
-forwarded and decoded. The core domain is not affected.
+``rr_rst_n`` is synchronous to ``rr_clk``. From the first rising edge of
+``rr_clk`` at which it is 0, ``rr_out_valid`` is 0, incoming bytes are
+neither forwarded nor decoded, and the node's ring side returns to idle.
+The byte received at the first rising edge of ``rr_clk`` with ``rr_rst_n``
+at 1 is byte 0 of a packet, and it is forwarded and decoded. The core
+domain is not affected.
 
 A ring reset does not reset the crossing. An access that was launched
 before the ring reset is completed and performed in the core domain, and
@@ -447,16 +461,19 @@ for this node before then gets status BUSY.
 8.3 Core reset during a ring access
 -----------------------------------
 
-The core reset state is synchronized into ``rr_clk``. An access that is
-crossing when the core enters reset is ended with status RESET. After
-reset, the core side takes no request that was raised before it, and
-waits until the ring side's request is seen low. An access is therefore
-never performed twice. The ring side's crossing state is not reset by
-``rr_rst_n`` and is set by the core reset, so ``rr_clk`` must run for at
-least three cycles while the core is in reset after power-up. A request
-left over from power-up is then ended, and the handshake returns to idle
-at most eight ``rr_clk`` cycles after both resets have ended. A packet for
-this node before then gets status BUSY.
+The core reset state is synchronized into ``rr_clk``, and after a reset the
+core side waits until the ring side has seen it. An access that is crossing
+when the core enters reset ends with status RESET, or with DONE where the
+core performed it before the reset, and a DONE read returns the value that
+it read. After reset, the core side takes no request that was raised before
+it, and waits until the ring side's request is seen low. An access is
+therefore never performed twice. The ring side's crossing state is not
+reset by ``rr_rst_n`` and is set by the core reset, so ``rr_clk`` must run
+for at least three cycles while the core is in reset after power-up. A
+request left over from power-up is then ended, and the handshake returns to
+idle at most eight ``rr_clk`` cycles after the later of the rises of
+``rst_n`` and ``rr_rst_n``. A packet for this node before then gets status
+BUSY or RESET and is not performed.
 
 9. Scan
 =======
