@@ -87,6 +87,12 @@ module data_share_tb;
   realtime        core_period = 0.9;
   bit             core_hold = 0;
 
+  // A new ring_period takes effect at the next rising edge of rr_clk, and
+  // ring_stretch lengthens the next low phase once
+  realtime        ring_period = RING_PERIOD;
+  realtime        ring_stretch = 0.0;
+  realtime        ring_cycle_period = RING_PERIOD;
+
   // Core side
   longint         cycle = 0;
   event           sampled;
@@ -149,6 +155,11 @@ module data_share_tb;
   int             foreign_packets = 0;
   int             node_packets = 0;
   realtime        settle_end = -1.0;
+  realtime        ring_last_launch = -1.0e6;
+
+  // Planned launches stand off their steps by this much, so that no rr_clk
+  // edge meets a clk edge
+  realtime        launch_skew = 0.0;
   ring_packet     powerup_packet;
 
   // Handles are tested for null through these functions: a null comparison
@@ -180,10 +191,12 @@ module data_share_tb;
   initial begin : ring_clock
     #1.3;
     forever begin
+      ring_cycle_period = ring_period;
       rr_clk = 1'b1;
-      #(RING_PERIOD / 2.0);
+      #(ring_cycle_period / 2.0);
       rr_clk = 1'b0;
-      #(RING_PERIOD / 2.0);
+      #(ring_cycle_period / 2.0 + ring_stretch);
+      ring_stretch = 0.0;
     end
   end
 
@@ -428,8 +441,8 @@ module data_share_tb;
     packet.read_data = data;
 
     // Status derived from the core reset around the access
-    overlap = reset_overlap(packet.launch_time - 8 * RING_PERIOD, packet.reply_time);
-    certain = overlap == 0 || reset_overlap(packet.launch_time - 3 * RING_PERIOD, packet.reply_time) == 2;
+    overlap = reset_overlap(packet.launch_time - 8 * ring_period, packet.reply_time);
+    certain = overlap == 0 || reset_overlap(packet.launch_time - 3 * ring_period, packet.reply_time) == 2;
     allowed = packet.allowed;
     if (allowed == 8'b0) begin
       if (overlap == 0)
@@ -482,7 +495,7 @@ module data_share_tb;
       return;
     end
     if (settle_end < 0.0 && ring_low_edges > 0 && rst_n && resets_seen > 0)
-      settle_end = $realtime + 8 * RING_PERIOD;
+      settle_end = $realtime + 8 * ring_period;
 
     if (!edge_ring_valid) begin
       ring_position = -1;
@@ -504,6 +517,7 @@ module data_share_tb;
       ring_tracked.launched = 1;
       ring_tracked.launch_cycle = cycle;
       ring_tracked.launch_time = $realtime;
+      ring_last_launch = $realtime;
       ring_tracked.launch_floor = model.requests_floor(ring_tracked.index);
       if (ring_tracked.write)
         model.write_launch(ring_tracked.index, ring_tracked.write_data);
@@ -594,9 +608,9 @@ module data_share_tb;
       @(posedge rr_clk);
       ring_cycle++;
       ring_edge();
-      #(RING_PERIOD * 0.25);
+      #(ring_cycle_period * 0.25);
       ring_drive();
-      #(RING_PERIOD * 0.5);
+      #(ring_cycle_period * 0.5);
       ring_sample();
     end
   end
@@ -2189,6 +2203,195 @@ module data_share_tb;
       repeat (8) @(posedge rr_clk);
       ring_expect(REG_COUNTER + 7'd3, 32'h0, "COUNTER3 after an access ended by core reset");
     end
+
+    // Ring accesses next to a short core reset, at the rated ring clock and
+    // at half the core clock's rate
+    reset_crossing_sweep(RING_PERIOD);
+    reset_crossing_sweep(2.0 * core_period);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring accesses next to a short core reset
+  // ---------------------------------------------------------------------------
+
+  // Plans a core reset whose rst_n falls lead cycles after the next sample
+  // point, and gives the times at which rst_n falls and rises
+  task automatic plan_reset(int lead, int low_cycles, output realtime fall, output realtime rise);
+    @(sampled);
+    fall = $realtime + (lead + 0.5) * core_period;
+    rise = fall + low_cycles * core_period;
+    fork
+      begin
+        wait_cycles(lead);
+        core_reset(low_cycles);
+      end
+    join_none
+  endtask
+
+  // The launch byte of the packet is received at the rr_clk edge at target.
+  // One low phase of rr_clk before byte 0 is stretched to place that edge.
+  task automatic ring_launch_at(ring_packet packet, realtime target);
+    int      edges;
+    realtime stretch;
+    edges = packet.write ? 6 : 2;
+    while (ring_queue.size() > 0 || have_packet(ring_current))
+      @(posedge rr_clk);
+    if (target < ring_last_launch + 9 * ring_period)
+      log::fail($sformatf("bench: launch planned at %0.3f ns, less than nine rr_clk cycles after the one at %0.3f ns",
+                          target, ring_last_launch));
+    do
+      @(posedge rr_clk);
+    while (target - $realtime >= (edges + 1) * ring_period - 0.0005);
+    stretch = target - $realtime - edges * ring_period;
+    if (stretch < -0.0005)
+      log::fail($sformatf("bench: launch at %0.3f ns planned too late to place", target));
+    ring_stretch = stretch > 0.0 ? stretch : 0.0;
+    ring_queue.push_back(packet);
+  endtask
+
+  // Cycles of lead for a planned reset, enough to place a packet around it
+  function automatic int reset_lead();
+    return int'($ceil(10.0 * ring_period / core_period));
+  endfunction
+
+  // The launch and the reset took place at the times planned
+  function automatic void check_plan(ring_packet packet, realtime target, realtime fall, realtime rise);
+    realtime seen_fall;
+    realtime seen_rise;
+    seen_fall = reset_fall.size() > 0 ? reset_fall[$] : -1.0;
+    seen_rise = reset_rise.size() > 0 ? reset_rise[$] : -1.0;
+    if (!packet.launched || packet.launch_time < target - 0.001 || packet.launch_time > target + 0.001)
+      log::fail($sformatf("bench: %s launched at %0.3f ns, planned at %0.3f ns", packet.describe(),
+                          packet.launch_time, target));
+    if (seen_fall < fall - 0.001 || seen_fall > fall + 0.001 || seen_rise < rise - 0.001 || seen_rise > rise + 0.001)
+      log::fail($sformatf("bench: rst_n fell at %0.3f ns and rose at %0.3f ns, planned %0.3f ns and %0.3f ns",
+                          seen_fall, seen_rise, fall, rise));
+  endfunction
+
+  // Reads a register at the first launch that the crossing must serve: eight
+  // rr_clk cycles after rst_n rises and nine after the last launch. After a
+  // read the packet's own length puts it later.
+  task automatic read_after_crossing(logic [6:0] index, realtime rise, output ring_packet packet);
+    realtime target;
+    target = rise + 8 * ring_period + launch_skew;
+    if (target < ring_last_launch + 9 * ring_period)
+      target = ring_last_launch + 9 * ring_period;
+    while (target < $realtime + 3 * ring_period)
+      target += ring_period;
+    packet = new();
+    packet.node_access(NODE, 0, index, 32'b0);
+    packet.judge = 0;
+    ring_launch_at(packet, target);
+    ring_wait(packet);
+  endtask
+
+  // A write launched offset after rst_n rises is performed exactly when its status is DONE
+  task automatic write_after_reset(logic [6:0] index, logic [31:0] data, logic [31:0] reset_value,
+                                   realtime offset, ref int done_count);
+    ring_packet packet;
+    ring_packet check;
+    realtime    fall;
+    realtime    rise;
+    realtime    target;
+    logic [31:0] expected;
+
+    ring_idle();
+    plan_reset(reset_lead(), 3, fall, rise);
+    target = rise + offset;
+    packet = new();
+    packet.node_access(NODE, 1, index, data);
+    packet.allowed = offset >= 8 * ring_period ? STATUS_DONE : STATUS_DONE | STATUS_RESET | STATUS_BUSY;
+    ring_launch_at(packet, target);
+    ring_wait(packet);
+    check_plan(packet, target, fall, rise);
+    if (packet.status === STATUS_DONE)
+      done_count++;
+
+    read_after_crossing(index, rise, check);
+    expected = packet.status === STATUS_DONE ? data : reset_value;
+    if (check.status !== STATUS_DONE || check.read_data !== expected)
+      log::fail($sformatf("%s launched %0.3f rr_clk cycles after rst_n rose (rr_clk %0.2f ns): status 0x%02h, then read status 0x%02h value 0x%08h, expected 0x%08h",
+                          packet.describe(), offset / ring_period, ring_period, packet.status, check.status,
+                          check.read_data, expected));
+
+    // Brings the model's open write to an end
+    ring_write(index, reset_value);
+  endtask
+
+  // A read launched offset before rst_n falls is DONE with the value held
+  // before the reset, or RESET with its data bytes unchanged
+  task automatic read_before_reset(logic [6:0] index, logic [31:0] data, logic [31:0] reset_value,
+                                   realtime offset, ref int done_count);
+    ring_packet packet;
+    realtime    fall;
+    realtime    rise;
+    realtime    target;
+
+    ring_idle();
+    packet = ring_post(1, index, data);
+    ring_wait(packet);
+    if (packet.status !== STATUS_DONE)
+      log::fail($sformatf("%s before a core reset: status 0x%02h", packet.describe(), packet.status));
+
+    plan_reset(reset_lead(), 5, fall, rise);
+    target = fall - offset;
+    packet = new();
+    packet.node_access(NODE, 0, index, 32'b0);
+    packet.allowed = STATUS_DONE | STATUS_RESET;
+    packet.judge = 0;
+    ring_launch_at(packet, target);
+    ring_wait(packet);
+    check_plan(packet, target, fall, rise);
+    if (packet.status === STATUS_DONE) begin
+      done_count++;
+      if (packet.read_data !== data)
+        log::fail($sformatf("%s launched %0.3f rr_clk cycles before rst_n fell (rr_clk %0.2f ns): DONE with 0x%08h, expected 0x%08h",
+                            packet.describe(), offset / ring_period, ring_period, packet.read_data, data));
+    end
+
+    read_after_crossing(index, rise, packet);
+    if (packet.status !== STATUS_DONE || packet.read_data !== reset_value)
+      log::fail($sformatf("register 0x%02h after a core reset (rr_clk %0.2f ns): status 0x%02h value 0x%08h, expected 0x%08h",
+                          index, ring_period, packet.status, packet.read_data, reset_value));
+  endtask
+
+  task automatic reset_crossing_sweep(realtime period);
+    int      counter_done;
+    int      control_done;
+
+    ring_idle();
+    ring_period = period;
+    repeat (2) @(posedge rr_clk);
+    launch_skew = core_period / 8.0;
+
+    // Writes in eighths of a cycle up to two rr_clk cycles after rst_n rises,
+    // then in whole cycles up to the eighth, which must be DONE
+    counter_done = 0;
+    control_done = 0;
+    for (int eighth = 0; eighth <= 64; eighth += eighth < 16 ? 1 : 8) begin
+      realtime offset;
+      offset = eighth * period / 8.0 + launch_skew;
+      write_after_reset(REG_COUNTER + 7'd9, 32'h5a56_0c7f ^ 32'(eighth), 32'h0, offset, counter_done);
+      write_after_reset(REG_CONTROL, eighth % 2 ? 32'h2 : 32'h1, 32'h3, offset, control_done);
+    end
+    log::note($sformatf("rr_clk %0.2f ns: writes after a core reset DONE for %0d of 23 on COUNTER9 and %0d of 23 on CONTROL",
+                        period, counter_done, control_done));
+
+    // Reads from half a cycle to three rr_clk cycles before rst_n falls
+    counter_done = 0;
+    control_done = 0;
+    for (int quarter = 2; quarter <= 12; quarter++) begin
+      read_before_reset(REG_COUNTER + 7'd2, 32'h3ce8_bb1b ^ 32'(quarter << 8), 32'h0,
+                        quarter * period / 4.0 - launch_skew, counter_done);
+      read_before_reset(REG_CONTROL, quarter % 2 ? 32'h2 : 32'h1, 32'h3, quarter * period / 4.0 - launch_skew,
+                        control_done);
+    end
+    log::note($sformatf("rr_clk %0.2f ns: reads before a core reset DONE for %0d of 11 on COUNTER2 and %0d of 11 on CONTROL",
+                        period, counter_done, control_done));
+
+    ring_idle();
+    ring_period = RING_PERIOD;
+    repeat (2) @(posedge rr_clk);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2272,19 +2475,32 @@ module data_share_tb;
     wait_drain();
   endtask
   // ---------------------------------------------------------------------------
-  // Unloaded latency over every port and target
+  // Latency, unloaded and with every port at full rate
   // ---------------------------------------------------------------------------
 
   task automatic test_latency();
     int          words[$];
+    int          rows[$];
     logic [15:0] wave;
+    int          unloaded;
+    string       unloaded_text;
+    int          loaded;
+    string       loaded_text;
+    int          worst;
+    int          accepted_before;
+    longint      cycle_before;
 
     for (int g = 0; g < GROUPS; g++)
       for (int p = 0; p < PORTS; p++)
         words.push_back(word_of(g, p, 40 + g));
     init_words(words);
+    for (int row = 48; row < 56; row++)
+      for (int bank = 0; bank < 32; bank++)
+        rows.push_back(word_of(bank % GROUPS, bank / GROUPS, row));
+    init_words(rows);
     wave = 16'(random.next());
 
+    // One request at a time, on every port, target and opcode class
     measure_latency = 1;
     worst_latency = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -2307,12 +2523,47 @@ module data_share_tb;
       end
     end
     wait_drain();
-    measure_latency = 0;
+    unloaded = worst_latency;
+    unloaded_text = worst_latency_text;
 
-    $display("FIGURE unloaded_latency_cycles %0d", worst_latency);
-    log::note($sformatf("worst case: %s", worst_latency_text));
-    if (worst_latency > LATENCY_LIMIT)
-      log::fail($sformatf("unloaded latency %0d cycles exceeds %0d", worst_latency, LATENCY_LIMIT));
+    // Every port at full rate, each on one bank of every group that no other
+    // port uses. A port visits the groups in turn, so that its own requests
+    // reach a bank four apart and never meet an atomic that holds it.
+    worst_latency = 0;
+    accepted_before = 0;
+    for (int p = 0; p < PORTS; p++)
+      accepted_before += model.accepted[p];
+    cycle_before = cycle;
+    for (int spread = 0; spread < 2; spread++) begin
+      for (int i = 0; i < 240; i++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          int          group;
+          int          bank;
+          logic [3:0]  opcode;
+          group = i % GROUPS;
+          bank = (p + 3 * spread * group) % 8;
+          opcode = random.chance(20) ? OP_LOAD : random.chance(10) ? OP_STORE : random_atomic();
+          void'(send(p, opcode, random.chance(50),
+                     word_address(word_of(group, bank, 48 + random.below(8)), random.below(2)),
+                     pick_value(0), random.next()));
+        end
+      end
+      wait_drain();
+    end
+    loaded = worst_latency;
+    loaded_text = worst_latency_text;
+    measure_latency = 0;
+    accepted_before = -accepted_before;
+    for (int p = 0; p < PORTS; p++)
+      accepted_before += model.accepted[p];
+    log::note($sformatf("loaded: %0d requests accepted in %0d cycles", accepted_before, cycle - cycle_before));
+
+    worst = unloaded > loaded ? unloaded : loaded;
+    $display("FIGURE latency_cycles %0d", worst);
+    log::note($sformatf("unloaded worst %0d cycles: %s", unloaded, unloaded_text));
+    log::note($sformatf("loaded worst %0d cycles: %s", loaded, loaded_text));
+    if (worst > LATENCY_LIMIT)
+      log::fail($sformatf("latency %0d cycles exceeds %0d", worst, LATENCY_LIMIT));
   endtask
 
   // ---------------------------------------------------------------------------
