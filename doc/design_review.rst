@@ -69,9 +69,13 @@ S4   A ring read has no slot for its reply,   medium   An 11-byte packet with th
      and a second packet can arrive while a            data five cycles after the read  for a second packet)
      crossing is open.                                 launch, and a BUSY status.
 S5   A core reset during a ring access        medium   Core reset state synchronized    bench ``core_reset`` (ring
-     repeats the access or hangs the node.             into ``rr_clk``; the access ends access during core reset)
-                                                       with RESET; the core side takes
-                                                       no request raised before reset.
+     repeats the access or hangs the node.             into ``rr_clk`` and back, and    access during core reset;
+                                                       ``core_ready`` rises only once   writes after and reads before
+                                                       the ring side has seen it low;   a short core reset, swept in
+                                                       the access ends with RESET; the  phase at two ring clocks)
+                                                       core side takes no request
+                                                       raised before reset, and a core
+                                                       reset leaves the read data.
 ==== ======================================== ======== ================================ ===============================
 
 2. Open Risks
