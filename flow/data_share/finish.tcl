@@ -384,6 +384,20 @@ if {$level(group_balance)} {
             -bottom_routing_layer $bottom -top_routing_layer $top
     }
 }
+
+# -----------------------------------------------------------------------------
+# Timing after the trim
+# -----------------------------------------------------------------------------
+
+# The scan enable's limit repair may spend setup down to zero, and the trim
+# then moves group clocks without looking at setup. In layout run BM the
+# first took the worst slack from +41.6 to +3.0 ps and the second, which
+# made u_group2's clock 6 ps later, left port 0's response merge from that
+# group at -5.0 ps. One more round of the routed repair follows, on the
+# clocks as they now stand.
+flow_repair_routed 1 $level(route_setup_margin) $level(route_hold_margin) 0 $tech(rcx_rules) \
+    [list -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $flow(reports)/route.drc.rpt]
+
 # -----------------------------------------------------------------------------
 # Decap
 # -----------------------------------------------------------------------------
