@@ -1,6 +1,6 @@
 name,figure,value
 bank_group,bench_atomics_per_cycle,6.39
-bank_group,bench_unloaded_latency_cycles,8
+bank_group,bench_latency_cycles,9
 bank_group,cell_area_um2,5092.49
 bank_group,core_area_um2,10734.3
 bank_group,die_area_um2,16975.4

@@ -338,3 +338,37 @@ Its report gives ``release`` true and no check left out. The pending list
 then held one row, of the project's own flat timing check (a key without
 a colon), which the release bars did not count as an open item of the
 sign-off command.
+
+11. Run S46, on the mended ring node and the loaded latency bench
+=================================================================
+
+The group's bench is the top's testbench with the group inside it, so the
+ring node mend (commit b75c449) and the bench's new reset sweeps and
+loaded latency case reach the group's function checks, while its layout
+stays that of run BH. The group was rebuilt from an empty build folder on
+a new machine, and its hand-off LEF and three Liberty views equal the
+committed ones byte for byte. Run S46 is the group's whole run with
+``--record`` at commit a9a49a3, with ``-j 6``, beside the top's routing.
+It passed all 29 checks that apply in 38.7 minutes:
+
+::
+
+    PASS  rebuilt      6 of 6 items passed, 9 s
+    PASS  bench        15 of 15 items passed, 1058 s
+    PASS  coverage     3 of 3 items passed, 1736 s
+    PASS  gatesim      24 of 24 items passed, 2095 s
+    PASS  mutants      2 of 2 items passed, 2302 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_latency_cycles=9 bench_atomics_per_cycle=6.39
+             synth_cells=33709 die_area_um2=16975 ... power_mw=35.03
+             setup_slack_ns=0.028972 hold_slack_ns=0.007707 ...
+    SIGNOFF PASS bank_group: 29 passed; not applicable: frozen, antenna,
+             levels, faults, record
+
+Its layout figures equal those of S42. The bench's figure is now
+``bench_latency_cycles`` (9 cycles, the worst of the loaded and the
+unloaded case), which takes the place of ``bench_unloaded_latency_cycles``
+(8) in the record. The mutant check caught 29 of 30 mutants of the whole
+draw and 15 of 20 of the control draw. The six survivors (4, 94, 95, 97,
+100 and 109) are those of section 4, at the same places.
