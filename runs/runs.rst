@@ -92,6 +92,8 @@ BI  data_share   5d99d4b  global route -42.7   -95.7      +11.0  0         n/a  
 BJ  data_share   5a41f58* global route -40.0   -230.3     +10.3  0         n/a   53.0%
 BK  data_share   d346dd3  route        +6.6    0          +5.3   0         0     52.8%
 BL  data_share   bdfcfe8* route        +6.6    0          +5.3   0         0     52.8%
+BM  data_share   b75c449  route        -5.0    -6.0       +8.2   0         0     n/a
+BN  data_share   b24f6d3  route        +9.1    0          +8.2   0         0     52.8%
 === ============ ======== ============ ======= ========== ====== ========= ===== ======
 
 For runs AR to BA the overflow is read from the first global route's
@@ -254,6 +256,10 @@ S44 bank_group   f603cdb  release run (``--release``)    PASS: 30 checks pass in
 S45 data_share   f603cdb  release run (``--release``)    PASS: 31 checks pass in about 2.5 hours,
                               on layout run BK, -j 12,   among them ``record`` (figures within
                               in a second checkout       the bounds of S43's) and ``levels``
+S46 bank_group   a9a49a3  whole run on layout run BH     PASS: 29 checks pass in 39 minutes;
+                              with the mended ring node  ``bench_latency_cycles`` 9 recorded,
+                              and the new bench, -j 6,   mutants 29 of 30 and 15 of 20
+                              recorded
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are
