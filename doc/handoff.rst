@@ -304,7 +304,7 @@ The views have these limits:
 * The SRAM and the register file have no layout, and both streams hold
   them as empty cells.
 * The slow and fast SPEF come from one extraction, and only the cells
-  differ between corners (Flat Timing Record, section 9).
+  differ between corners (Flat Timing Record, section 10).
 * The SPEF come from the layout tool's extraction, which reads long M7
   nets' slews faster than sign-off's open extractor (section 3).
 * The top's group clock trim corrects its estimates by 6.4 ps at SS and

@@ -282,8 +282,47 @@ larger offset either: the trim left ``u_group0`` at +3.4 / -11.5 ps, and
 the routed DEF of run BL equals run BK's byte for byte. The change was not
 committed.
 
-9. Weaknesses
-=============
+9. Run on the top of the mended ring node
+=========================================
+
+The check was run on layout runs BH (group) and BN (top), the top laid
+out again for the ring node mend, in ``func`` and ``shift`` (``make
+flat-timing`` and ``make flat-timing FLAT_MODE=shift`` at commit b32d196,
+whose committed views are run BN's). The slacks (ps) are given in the
+following table.
+
+====== ====== ============ ======= ======= ==========
+Mode   Corner Figure       Flat    Views   Difference
+====== ====== ============ ======= ======= ==========
+func   SS     setup WNS    +11.0   +9.1    +1.9
+func   SS     hold WNS     +22.5   +31.4   -8.9
+func   FF     hold WNS     +8.1    +11.8   -3.7
+shift  SS     setup WNS    +849.7
+shift  SS     hold WNS     +24.7
+shift  FF     hold WNS     +10.0
+====== ====== ============ ======= ======= ==========
+
+Every slack check passes in both modes, and both hold figures of the flat
+session lie between registers of one group, as the group alone reads
+them. The groups' register means against the top's in ``func`` are given
+in the following table (ps).
+
+========== ======= ======= ======= ======= =======
+Corner     top     group0  group1  group2  group3
+========== ======= ======= ======= ======= =======
+SS         467.6   +7.1    +3.3    -2.3    +0.9
+FF         298.6   -5.3    0.0     -5.2    -0.2
+========== ======= ======= ======= ======= =======
+
+``group_clocks`` passes at both corners, so the item that section 8 left
+in the pending list is closed on this layout. The new placement put
+``u_group0`` behind five delay buffers instead of six, and its two offsets
+lie 12.4 ps apart (run BK: 18.1). Nothing in the flow aims at that gap,
+so a later placement can open it again: the cause that section 8 gives
+stands.
+
+10. Weaknesses
+==============
 
 The port budgets count from the mean clock arrival of all registers, which
 flat timing takes over the groups' registers as well, so the budgets sit
