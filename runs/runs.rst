@@ -260,6 +260,11 @@ S46 bank_group   a9a49a3  whole run on layout run BH     PASS: 29 checks pass in
                               with the mended ring node  ``bench_latency_cycles`` 9 recorded,
                               and the new bench, -j 6,   mutants 29 of 30 and 15 of 20
                               recorded
+S47 data_share   b32d196  whole run on layout run BN,    no verdict: 27 checks passed in 3.5
+                              -j 12, recorded            hours; ``routing``, ``levels``, ``goals``
+                                                         and ``record`` had not ended when the
+                                                         session stopped; setup +13.6 ps at SS,
+                                                         hold +11.6 ps at FF, drop 2.19%
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are

@@ -14,11 +14,12 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: both levels pass whole sign-off runs on the committed flow, with the wire table fitted on both levels and a margin for each stage: the bank group in S42 on layout run BH, and the top in S43 on layout run BK. Release 1.0 is commit f603cdb: both levels' release runs pass at it, S44 for the bank group and S45 for the top (`signoff run --release`, with the figures compared with those that S42 and S43 recorded). Two shortfalls stand at the release: flat timing finds `u_group0`'s registers 11.7 ps before the top's register mean at FF, against 10 ps, which `signoff/pending` lists, and the top's placement, clock tree and global route margins in force are below those measured on run BK (the Stage margins row).** From commit 5d99d4b the group holds the net of `rst_n` through its repairs on global routes, so that the port keeps its buffer (S41 had failed on it), and from commit d346dd3 the top repairs a second time on the global routes of its first repair and bounds the routed length of late nets (runs BI and BJ had stopped at the global route gate at -42.7 and -40.0 ps). The wire correlation on these layouts, which the fit never read, is within 5% at both levels on the held-out endpoints against sign-off's parasitics (global route -0.99% group, -0.96% top), and every stage's slack less its margin lies at or below sign-off's (Wire Correlation and Margins, section 8). The figures below are those of S42, S43, runs BH and BK and the own checks on them, at commit 8fe07fd's flow and views, unless a row names another run; runs/layout.rst, section 3.22, gives the detail. The last commit at which both levels passed from a fresh clone is a08a910 (S39, S40).
+**Status: both levels have passed whole sign-off runs: the bank group in S46 on layout run BH, and the top in S43 on layout run BK. The top was laid out again for the ring node mend of commit b75c449 (run BN), and its whole run S47 passed 27 checks but had not ended `routing`, `levels`, `goals` and `record` when the session stopped, so the top's sign-off on run BN is not decided. Flat timing on runs BH and BN passes in both modes, with every group's register mean within 7.1 ps of the top's at SS and FF, so `signoff/pending` lists nothing. Release 1.0 is commit f603cdb (release runs S44 and S45); it comes before the ring node mend, and no release run has been made since. The top's placement, clock tree and global route margins in force stay below those measured on run BK (the Stage margins row).** From commit b75c449 the ring node's `core_ready` rises after a core reset only once the ring side's copy of it, synchronized back to `clk`, reads low, and a core reset leaves the read data in place, so a RESET or BUSY access is never performed and a DONE read carries the value that it read. The testbench sweeps ring writes after and reads before short core resets at two ring clocks, and measures the latency with every port loaded. From commit b24f6d3 the top repairs setup once more after the group clock trim (run BM had ended at -5.0 ps by the flow's extraction). The wire correlation and the stage margins were measured on runs BH and BK and were not repeated on run BN. The figures below are those of S46, S47, runs BH and BN and the own checks on them, at commit b32d196's flow and views, unless a row names another run; runs/layout.rst, section 3.23, gives the detail. The last commit at which both levels passed from a fresh clone is a08a910 (S39, S40).
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
-level's die, core and utilization at the freeze). Open items stand in
-`signoff/pending`, which lists the flat timing group clock mean at FF.
+level's die, core and utilization at the freeze), and changed after it
+only by the ring node mend of commit b75c449. Open items stand in
+`signoff/pending`, which is empty.
 
 ## Targets and measured results
 
@@ -28,30 +29,30 @@ SRAM views are estimates, because those views are typical only.
 
 | Target | Required | Bank group | Top (`data_share`) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +29.0 ps (S42, on run BH); +31.2 ps by the flow's extraction (run BH) | +22.4 ps at SS in `func` (S43, on run BK); +6.6 ps by the flow's extraction (run BK) |
-| Hold at SS and FF | slack >= 0 | +21.9 ps SS, +7.7 ps FF (S42) | +30.4 ps SS, +5.2 ps FF in `func` (S43); `slack` passes 42 of 42 items in both modes (S43); +5.3 ps by the flow's extraction (run BK) |
-| Flat timing across the hierarchy | slack >= 0 | | setup +7.7 ps at SS, hold +22.5 / +5.3 ps at SS / FF in `func`, +842.9 / +24.7 / +10.0 ps in `shift` (`make flat-timing` on runs BH and BK, runs/flat_timing.rst, section 8) |
-| Clock insertion and skew | groups within 10 ps of the top's register mean at SS and FF | 186.0 ps SS, 107.2 ps FF mean, timed alone (run BH) | top registers 505.3 ps mean at SS, 322.4 ps at FF; groups -4.1 to +6.4 ps from it at SS and **-11.7** to -0.6 ps at FF: `u_group0` misses at FF and is pending (run BK); the insertion was not shortened (layout record, section 3.20) |
-| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S42) | in the constraints; `sdc` passes (S43) |
-| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S42) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes (S43) |
-| Unloaded latency | <= 12 cycles | 8 cycles (S42) | 8 cycles (S43 bench) |
-| Sustained atomics | >= 6 per cycle | 6.39 (S42) | 6.39 (S43 bench) |
-| SLVT share | <= 35% of instances | 17.6% routed (`make check-cells` and `make check-layout` on run BH) | 22.0% routed (run BK, the same checks) |
-| Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S42, `goals` passes) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run BK) |
-| Utilization | 62% start (partition) | 65.5% routed (run BH) | 52.8% routed, core sized by its wires (run BK) |
-| Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run BK, `make check-layout`) |
-| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.26% (1.81 mV) at 35.03 mW (S42) | 2.20% (15.4 mV) (S43, on run BK) |
+| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +29.0 ps (S42, on run BH; S46 the same); +31.2 ps by the flow's extraction (run BH) | +13.6 ps at SS in `func` (S47, on run BN, `slack` passed); +9.1 ps by the flow's extraction (run BN) |
+| Hold at SS and FF | slack >= 0 | +21.9 ps SS, +7.7 ps FF (S42; S46 the same) | +30.8 ps SS, +11.6 ps FF in `func`; `slack` passes 42 of 42 items in both modes (S47); +8.2 ps by the flow's extraction (run BN) |
+| Flat timing across the hierarchy | slack >= 0 | | setup +11.0 ps at SS, hold +22.5 / +8.1 ps at SS / FF in `func`, +849.7 / +24.7 / +10.0 ps in `shift` (`make flat-timing` on runs BH and BN, runs/flat_timing.rst, section 9) |
+| Clock insertion and skew | groups within 10 ps of the top's register mean at SS and FF | 186.0 ps SS, 107.2 ps FF mean, timed alone (run BH) | top registers 467.6 ps mean at SS, 298.6 ps at FF; groups -2.3 to +7.1 ps from it at SS and -5.3 to 0.0 ps at FF, `group_clocks` passes (flat timing on run BN); the insertion was not shortened (layout record, section 3.20) |
+| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S46) | in the constraints; `sdc` passes (S47) |
+| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S42) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes (S47) |
+| Latency: request to response without a bank conflict | <= 12 core cycles | 9 cycles (S46 bench, the top's testbench around the group) | 9 cycles, the worst of every port loaded on banks of its own (9) and one request at a time (8) (S47 bench) |
+| Sustained atomics | >= 6 per cycle | 6.39 (S46) | 6.39 (S43 bench); S47's `bench` passed, its figures were not yet written |
+| SLVT share | <= 35% of instances | 17.6% routed (`make check-cells` and `make check-layout` on run BH) | 14.5% routed (run BN, the same checks) |
+| Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S42, `goals` passes) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run BN) |
+| Utilization | 62% start (partition) | 65.5% routed (run BH) | 52.8% routed, core sized by its wires (run BN) |
+| Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run BN, `make check-layout`) |
+| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.26% (1.81 mV) at 35.03 mW (S42) | 2.19% (15.3 mV) (S47, on run BN) |
 | Power density | measured at the first full pass | 2.06 W/mm2 of die at 35.03 mW (S42) | about 1.24 W/mm2 of die: 64.4 mW of its own and 4 x 35.03 mW in the groups (S43, 204.6 mW in all) |
-| Cells, estimate | ~68,000 a group, ~35,000 top | 33,709 synthesized, 41,555 placed (S42); about 60% of the estimate with `BANKS` = 8, the most allowed | 56,225 synthesized, 135,624 routed (S43, run BK), besides decap and fill cells; above the estimate, from the staging registers and response buffers |
-| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif` on run BH) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (`make verif` on run BK) |
-| Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (`make verif` on run BK) |
-| Equivalence | routed netlist equal to the RTL | proved (S42; `make verif` on run BH, 7 s) | proved with the clock gate copies merged (`make verif` on run BK, 20 s); `equiv` passes (S43) |
+| Cells, estimate | ~68,000 a group, ~35,000 top | 33,709 synthesized, 41,555 placed (S42); about 60% of the estimate with `BANKS` = 8, the most allowed | 56,225 synthesized (S43), 136,160 routed (run BN), besides decap and fill cells; above the estimate, from the staging registers and response buffers |
+| Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif` on run BH) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (`make verif` on run BN) |
+| Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (`make verif` on run BN) |
+| Equivalence | routed netlist equal to the RTL | proved (S42; `make verif` on run BH, 7 s) | proved with the clock gate copies merged (`make verif` on run BN); `equiv` passes (S47) |
 | Pre-route RC correlation | within 5% on 2,000 endpoints | placement -2.16%, clock tree -1.99%, global route -0.99% on the held-out half against S42's SPEF of run BH, with the table fitted on both levels (on the layouts of S35 and S37, so run BH was never read by the fit); `make correlate-bank_group` passes (Wire Correlation and Margins, section 8) | placement -0.78%, clock tree -0.78%, global route -0.96% on the held-out half against S43's SPEF of run BK, likewise; `make correlate-data_share` passes |
 | Stage margins | measured, used by each stage, stage slack less margin predicts sign-off | in force 70 / 35 / 25 / 5 ps setup at placement, clock tree, global route, route, 6 ps hold; measured on run BH 90 / 45 / 25 / 5 and 5; every prediction safe, 3 of 7 within the margin (Wire Correlation and Margins, sections 8.3 and 8.4) | in force 100 / 20 / 40 / 10 ps setup, 25 / 10 / 5 ps hold; measured on run BK 180 / 95 / 60 / 5 and 20 / 10 / 5; every prediction safe, 4 of 7 within the margin; the top's placement, clock tree and global route settings stay below the measured values: with 145 and 90 ps at placement and clock tree, run BD-a stopped at the global route gate |
-| Coverage | 90% lines and branches | 100%, 100% (S42) | 100% lines, 100% branches (S43) |
-| Mutants | checked by sign-off | 100% caught, 95% of control mutants (S42) | 29 of 30 and 18 of 20 caught (S43), the same three survivors as run M2; of them, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
-| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S42) | 0 router markers (run BK); `drc` and `lvs` pass (S43) |
-| Sign-off | SIGNOFF PASS | **PASS** (S42, on run BH, 29 checks) | **PASS** (S43, on run BK) |
+| Coverage | 90% lines and branches | 100%, 100% (S42) | `coverage` passes (S47); 100% lines, 100% branches (S43) |
+| Mutants | checked by sign-off | 29 of 30 and 15 of 20 caught (S46); the six survivors are listed in the group's sign-off record, section 4 | 29 of 30 and 18 of 20 caught (S47), the same three survivors as run M2; on the RTL before the ring node mend, which none of them touches, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
+| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S46) | 0 router markers (run BN); `drc` and `lvs` pass (S47) |
+| Sign-off | SIGNOFF PASS | **PASS** (S46, on run BH, 29 checks) | **not decided** on run BN: S47 passed 27 checks in 3.5 hours, `routing`, `levels`, `goals` and `record` had not ended when the session stopped; the last top verdict, **PASS**, is S43's on run BK, before the ring node mend |
 
 ## Layout
 
