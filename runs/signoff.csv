@@ -14,17 +14,17 @@ bank_group,synth_cells,33709
 bank_group,timed_endpoints,25024
 bank_group,wire_length_um,396726
 data_share,bench_atomics_per_cycle,6.39
-data_share,bench_unloaded_latency_cycles,8
-data_share,cell_area_um2,17211.8
+data_share,bench_latency_cycles,9
+data_share,cell_area_um2,17193.5
 data_share,core_area_um2,206581
 data_share,die_area_um2,208562
-data_share,excepted_endpoints,5424
+data_share,excepted_endpoints,5428
 data_share,exceptions,14
-data_share,hold_slack_ns,0.005151
+data_share,hold_slack_ns,0.011606
 data_share,max_delays_ns,10.9
 data_share,period_ns,0.9
-data_share,power_mw,204.57
-data_share,setup_slack_ns,0.022407
-data_share,synth_cells,56225
-data_share,timed_endpoints,93080
-data_share,wire_length_um,2.60315e+06
+data_share,power_mw,203.372
+data_share,setup_slack_ns,0.013642
+data_share,synth_cells,55703
+data_share,timed_endpoints,93088
+data_share,wire_length_um,2.60034e+06
