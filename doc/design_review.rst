@@ -72,7 +72,7 @@ S5   A core reset during a ring access        medium   Core reset state synchron
      repeats the access or hangs the node.             into ``rr_clk`` and back, and    access during core reset;
                                                        ``core_ready`` rises only once   writes after and reads before
                                                        the ring side has seen it low;   a short core reset, swept in
-                                                       the access ends with RESET; the  phase at two ring clocks)
+                                                       the access ends with RESET; the  phase at three ring clocks)
                                                        core side takes no request
                                                        raised before reset, and a core
                                                        reset leaves the read data.

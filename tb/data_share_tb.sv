@@ -2204,10 +2204,12 @@ module data_share_tb;
       ring_expect(REG_COUNTER + 7'd3, 32'h0, "COUNTER3 after an access ended by core reset");
     end
 
-    // Ring accesses next to a short core reset, at the rated ring clock and
-    // at half the core clock's rate
+    // Ring accesses next to a short core reset, at the rated ring clock, at
+    // half the core clock's rate, and at 8.358 ns, a ring clock that is no
+    // multiple of the core clock, so that its edges take many phases to clk
     reset_crossing_sweep(RING_PERIOD);
     reset_crossing_sweep(2.0 * core_period);
+    reset_crossing_sweep(8.358);
   endtask
 
   // ---------------------------------------------------------------------------
