@@ -279,6 +279,11 @@ M1  data_share   a5aeb03  coverage, -j 2                 PARTIAL: passes, 553 of
 M2  data_share   c85e36c  bench, coverage, mutants,      PARTIAL: all three pass, 100% of lines and
                           -j 1                           branches, 29 of 30 and 18 of 20 caught,
                                                          survivors 11, 101 and 107
+M3  data_share   8522cd5  bench, coverage, -j 2, with    PARTIAL: both pass in 728 s;
+                          the 8.358 ns ring clock in     ``bench_latency_cycles`` 9,
+                          the core reset sweeps          ``bench_atomics_per_cycle`` 6.39
+M4  bank_group   8522cd5  bench, coverage, -j 2, the     PARTIAL: both pass in 760 s, through
+                          same bench                     the four groups of the top's bench
 === ============ ======== ============================== ========================================
 
 3. make signoff from a Fresh Clone
