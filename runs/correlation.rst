@@ -660,16 +660,107 @@ the resistance is weakly set by these endpoints and differs between the
 two fits by about 1.2% of delay (-1.21% at 0.751 against -0.04% at
 1.100).
 
-9. Open Items
-=============
+9. The Top on Layout Run BN
+===========================
+
+``make correlate-data_share`` was run on the top's layout run BN, the top
+laid out again on the mended ring node (Layout Runs, section 3.23),
+against the SPEF and slacks of its whole sign-off run S48, at commit
+5746bbc with the table and margins of sections 3 and 7. The stage and
+correlation steps ran while S48 was still running, on its parasitics and
+timing reports, which were complete by then; the target's first step,
+which holds the sign-off report to the routed DEF, ran after S48 ended.
+The table has never read this layout. The group's layout run BH was not
+judged again (section 8).
+
+9.1 Delay error
+---------------
+
+============== ===== ============ ========= ========= ========= ==========
+Level          Half  View         Mean      Mean of   Worst     Largest
+                                  error %   abs. %    200 %     abs. %
+============== ===== ============ ========= ========= ========= ==========
+``data_share`` held  placement    -2.99     4.98      -0.27     23.08
+``data_share`` held  clock tree   -2.90     4.90      -0.25     23.08
+``data_share`` held  global route -1.27     2.21      -0.51     14.42
+``data_share`` held  flow extr.   +1.07     1.15      +0.92     5.30
+``data_share`` all   global route -1.37     2.29      -1.12     16.98
+============== ===== ============ ========= ========= ========= ==========
+
+Every view before routing averages within 5% on the held-out half and on
+all 2,000 endpoints, and the target prints ``PASS every view before
+routing averages within 5% of sign-off on held-out endpoints``. The
+errors are 2.2 points (placement) and 0.3 points (global route) more
+negative than on run BK. The worst endpoints are again long data nets
+read light: the staging data of ``u_staging_group2`` (a 55 um net on M6,
+-24% at placement), the entries of port 7's and port 6's response merges
+(64 to 68 um nets on M4 and M6, -23%), and at global route the corridor's
+request registers of ports 6 and 7 (74 and 81 um, -17% and -15%). Eight
+classes of three or more endpoints reach 15% at placement, the largest
+the 52 entries of port 7's response merge (-17.4%); all come within 12%
+at global route and within 5% by the flow's extraction.
+
+9.2 Margins and predictions
+---------------------------
+
+The margins that ``margins.rpt`` gives on run BN are set against those
+measured on run BK (section 8.3) and the settings in force in the
+following table.
+
+============================ ========= ========= =========
+Stage and check              Run BK,   Run BN,   In force
+                             measured  measured
+============================ ========= ========= =========
+placement, setup (registers) 180       225       100
+clock tree, setup            95        130       20
+global route, setup          60        135       40
+detailed route, setup        5         5         10
+clock tree, hold             20        20        25
+global route, hold           10        5         10
+detailed route, hold         5         5         5
+============================ ========= ========= =========
+
+The shift at the worst slack is small at every stage (+86.2, -3.7,
++24.3 and -4.5 ps in setup); the margins come from the 95th percentile.
+At global route, 104 of the 200 endpoints with the largest shifts are
+entries of the response merges and 33 the corridor's request registers,
+classes that read 8% to 11% light at global route, and their paths start
+in the groups, whose clock pins the routed trim moves after global route
+(Layout Runs, section 3.23). The shift was not taken apart path by path.
+
+The predictions of ``margins.rpt``, each stage's worst slack less its
+margin in force against sign-off's worst slack, are given in the
+following table.
+
+================ ======== ======== ========= ========= ====== ====
+Stage and check  Stage    Margin   Predicted Sign-off  Error  Held
+                 ps       ps       ps        ps        ps
+================ ======== ======== ========= ========= ====== ====
+placement, setup +99.9    100      -0.1      +13.6     -13.8  yes
+clock tree       +9.9     20       -10.1     +13.6     -23.7  no
+global route     +37.9    40       -2.1      +13.6     -15.7  yes
+route            +9.1     10       -0.9      +13.6     -14.5  no
+clock tree, hold +16.0    25       -9.0      +11.6     -20.6  yes
+global rt., hold +11.3    10       +1.3      +11.6     -10.3  no
+route, hold      +11.8    5        +6.8      +11.6     -4.8   yes
+================ ======== ======== ========= ========= ====== ====
+
+Every prediction is safe, and 4 of 7 hold within the margin, as on run
+BK. The measured setup margins before routing are larger than on run BK
+and further above those in force; no layout was built with them.
+
+10. Open Items
+==============
 
 The following items are open.
 
-* The measured margins of section 8.3 are not in the flow: the top's
-  placement, clock tree and global route settings stay below them, and
-  no layout was built with them.
+* The measured margins of sections 8.3 and 9.2 are not in the flow: the
+  top's placement, clock tree and global route settings stay below them,
+  and no layout was built with them.
 * Within the margin, the stage predictions of section 8.4 hold in 7 of 14
-  cases; all 14 are safe.
+  cases and those of section 9.2 in 4 of 7; all are safe.
+* The group was not judged again after section 8, and on run BN only
+  setup at SS and hold at FF of the top were correlated.
 * The resistance factors are found on fitted paths that can share nets
   with held-out paths (section 2.2).
 * The new table reads the group's placement estimate at -1.34%, with
@@ -686,7 +777,7 @@ The following items are open.
 * Sign-off's SPEF gives 24 of the top's ``req_data`` input nets no
   parasitics, which the flow's extraction annotates.
 
-10. Checks on Bad Input
+11. Checks on Bad Input
 =======================
 
 The scripts were run on faulty inputs, and each stopped with an error and

@@ -47,8 +47,8 @@ SRAM views are estimates, because those views are typical only.
 | Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif` on run BH) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (`make verif` on run BN) |
 | Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (`make verif` on run BN) |
 | Equivalence | routed netlist equal to the RTL | proved (S42; `make verif` on run BH, 7 s) | proved with the clock gate copies merged (`make verif` on run BN); `equiv` passes (S47) |
-| Pre-route RC correlation | within 5% on 2,000 endpoints | placement -2.16%, clock tree -1.99%, global route -0.99% on the held-out half against S42's SPEF of run BH, with the table fitted on both levels (on the layouts of S35 and S37, so run BH was never read by the fit); `make correlate-bank_group` passes (Wire Correlation and Margins, section 8) | placement -0.78%, clock tree -0.78%, global route -0.96% on the held-out half against S43's SPEF of run BK, likewise; `make correlate-data_share` passes |
-| Stage margins | measured, used by each stage, stage slack less margin predicts sign-off | in force 70 / 35 / 25 / 5 ps setup at placement, clock tree, global route, route, 6 ps hold; measured on run BH 90 / 45 / 25 / 5 and 5; every prediction safe, 3 of 7 within the margin (Wire Correlation and Margins, sections 8.3 and 8.4) | in force 100 / 20 / 40 / 10 ps setup, 25 / 10 / 5 ps hold; measured on run BK 180 / 95 / 60 / 5 and 20 / 10 / 5; every prediction safe, 4 of 7 within the margin; the top's placement, clock tree and global route settings stay below the measured values: with 145 and 90 ps at placement and clock tree, run BD-a stopped at the global route gate |
+| Pre-route RC correlation | within 5% on 2,000 endpoints | placement -2.16%, clock tree -1.99%, global route -0.99% on the held-out half against S42's SPEF of run BH, with the table fitted on both levels (on the layouts of S35 and S37, so run BH was never read by the fit); `make correlate-bank_group` passes (Wire Correlation and Margins, section 8) | placement -2.99%, clock tree -2.90%, global route -1.27% on the held-out half against S48's SPEF of run BN, which the fit never read (-0.78%, -0.78%, -0.96% on run BK against S43's); `make correlate-data_share` passes (Wire Correlation and Margins, section 9) |
+| Stage margins | measured, used by each stage, stage slack less margin predicts sign-off | in force 70 / 35 / 25 / 5 ps setup at placement, clock tree, global route, route, 6 ps hold; measured on run BH 90 / 45 / 25 / 5 and 5; every prediction safe, 3 of 7 within the margin (Wire Correlation and Margins, sections 8.3 and 8.4) | in force 100 / 20 / 40 / 10 ps setup, 25 / 10 / 5 ps hold; measured on run BN 225 / 130 / 135 / 5 and 20 / 5 / 5 (on run BK 180 / 95 / 60 / 5 and 20 / 10 / 5); on both, every prediction safe, 4 of 7 within the margin; the top's placement, clock tree and global route settings stay below the measured values: with 145 and 90 ps at placement and clock tree, run BD-a stopped at the global route gate |
 | Coverage | 90% lines and branches | 100%, 100% (S42) | `coverage` passes (S47); 100% lines, 100% branches (S43) |
 | Mutants | checked by sign-off | 29 of 30 and 15 of 20 caught (S46); the six survivors are listed in the group's sign-off record, section 4 | 29 of 30 and 18 of 20 caught (S47), the same three survivors as run M2; on the RTL before the ring node mend, which none of them touches, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
 | DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S46) | 0 router markers (run BN); `drc` and `lvs` pass (S47) |
