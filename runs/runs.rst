@@ -265,6 +265,11 @@ S47 data_share   b32d196  whole run on layout run BN,    no verdict: 27 checks p
                                                          and ``record`` had not ended when the
                                                          session stopped; setup +13.6 ps at SS,
                                                          hold +11.6 ps at FF, drop 2.19%
+S48 data_share   5746bbc  whole run on layout run BN,    PASS: 30 checks pass in 16,101 s (4.5
+                              -j 12, recorded            hours), among them ``rebuilt``,
+                                                         ``routing`` (16,066 s) and ``levels``;
+                                                         setup +13.6 ps at SS, hold +11.6 ps at
+                                                         FF, static drop 2.19%
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are
@@ -279,12 +284,15 @@ M1  data_share   a5aeb03  coverage, -j 2                 PARTIAL: passes, 553 of
 M2  data_share   c85e36c  bench, coverage, mutants,      PARTIAL: all three pass, 100% of lines and
                           -j 1                           branches, 29 of 30 and 18 of 20 caught,
                                                          survivors 11, 101 and 107
-M3  data_share   8522cd5  bench, coverage, -j 2, with    PARTIAL: both pass in 728 s;
+M3  data_share   4e706bb  bench, coverage, -j 2, with    PARTIAL: both pass in 728 s;
                           the 8.358 ns ring clock in     ``bench_latency_cycles`` 9,
                           the core reset sweeps          ``bench_atomics_per_cycle`` 6.39
-M4  bank_group   8522cd5  bench, coverage, -j 2, the     PARTIAL: both pass in 760 s, through
+M4  bank_group   4e706bb  bench, coverage, -j 2, the     PARTIAL: both pass in 760 s, through
                           same bench                     the four groups of the top's bench
 === ============ ======== ============================== ========================================
+
+Runs M3 and M4 were made in a second checkout while S48 ran, on the bench
+and RTL that commit 4e706bb holds.
 
 3. make signoff from a Fresh Clone
 ==================================

@@ -14,7 +14,7 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: both levels have passed whole sign-off runs: the bank group in S46 on layout run BH, and the top in S43 on layout run BK. The top was laid out again for the ring node mend of commit b75c449 (run BN), and its whole run S47 passed 27 checks but had not ended `routing`, `levels`, `goals` and `record` when the session stopped, so the top's sign-off on run BN is not decided. Flat timing on runs BH and BN passes in both modes, with every group's register mean within 7.1 ps of the top's at SS and FF, so `signoff/pending` lists nothing. Release 1.0 is commit f603cdb (release runs S44 and S45); it comes before the ring node mend, and no release run has been made since. The top's placement, clock tree and global route margins in force stay below those measured on run BK (the Stage margins row).** From commit b75c449 the ring node's `core_ready` rises after a core reset only once the ring side's copy of it, synchronized back to `clk`, reads low, and a core reset leaves the read data in place, so a RESET or BUSY access is never performed and a DONE read carries the value that it read. The testbench sweeps ring writes after and reads before short core resets at two ring clocks, and measures the latency with every port loaded. From commit b24f6d3 the top repairs setup once more after the group clock trim (run BM had ended at -5.0 ps by the flow's extraction). The wire correlation and the stage margins were measured on runs BH and BK and were not repeated on run BN. The figures below are those of S46, S47, runs BH and BN and the own checks on them, at commit b32d196's flow and views, unless a row names another run; runs/layout.rst, section 3.23, gives the detail. The last commit at which both levels passed from a fresh clone is a08a910 (S39, S40).
+**Status: both levels have passed whole sign-off runs on their current layouts: the bank group in S46 on layout run BH, and the top in S48 on layout run BN, the top laid out again for the ring node mend of commit b75c449 (SIGNOFF PASS, 30 checks). Flat timing on runs BH and BN passes in both modes, with every group's register mean within 7.1 ps of the top's at SS and FF, and `signoff/pending` lists nothing. Release 1.0 is commit f603cdb (release runs S44 and S45); it comes before the ring node mend, and no release run has been made since. The top's placement, clock tree and global route margins in force stay below those measured on runs BK and BN (the Stage margins row).** From commit b75c449 the ring node's `core_ready` rises after a core reset only once the ring side's copy of it, synchronized back to `clk`, reads low, and a core reset leaves the read data in place, so a RESET or BUSY access is never performed and a DONE read carries the value that it read. The testbench sweeps ring writes after and reads before short core resets at three ring clocks (4.0, 1.8 and 8.358 ns), and measures the latency with every port loaded; the 8.358 ns sweep came after S48 and passes the sign-off bench at both levels (runs M3 and M4), and all 12 bench runs pass in the four-state simulator too (`make sim-four-state` on the bench of commit 4e706bb). From commit b24f6d3 the top repairs setup once more after the group clock trim (run BM had ended at -5.0 ps by the flow's extraction). The top's wire correlation and stage margins were measured again on run BN against S48; the group's were measured on run BH. The figures below are those of S46, S48, runs BH and BN and the own checks on them, at commit b32d196's flow and views, unless a row names another run; runs/layout.rst, section 3.23, gives the detail. The last commit at which both levels passed from a fresh clone is a08a910 (S39, S40).
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
 level's die, core and utilization at the freeze), and changed after it
@@ -29,30 +29,30 @@ SRAM views are estimates, because those views are typical only.
 
 | Target | Required | Bank group | Top (`data_share`) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +29.0 ps (S42, on run BH; S46 the same); +31.2 ps by the flow's extraction (run BH) | +13.6 ps at SS in `func` (S47, on run BN, `slack` passed); +9.1 ps by the flow's extraction (run BN) |
-| Hold at SS and FF | slack >= 0 | +21.9 ps SS, +7.7 ps FF (S42; S46 the same) | +30.8 ps SS, +11.6 ps FF in `func`; `slack` passes 42 of 42 items in both modes (S47); +8.2 ps by the flow's extraction (run BN) |
+| Core clock, setup at SS with 5% OCV | 900 ps, slack >= 0 | +29.0 ps (S42, on run BH; S46 the same); +31.2 ps by the flow's extraction (run BH) | +13.6 ps at SS in `func` (S48, on run BN); +9.1 ps by the flow's extraction (run BN) |
+| Hold at SS and FF | slack >= 0 | +21.9 ps SS, +7.7 ps FF (S42; S46 the same) | +30.8 ps SS, +11.6 ps FF in `func`; `slack` passes 42 of 42 items in both modes (S48); +8.2 ps by the flow's extraction (run BN) |
 | Flat timing across the hierarchy | slack >= 0 | | setup +11.0 ps at SS, hold +22.5 / +8.1 ps at SS / FF in `func`, +849.7 / +24.7 / +10.0 ps in `shift` (`make flat-timing` on runs BH and BN, runs/flat_timing.rst, section 9) |
 | Clock insertion and skew | groups within 10 ps of the top's register mean at SS and FF | 186.0 ps SS, 107.2 ps FF mean, timed alone (run BH) | top registers 467.6 ps mean at SS, 298.6 ps at FF; groups -2.3 to +7.1 ps from it at SS and -5.3 to 0.0 ps at FF, `group_clocks` passes (flat timing on run BN); the insertion was not shortened (layout record, section 3.20) |
-| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S46) | in the constraints; `sdc` passes (S47) |
-| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S42) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes (S47) |
-| Latency: request to response without a bank conflict | <= 12 core cycles | 9 cycles (S46 bench, the top's testbench around the group) | 9 cycles, the worst of every port loaded on banks of its own (9) and one request at a time (8) (S47 bench) |
-| Sustained atomics | >= 6 per cycle | 6.39 (S46) | 6.39 (S43 bench); S47's `bench` passed, its figures were not yet written |
+| Uncertainty | 27 ps setup, 8 ps hold | in the constraints; `sdc` passes (S46) | in the constraints; `sdc` passes (S48) |
+| Port budgets | req/rsp 450 ps, disp 315 ps, rr 2.0 ns | group budgets 550/650 ps, `sdc` and `electrical` pass (S42) | in the constraints, the ring chain's scan ports on `rr_clk` since run AH; `constrained` passes (S48) |
+| Latency: request to response without a bank conflict | <= 12 core cycles | 9 cycles (S46 bench, the top's testbench around the group) | 9 cycles, the worst of every port loaded on banks of its own (9) and one request at a time (8) (S48 bench) |
+| Sustained atomics | >= 6 per cycle | 6.39 (S46) | 6.39 (S48 bench) |
 | SLVT share | <= 35% of instances | 17.6% routed (`make check-cells` and `make check-layout` on run BH) | 14.5% routed (run BN, the same checks) |
 | Die area | group outline 16,500 to 17,300 um2 | 16,975 um2, 132.1 x 128.5 um (S42, `goals` passes) | 164,726 um2, 509.9 x 409.1 um less a 253.9 x 172.8 um notch (run BN) |
 | Utilization | 62% start (partition) | 65.5% routed (run BH) | 52.8% routed, core sized by its wires (run BN) |
 | Channels | plain, <= 12 um between groups | | band 105.6 um, corridor 100.6 um, north band 44.3 um, channel 10.8 um (run BN, `make check-layout`) |
-| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.26% (1.81 mV) at 35.03 mW (S42) | 2.19% (15.3 mV) (S47, on run BN) |
-| Power density | measured at the first full pass | 2.06 W/mm2 of die at 35.03 mW (S42) | about 1.24 W/mm2 of die: 64.4 mW of its own and 4 x 35.03 mW in the groups (S43, 204.6 mW in all) |
-| Cells, estimate | ~68,000 a group, ~35,000 top | 33,709 synthesized, 41,555 placed (S42); about 60% of the estimate with `BANKS` = 8, the most allowed | 56,225 synthesized (S43), 136,160 routed (run BN), besides decap and fill cells; above the estimate, from the staging registers and response buffers |
+| Static IR drop | 0.6% group, 2.4% top (0.8% and 2.2% until RTL freeze) | 0.26% (1.81 mV) at 35.03 mW (S42) | 2.19% (15.4 mV) (S48, on run BN) |
+| Power density | measured at the first full pass | 2.06 W/mm2 of die at 35.03 mW (S42) | about 1.23 W/mm2 of die: 63.3 mW of its own and 4 x 35.03 mW in the groups (S48, 203.4 mW in all) |
+| Cells, estimate | ~68,000 a group, ~35,000 top | 33,709 synthesized, 41,555 placed (S42); about 60% of the estimate with `BANKS` = 8, the most allowed | 55,703 synthesized (S48), 136,160 routed (run BN), besides decap and fill cells; above the estimate, from the staging registers and response buffers |
 | Scan | 16 chains a group, 8 top | 16 x 353 flops, shifted (`make verif` on run BH) | 7 `clk` chains of 2,843 to 2,844 flops and 1 `rr_clk` chain of 133, shifted on the routed netlist (`make verif` on run BN) |
 | Four-state reset | no control output unknown after reset | through the top | every control output known through 32 clocks after release (`make verif` on run BN) |
-| Equivalence | routed netlist equal to the RTL | proved (S42; `make verif` on run BH, 7 s) | proved with the clock gate copies merged (`make verif` on run BN); `equiv` passes (S47) |
+| Equivalence | routed netlist equal to the RTL | proved (S42; `make verif` on run BH, 7 s) | proved with the clock gate copies merged (`make verif` on run BN); `equiv` passes (S48) |
 | Pre-route RC correlation | within 5% on 2,000 endpoints | placement -2.16%, clock tree -1.99%, global route -0.99% on the held-out half against S42's SPEF of run BH, with the table fitted on both levels (on the layouts of S35 and S37, so run BH was never read by the fit); `make correlate-bank_group` passes (Wire Correlation and Margins, section 8) | placement -2.99%, clock tree -2.90%, global route -1.27% on the held-out half against S48's SPEF of run BN, which the fit never read (-0.78%, -0.78%, -0.96% on run BK against S43's); `make correlate-data_share` passes (Wire Correlation and Margins, section 9) |
 | Stage margins | measured, used by each stage, stage slack less margin predicts sign-off | in force 70 / 35 / 25 / 5 ps setup at placement, clock tree, global route, route, 6 ps hold; measured on run BH 90 / 45 / 25 / 5 and 5; every prediction safe, 3 of 7 within the margin (Wire Correlation and Margins, sections 8.3 and 8.4) | in force 100 / 20 / 40 / 10 ps setup, 25 / 10 / 5 ps hold; measured on run BN 225 / 130 / 135 / 5 and 20 / 5 / 5 (on run BK 180 / 95 / 60 / 5 and 20 / 10 / 5); on both, every prediction safe, 4 of 7 within the margin; the top's placement, clock tree and global route settings stay below the measured values: with 145 and 90 ps at placement and clock tree, run BD-a stopped at the global route gate |
-| Coverage | 90% lines and branches | 100%, 100% (S42) | `coverage` passes (S47); 100% lines, 100% branches (S43) |
-| Mutants | checked by sign-off | 29 of 30 and 15 of 20 caught (S46); the six survivors are listed in the group's sign-off record, section 4 | 29 of 30 and 18 of 20 caught (S47), the same three survivors as run M2; on the RTL before the ring node mend, which none of them touches, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
-| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S46) | 0 router markers (run BN); `drc` and `lvs` pass (S47) |
-| Sign-off | SIGNOFF PASS | **PASS** (S46, on run BH, 29 checks) | **not decided** on run BN: S47 passed 27 checks in 3.5 hours, `routing`, `levels`, `goals` and `record` had not ended when the session stopped; the last top verdict, **PASS**, is S43's on run BK, before the ring node mend |
+| Coverage | 90% lines and branches | 100%, 100% (S42) | 100% lines, 100% branches (S48) |
+| Mutants | checked by sign-off | 29 of 30 and 15 of 20 caught (S46); the six survivors are listed in the group's sign-off record, section 4 | 29 of 30 and 18 of 20 caught (S48), the same three survivors as run M2; on the RTL before the ring node mend, which none of them touches, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
+| DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S46) | 0 router markers (run BN), `routing` passes; `drc` and `lvs` pass (S48) |
+| Sign-off | SIGNOFF PASS | **PASS** (S46, on run BH, 29 checks) | **PASS** (S48, on run BN, 30 checks, 4.5 hours) |
 
 ## Layout
 
@@ -114,8 +114,8 @@ its early checks on the placed layouts, the flow at full size through
 detailed routing of both levels with the end-of-flow, layout and floorplan
 checks, the equivalence proofs of the routed netlists, and the scan-shift
 and reset simulations. It leaves to `make signoff` the streams and views,
-the whole sign-off run of each level (about 15 minutes for the group and
-two hours for the top), whose `rebuilt` check compares the committed views
+the whole sign-off run of each level (about 20 to 40 minutes for the group and
+two to four and a half hours for the top, S43 and S48), whose `rebuilt` check compares the committed views
 with the hand-off, flat timing in both modes, the wire correlation, the
 slew comparison against the top's sign-off parasitics, and the cell-list
 and views checks. `make signoff` from a fresh clone of commit a08a910
