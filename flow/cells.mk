@@ -63,8 +63,8 @@ for measure in $(filter-out $(2),$(CELLS_MEASURES)); do \
     if ! grep -q "^PASS $$measure " $(CELLS_FAULTS)/$(basename $(1)).log; then \
         echo "FAIL the faulty $(1) fails on $$measure as well"; exit 1; fi; \
 done; \
-grep '^FAIL $(2) ' $(CELLS_FAULTS)/$(basename $(1)).log | sed 's/^/    /'; \
-echo "PASS faulty $(1) fails on $(2)"
+echo "PASS faulty $(1) fails on $(2)"; \
+grep '^FAIL $(2) ' $(CELLS_FAULTS)/$(basename $(1)).log | sed 's/^FAIL /    refused as it must be: /'
 endef
 
 check-cells-faults: $(CELLS_LISTS)

@@ -320,14 +320,15 @@ check-views-faults:
 	@rm -rf $(VIEWS_FAULTS)
 	python3 tests/cases/views_faults.py $(HANDOFF)/bank_group $(VIEWS_FAULTS)
 	@if ! python3 flow/check_views.py --level bank_group --handoff $(VIEWS_FAULTS)/clean > $(VIEWS_FAULTS)/clean.log 2>&1; then \
-	    echo "the check failed the unchanged copy, see $(VIEWS_FAULTS)/clean.log"; exit 1; \
+	    echo "FAIL the check failed the unchanged copy, see $(VIEWS_FAULTS)/clean.log"; exit 1; \
 	fi; \
 	echo "unchanged copy passes"; \
 	for fault in missing changed; do \
 	    if python3 flow/check_views.py --level bank_group --handoff $(VIEWS_FAULTS)/$$fault > $(VIEWS_FAULTS)/$$fault.log 2>&1; then \
-	        echo "the check passed the copy with a $$fault file"; exit 1; \
+	        echo "FAIL the check passed the copy with a $$fault file"; exit 1; \
 	    fi; \
-	    echo "copy with a $$fault file fails as it must:"; grep '^FAIL' $(VIEWS_FAULTS)/$$fault.log | sed 's/^/    /'; \
+	    echo "PASS copy with a $$fault file fails as it must"; \
+	    grep '^FAIL' $(VIEWS_FAULTS)/$$fault.log | sed 's/^FAIL /    refused as it must be: /'; \
 	done
 
 # -----------------------------------------------------------------------------
@@ -347,12 +348,13 @@ check-floorplan: $(BUILD)/bank_group/place.odb $(BUILD)/data_share/place.odb
 	    BLOCK_DIR_bank_group=$(BLOCK_VIEWS) $(CHECK_FLOORPLAN) > $(BUILD)/data_share/logs/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/data_share/logs/check_floorplan.log; exit $$status
 	python3 tests/cases/floorplan_faults.py $(BUILD)/bank_group/place.def $(BUILD)/bank_group/faults
-	for fault in $(FLOORPLAN_FAULTS); do \
+	@for fault in $(FLOORPLAN_FAULTS); do \
 	    if CHECK_LEVEL=bank_group CHECK_DEF=$(BUILD)/bank_group/faults/$$fault.def $(CHECK_FLOORPLAN) \
 	        > $(BUILD)/bank_group/logs/check_$$fault.log 2>&1; then \
-	        echo "the check passed the faulty $$fault.def"; exit 1; \
+	        echo "FAIL the check passed the faulty $$fault.def"; exit 1; \
 	    fi; \
-	    echo "faulty $$fault.def fails as it must"; \
+	    echo "PASS faulty $$fault.def fails as it must"; \
+	    grep -m 2 '^FAIL' $(BUILD)/bank_group/logs/check_$$fault.log | sed 's/^FAIL /    refused as it must be: /'; \
 	done
 
 # -----------------------------------------------------------------------------

@@ -61,8 +61,8 @@ define layout_fault
     echo "FAIL the check passed the faulty $(2)"; exit 1; fi; \
 if ! grep -q '^FAIL $(3) ' $(LAYOUT_FAULTS)/$(basename $(2)).log; then \
     echo "FAIL the faulty $(2) failed, but not on $(3)"; exit 1; fi; \
-grep '^FAIL $(3) ' $(LAYOUT_FAULTS)/$(basename $(2)).log | sed 's/^/    /'; \
-echo "PASS faulty $(2) fails on $(3)"
+echo "PASS faulty $(2) fails on $(3)"; \
+grep '^FAIL $(3) ' $(LAYOUT_FAULTS)/$(basename $(2)).log | sed 's/^FAIL /    refused as it must be: /'
 endef
 
 # $(call layout_source,LEVEL,MEASURES)

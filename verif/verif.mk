@@ -233,7 +233,7 @@ if [ $$status -eq 0 ]; then echo "FAIL fault $(1): the $(2) check passed the fau
 if ! grep -qE '$(3)' $(FAULT_DIR)/$(1).log; then \
     echo "FAIL fault $(1): the $(2) check stopped for another reason (see $(FAULT_DIR)/$(1).log)"; exit 1; fi; \
 echo "PASS fault $(1): the $(2) check fails as it must"; \
-grep -m 2 '^FAIL' $(FAULT_DIR)/$(1).log | sed 's/^/    /'
+grep -m 2 '^FAIL' $(FAULT_DIR)/$(1).log | sed 's/^FAIL /    refused as it must be: /'
 endef
 
 verif-faults: $(VERIF_SHIM)
