@@ -94,15 +94,17 @@ check-layout-faults:
 
 # The flow's extraction against the parasitics of a sign-off run on the same
 # layout, pin by pin at SS, for every pin that sign-off reads at SLEW_FLOOR ps
-# or more. SLEW_SPEF names the sign-off run's slow parasitics.
+# or more, and for at least the SLEW_COUNT pins that sign-off reads slowest.
+# SLEW_SPEF names the sign-off run's slow parasitics.
 SLEW_SPEF  ?= $(BUILD)/signoff/data_share/parasitics/SS.spef
 SLEW_FLOOR ?= 200
+SLEW_COUNT ?= 200
 
 slew-compare-%:
 	@mkdir -p $(BUILD)/checks
 	@FLOW_LEVEL=$* FLOW_DIR=flow TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(LAYOUT_DIR_$*) FLOW_SDC=constraints/$*/func.sdc \
 	FLOW_BLOCKS="$(FLOW_BLOCKS_$*)" BLOCK_DIR_bank_group=$(LAYOUT_VIEWS) CHECK_STAGE=$(LAYOUT_STAGE_$*) \
-	SLEW_SPEF=$(SLEW_SPEF) SLEW_FLOOR=$(SLEW_FLOOR) SLEW_TABLE=$(BUILD)/checks/$*.slews.txt \
+	SLEW_SPEF=$(SLEW_SPEF) SLEW_FLOOR=$(SLEW_FLOOR) SLEW_COUNT=$(SLEW_COUNT) SLEW_TABLE=$(BUILD)/checks/$*.slews.txt \
 	$(PNR) flow/slew_compare.tcl > $(BUILD)/checks/$*.slews.log 2>&1; status=$$?; \
 	grep -E '^slews: ' $(BUILD)/checks/$*.slews.log; \
 	if [ $$status -ne 0 ]; then echo "slew comparison of $* failed, see $(BUILD)/checks/$*.slews.log"; fi; \
