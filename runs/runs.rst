@@ -270,6 +270,10 @@ S48 data_share   5746bbc  whole run on layout run BN,    PASS: 30 checks pass in
                                                          ``routing`` (16,066 s) and ``levels``;
                                                          setup +13.6 ps at SS, hold +11.6 ps at
                                                          FF, static drop 2.19%
+S49 bank_group   f2a122f  whole run on layout run BH,    PASS: 30 checks pass in 1,637 s, among
+                              rebuilt on a new machine   them ``rebuilt``; setup +29.0 ps at SS,
+                              from an empty build        hold +7.7 ps at FF, 35.03 mW
+                              folder, -j 6
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are
@@ -289,6 +293,10 @@ M3  data_share   4e706bb  bench, coverage, -j 2, with    PARTIAL: both pass in 7
                           the core reset sweeps          ``bench_atomics_per_cycle`` 6.39
 M4  bank_group   4e706bb  bench, coverage, -j 2, the     PARTIAL: both pass in 760 s, through
                           same bench                     the four groups of the top's bench
+M5  data_share   f2a122f  parasitics, -j 12, on layout   PARTIAL: passes in 2,071 s; its slow
+                          run BN rebuilt with S49's      SPEF and timing serve the slew
+                          group                          comparison and the top's wire
+                                                         correlation of section 4
 === ============ ======== ============================== ========================================
 
 Runs M3 and M4 were made in a second checkout while S48 ran, on the bench
@@ -335,3 +343,61 @@ layout runs recorded in section 1 (the top's route stage alone took 18 to
 35 minutes there); the clone shared the machine and its installed tools
 with those runs, and a new machine may take longer. Each time is that of
 the last file that the step wrote.
+
+4. The Steps of make signoff on Layout Run BN
+=============================================
+
+On a new machine, with ``build/`` linked to an empty folder, ``make views
+bumps`` at commit f2a122f rebuilt both levels from the RTL in about 35
+minutes, and ``make check-views`` found every hand-off file of both levels
+equal byte for byte to those that the committed manifests give for layout
+runs BH and BN. On these layouts S49 made the group's whole sign-off run
+and M5 the top's ``parasitics`` check alone, each in an output folder of
+its own (section 2).
+
+The project's own steps of ``make signoff`` were then run one at a time in
+its order, on the content of commit 150dfa4, against the group's sign-off
+output of S49 and the top's of M5: ``SIGNOFF_OUT`` and ``SLEW_SPEF`` named
+them for the two correlations and the slew comparison. Every step passed,
+and no line of their output begins with FAIL; the messages of the copies
+that the checks must refuse are quoted after ``refused as it must be:``.
+The time of each step is given in the following table.
+
+=========================================== ========= ============================
+Step                                        Took, s   Verdict
+=========================================== ========= ============================
+end-of-flow check (``check-route``)         17        pass
+layout measures (``check-layout``)          2         pass
+cell lists (``check-cells``)                22        pass, and the three faulty
+                                                      netlists refused
+floorplan (``check-floorplan``)             26        pass, and the two faulty
+                                                      DEFs refused
+views (``check-views``)                     3         pass
+``make verif`` (equivalence, scan, reset)   113       pass, and the five faulty
+                                                      netlists refused
+flat timing, ``func``                       1,160     pass: setup +11.0 ps at SS,
+                                                      hold +22.5 ps at SS and
+                                                      +8.1 ps at FF, every group
+                                                      within 10 ps of the top's
+                                                      clock mean
+flat timing, ``shift``                      about     pass: setup +849.7 ps at
+                                            820       SS, hold +24.7 ps at SS and
+                                                      +10.0 ps at FF
+wire correlation, group, against S49        30        pass
+wire correlation, top, against M5           121       pass
+slew comparison, top, against M5            12        200 pins compared
+=========================================== ========= ============================
+
+The slew comparison takes every pin that sign-off reads at 200 ps or more,
+and never fewer than the 200 that it reads slowest. On run BN no top pin
+reaches 200 ps: the 200 slowest by sign-off go down to 138.4 ps, and the
+slowest, ``rebuffer16724/A``, reads 197.2 ps by the flow's extraction and
+197.1 ps by sign-off's. Sign-off's slew over the flow's has a median of
+1.658 over these pins, 1.716 at the 90th percentile, 1.765 at the 99th
+and 1.766 at most. The 200 pins are the loads of 200 buffer-driven nets,
+199 of them with one load, and the nets whose ratio is over 1.2 are 132 to
+177 um long: sign-off reads such long two-pin nets up to 1.77 times slower
+than the flow, more than the 1.51 that the layout record found on run AM
+(section 3.17), and each stays under the 320 ps limit. On the group of run
+BH against S49's parasitics, the comparison reads 431 pins, all at 200 ps
+or more, with a median of 0.966 and 1.001 at most.

@@ -119,7 +119,12 @@ two to four and a half hours for the top, S43 and S48), whose `rebuilt` check co
 with the hand-off, flat timing in both modes, the wire correlation, the
 slew comparison against the top's sign-off parasitics, and the cell-list
 and views checks. `make signoff` from a fresh clone of commit a08a910
-passed every step in 10,402 s (runs/runs.rst, section 3). The proofs of the mutant survivors (`make equiv-mutants`) run
+passed every step in 10,402 s (runs/runs.rst, section 3). On layouts BH
+and BN, rebuilt on a new machine, every project step of `make signoff`
+passes at commit 150dfa4 against the group's run S49 and the top's
+parasitics-only run M5; the slew comparison there reads the 200 pins that
+sign-off reads slowest, since no top pin reaches 200 ps (runs/runs.rst,
+section 4). The proofs of the mutant survivors (`make equiv-mutants`) run
 in neither.
 
 `build/` is a link to a folder under `/var/cache`, made by hand.
