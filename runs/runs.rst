@@ -274,6 +274,17 @@ S49 bank_group   f2a122f  whole run on layout run BH,    PASS: 30 checks pass in
                               rebuilt on a new machine   them ``rebuilt``; setup +29.0 ps at SS,
                               from an empty build        hold +7.7 ps at FF, 35.03 mW
                               folder, -j 6
+S50 bank_group   150dfa4  whole run on layout run BH,    PASS: 30 checks pass in 878 s, among them
+                              in ``make signoff`` on     ``rebuilt`` and ``record`` (16 figures
+                              the build of S49           within the bounds); setup +29.0 ps at
+                                                         SS, hold +7.7 ps at FF
+S51 data_share   150dfa4  whole run on layout run BN,    PASS: 31 checks pass in about 8,820 s,
+                              in the same ``make         among them ``rebuilt``, ``routing``,
+                              signoff`` after S50        ``levels`` and ``record`` (17 figures
+                                                         within the bounds of S48's); setup
+                                                         +13.6 ps at SS, hold +11.6 ps at FF,
+                                                         203.37 mW; mutants 29 of 30 and 18 of
+                                                         20, survivors 11, 101 and 107
 === ============ ======== ============================== ========================================
 
 The runs made beside these, each with an output folder of its own, are
@@ -401,3 +412,15 @@ than the flow, more than the 1.51 that the layout record found on run AM
 (section 3.17), and each stays under the 320 ps limit. On the group of run
 BH against S49's parasitics, the comparison reads 431 pins, all at 200 ps
 or more, with a median of 0.966 and 1.001 at most.
+
+``make signoff`` was then run whole at commit 150dfa4 on the same build
+folder, which had started empty at commit f2a122f; no layout stage ran
+again, since no stage's inputs had changed. It ran S50 and S51 and the
+project's steps, and ended with ``every step of make signoff passed``
+after 11,976 seconds: 878 s for S50, about 8,820 s for S51 and about
+2,270 s for the steps. The steps gave the figures of the table above, the
+slew comparison against S51's parasitics the same as against M5's, and
+no line of the output begins with FAIL. S51's figures equal S48's, and
+its late checks ran one at a time, as S48's did: from about 2,900 s on,
+a timing audit on one core, then power, the static drop, and the routing
+check's tiles on four cores each. The cause was not looked into.

@@ -14,7 +14,7 @@ that follow.
 
 ![Top level, routed](runs/pictures/data_share_route.png)
 
-**Status: both levels have passed whole sign-off runs on their current layouts: the bank group in S46 on layout run BH, and the top in S48 on layout run BN, the top laid out again for the ring node mend of commit b75c449 (SIGNOFF PASS, 30 checks). Flat timing on runs BH and BN passes in both modes, with every group's register mean within 7.1 ps of the top's at SS and FF, and `signoff/pending` lists nothing. Release 1.0 is commit f603cdb (release runs S44 and S45); it comes before the ring node mend, and no release run has been made since. The top's placement, clock tree and global route margins in force stay below those measured on runs BK and BN (the Stage margins row).** From commit b75c449 the ring node's `core_ready` rises after a core reset only once the ring side's copy of it, synchronized back to `clk`, reads low, and a core reset leaves the read data in place, so a RESET or BUSY access is never performed and a DONE read carries the value that it read. The testbench sweeps ring writes after and reads before short core resets at three ring clocks (4.0, 1.8 and 8.358 ns), and measures the latency with every port loaded; the 8.358 ns sweep came after S48 and passes the sign-off bench at both levels (runs M3 and M4), and all 12 bench runs pass in the four-state simulator too (`make sim-four-state` on the bench of commit 4e706bb). From commit b24f6d3 the top repairs setup once more after the group clock trim (run BM had ended at -5.0 ps by the flow's extraction). The top's wire correlation and stage margins were measured again on run BN against S48; the group's were measured on run BH. The figures below are those of S46, S48, runs BH and BN and the own checks on them, at commit b32d196's flow and views, unless a row names another run; runs/layout.rst, section 3.23, gives the detail. The last commit at which both levels passed from a fresh clone is a08a910 (S39, S40).
+**Status: both levels have passed whole sign-off runs on their current layouts: the bank group in S46 on layout run BH, and the top in S48 on layout run BN, the top laid out again for the ring node mend of commit b75c449 (SIGNOFF PASS, 30 checks). Flat timing on runs BH and BN passes in both modes, with every group's register mean within 7.1 ps of the top's at SS and FF, and `signoff/pending` lists nothing. Release 1.0 is commit f603cdb (release runs S44 and S45); it comes before the ring node mend, and no release run has been made since. The top's placement, clock tree and global route margins in force stay below those measured on runs BK and BN (the Stage margins row).** From commit b75c449 the ring node's `core_ready` rises after a core reset only once the ring side's copy of it, synchronized back to `clk`, reads low, and a core reset leaves the read data in place, so a RESET or BUSY access is never performed and a DONE read carries the value that it read. The testbench sweeps ring writes after and reads before short core resets at three ring clocks (4.0, 1.8 and 8.358 ns), and measures the latency with every port loaded; the 8.358 ns sweep came after S48 and passes the sign-off bench at both levels (runs M3 and M4), and all 12 bench runs pass in the four-state simulator too (`make sim-four-state` on the bench of commit 4e706bb). From commit b24f6d3 the top repairs setup once more after the group clock trim (run BM had ended at -5.0 ps by the flow's extraction). The top's wire correlation and stage margins were measured again on run BN against S48; the group's were measured on run BH. The figures below are those of S46, S48, runs BH and BN and the own checks on them, at commit b32d196's flow and views, unless a row names another run; runs/layout.rst, section 3.23, gives the detail. `make signoff` passed every step at commit 150dfa4, on a build folder that started empty at commit f2a122f on a new machine (S50, S51); the last that ran alone from a fresh clone is that of commit a08a910 (S39, S40).
 
 The RTL is frozen from commit 2b1d9bc (the plan, section 9, gives each
 level's die, core and utilization at the freeze), and changed after it
@@ -52,7 +52,7 @@ SRAM views are estimates, because those views are typical only.
 | Coverage | 90% lines and branches | 100%, 100% (S42) | 100% lines, 100% branches (S48) |
 | Mutants | checked by sign-off | 29 of 30 and 15 of 20 caught (S46); the six survivors are listed in the group's sign-off record, section 4 | 29 of 30 and 18 of 20 caught (S48), the same three survivors as run M2; on the RTL before the ring node mend, which none of them touches, 107 and 101 are proved equal to the RTL at the top's ports after reset and 11 likewise with scan_en held low, 101 and 11 on views of the changed block that are joined to the top by argument (`make equiv-mutants`; Top Level: Sign-off Runs, section 6) |
 | DRC, LVS | clean | 0 router markers, `drc` and `lvs` pass (S46) | 0 router markers (run BN), `routing` passes; `drc` and `lvs` pass (S48) |
-| Sign-off | SIGNOFF PASS | **PASS** (S46, on run BH, 29 checks) | **PASS** (S48, on run BN, 30 checks, 4.5 hours) |
+| Sign-off | SIGNOFF PASS | **PASS** (S46, on run BH, 29 checks; again in S49 and S50 at commits f2a122f and 150dfa4, 30 checks) | **PASS** (S48, on run BN, 30 checks, 4.5 hours; again in S51 at commit 150dfa4, 31 checks with `record`, within `make signoff`) |
 
 ## Layout
 
@@ -120,9 +120,9 @@ with the hand-off, flat timing in both modes, the wire correlation, the
 slew comparison against the top's sign-off parasitics, and the cell-list
 and views checks. `make signoff` from a fresh clone of commit a08a910
 passed every step in 10,402 s (runs/runs.rst, section 3). On layouts BH
-and BN, rebuilt on a new machine, every project step of `make signoff`
-passes at commit 150dfa4 against the group's run S49 and the top's
-parasitics-only run M5; the slew comparison there reads the 200 pins that
+and BN, rebuilt on a new machine from an empty build folder, `make
+signoff` at commit 150dfa4 passed every step in 11,976 s, with S50 and S51
+as its sign-off runs; the slew comparison there reads the 200 pins that
 sign-off reads slowest, since no top pin reaches 200 ps (runs/runs.rst,
 section 4). The proofs of the mutant survivors (`make equiv-mutants`) run
 in neither.
